@@ -10,9 +10,9 @@ Memory-Cache Slice Interface Specification
 The memory-cache slice ``memcache`` answers the read, write and LL/SC
 requests of the L1 caches for one segment of the 40-bit physical address
 space, keeps their copies coherent and is write-back towards external memory.
-This document gives what is seen at its ports and registers, fully enough to
-verify the block from. The design behind it is given in the specification
-(``doc/specification.rst``).
+Its behaviour at the ports and registers is specified here in enough detail
+to verify the block from. The design behind it is given in the Memory-Cache
+Slice Specification.
 
 1 Conventions
 =============
@@ -39,13 +39,13 @@ The clocks, resets and static inputs are given in the following table.
 ============== ===== ===== =====================================================
 Port           Dir   Width Description
 ============== ===== ===== =====================================================
-clk            in    1     core clock, 1.2195 ns (820 MHz); 1.1765 ns after ECO
+clk            in    1     core clock, 1.2195 ns (820 MHz), 1.1765 ns after the ECO
 rst_n          in    1     core reset, active low, asynchronous assertion
 pclk           in    1     APB clock, 10 ns, asynchronous to ``clk``
 presetn        in    1     APB reset, active low, asynchronous assertion
 segment        in    6     segment number of this slice, static
-test_mode      in    1     1 in scan test; makes both reset synchronizers
-                           transparent
+test_mode      in    1     1 in scan test, where it makes both reset
+                           synchronizers transparent
 scan_en        in    1     scan shift enable
 scan_in        in    16    scan chain inputs
 scan_out       out   16    scan chain outputs
@@ -89,7 +89,7 @@ rsp_tid        out   4     requester's transaction number
 rsp_error      out   1     request outside the segment, or a bad command
 rsp_ack_valid  out   1     answer valid
 rsp_ack_ready  in    1     answer accepted
-rsp_ack_data   out   64    LL: ``{key, word}``; otherwise 0
+rsp_ack_data   out   64    ``{key, word}`` for LL, otherwise 0
 rsp_ack_srcid  out   8     requester
 rsp_ack_tid    out   4     requester's transaction number
 rsp_ack_status out   2     0 done, 1 SC failed, 2 error
@@ -109,17 +109,17 @@ coh_valid      out   1     message valid
 coh_ready      in    1     message accepted
 coh_kind       out   2     0 update, 1 invalidate, 2 broadcast invalidate
 coh_dest       out   8     destination L1 (0 for a broadcast)
-coh_addr       out   37    word address ``addr[39:3]``; ``[5:3]`` is 0 for an
-                           invalidate
-coh_data       out   64    update: the written word, aligned as in ``req_data``
-coh_be         out   8     update: the bytes written
+coh_addr       out   37    word address ``addr[39:3]``, with ``[5:3]`` 0 for
+                           an invalidate
+coh_data       out   64    written word of an update, aligned as in ``req_data``
+coh_be         out   8     bytes written by an update
 coh_tid        out   4     ``{epoch, entry}`` of the transaction
 coh_ack_valid  in    1     acknowledgment or cleanup valid
 coh_ack_ready  out   1     accepted
 coh_ack_kind   in    1     0 acknowledgment, 1 cleanup
-coh_ack_tid    in    4     acknowledgment: the ``coh_tid`` acknowledged
+coh_ack_tid    in    4     ``coh_tid`` of the message acknowledged
 coh_ack_srcid  in    8     sending L1
-coh_ack_addr   in    34    cleanup: line address ``addr[39:6]``
+coh_ack_addr   in    34    line address ``addr[39:6]`` of a cleanup
 ============== ===== ===== =====================================================
 
 2.5 External-memory ports
@@ -135,7 +135,7 @@ ext_req_valid  out   1     request beat valid
 ext_req_ready  in    1     accepted
 ext_req_write  out   1     0 line read (one beat), 1 write-back (two beats)
 ext_req_addr   out   34    line address ``addr[39:6]``
-ext_req_data   out   256   write-back beat; 0 for a read
+ext_req_data   out   256   write-back beat, 0 for a read
 ext_req_last   out   1     last beat of the request
 ext_req_tid    out   4     ``{epoch, entry}``
 ext_rsp_valid  in    1     read beat valid
@@ -157,7 +157,7 @@ Port           Dir   Width Description
 apb_sel        in    1     select
 apb_enable     in    1     access phase
 apb_write      in    1     1 write, 0 read
-apb_addr       in    12    byte address; bits [1:0] are ignored
+apb_addr       in    12    byte address, bits [1:0] ignored
 apb_wdata      in    32    write data
 apb_rdata      out   32    read data, valid with ``apb_ready``
 apb_ready      out   1     access complete
@@ -174,14 +174,14 @@ The commands on ``req_cmd`` are given in the following table. Every request
 whose ``addr[39:34]`` differs from ``segment``, and every request with a
 reserved command, is answered with an error and has no other effect. An
 erroneous line read is answered on the line channel, with two beats of zero
-data and ``rsp_error`` on both; any other erroneous request is answered on
+data and ``rsp_error`` on both. Any other erroneous request is answered on
 ``rsp_ack_`` with status 2.
 
 ===== ========= ============ ==================================================
 Code  Command   Answered on  Effect
 ===== ========= ============ ==================================================
-0     READ      ``rsp_``     reads a data line; the requester becomes a sharer
-1     READ_INS  ``rsp_``     reads an instruction line; the requester becomes a
+0     READ      ``rsp_``     reads a data line, and the requester becomes a sharer
+1     READ_INS  ``rsp_``     reads an instruction line, the requester becomes a
                              sharer and the line is marked as code
 2     WRITE     ``rsp_ack_`` writes the bytes of ``req_be`` in the word at
                              ``addr[5:3]``
@@ -193,7 +193,7 @@ Code  Command   Answered on  Effect
 ===== ========= ============ ==================================================
 
 ``addr[2:0]`` is ignored by every command. A WRITE with ``req_be`` zero is
-performed as a write of no bytes: the line is fetched, the sharers get an
+performed as a write of no bytes. The line is fetched, the sharers get an
 update with ``coh_be`` zero, and the answer is status 0.
 
 3.2 Line reads
@@ -201,8 +201,8 @@ update with ``coh_be`` zero, and the answer is status 0.
 
 A line read is answered with two beats, beat 0 first, both with the request's
 ``srcid`` and ``tid``, ``rsp_last`` on the second. The two beats of one
-answer leave in consecutive transfers of the channel: no other answer's beat
-comes between them. Answers to different requests, of one requester or of
+answer leave in consecutive transfers of the channel, with no other answer's
+beat between them. Answers to different requests, of one requester or of
 several, may leave in any order, and are matched by ``srcid`` and ``tid``.
 
 The requester is added to the line's sharers. It is added again when it is
@@ -225,7 +225,7 @@ is performed.
 
 The slice keeps up to 16 reservations, each a line address and a 32-bit key.
 Keys come from one counter that is cleared by a core reset and counts up by
-one for each new reservation; the first key after a reset is 1.
+one for each new reservation. The first key after a reset is 1.
 
 - LL to a reserved line returns that reservation's key and keeps it. LL to a
   line without a reservation makes one with a new key. When all 16 are in
@@ -247,14 +247,14 @@ Requests to one line are performed in the order of their acceptance on
 ``req_``. A read therefore returns the line with every earlier accepted write
 and successful SC to it, and with none of the later ones. Requests to
 different lines are performed in any order. This is the rule that the
-reference model (``model/memcache_model.sv``) implements: one flat memory,
+reference model (``model/memcache_model.sv``) implements, as one flat memory
 changed in acceptance order.
 
 3.6 Latency and throughput
 --------------------------
 
 A read hit without contention has its first beat on ``rsp_`` in cycle 7,
-where cycle 0 is the cycle of its transfer on ``req_``; the limit is cycle 9.
+where cycle 0 is the cycle of its transfer on ``req_``. The limit is cycle 9.
 The slice accepts one request in every cycle while requests go to the four
 banks in turn (``addr[7:6]``), at most half of them are line reads, they hit,
 and the writes go to lines without sharers. It stops accepting only when the
@@ -269,19 +269,19 @@ queue of the addressed bank is full.
 The slice sends three kinds of message, each to one destination or to all
 L1s. They are given in the following table.
 
-========= ============================ =================================== ======================
-Kind      When                         Destination                         Acknowledged by
-========= ============================ =================================== ======================
-update    write or successful SC to a  each sharer pointer, once for each  each destination
-          data line with at most four  time the pointer is listed
-          sharers
-invalidate victim of a miss with at    each sharer pointer                 each destination
-          most four sharers, data line
-broadcast write or successful SC to a  all L1s (``coh_dest`` 0)            each L1 that holds the
-          code line or one with more                                       line; a cleanup of the
-          than four sharers; victim of                                     line also counts
-          such a line
-========= ============================ =================================== ======================
+========== ============================ =================================== ======================
+Kind       When                         Destination                         Acknowledged by
+========== ============================ =================================== ======================
+update     write or successful SC to a  each sharer pointer, once for each  each destination
+           data line with at most four  time the pointer is listed
+           sharers
+invalidate victim of a miss with at     each sharer pointer                 each destination
+           most four sharers, data line
+broadcast  write or successful SC to a  all L1s (``coh_dest`` 0)            each L1 that holds the
+           code line or one with more                                       line, and a cleanup of
+           than four sharers, or the                                        the line also counts
+           victim of such a line
+========== ============================ =================================== ======================
 
 A line with more than four sharers is kept in broadcast mode, and its
 ``code`` bit is set, until its count returns to 0. After a broadcast the line
@@ -382,8 +382,8 @@ Offset  Name             Access Contents
 0x008   ERROR_ADDR_LO    RO     ``addr[31:0]`` of the first request answered
                                 with an error since the log was cleared
 0x00C   ERROR_ADDR_HI    RW1C   [7:0] ``addr[39:32]``, [15:8] ``srcid``,
-                                [18:16] ``cmd``, [31] valid; writing 1 to
-                                [31] clears the log
+                                [18:16] ``cmd``, [31] valid, and writing
+                                1 to [31] clears the log
 0x010   READ_HITS        RW     line reads that hit
 0x014   READ_MISSES      RW     line reads that missed
 0x018   WRITES           RW     WRITE and successful SC performed

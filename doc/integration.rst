@@ -1,0 +1,173 @@
+..
+   ===========================================================================
+   integration.rst : chip integration notes for memcache
+   ===========================================================================
+
+=====================================
+Memory-Cache Slice Integration Notes
+=====================================
+
+1 Block
+=======
+
+``memcache`` is the memory-cache slice of one cluster, placed once in each
+cluster beside the cluster network interface. It is a flat hard block of
+about 52,000 standard cells and 24 SRAM macros in the ASAP7 PDK. The
+outline is a 3:2 rectangle, about 437 x 291 um, with its long side to the
+south. The cell count and outline are estimates until the first synthesis,
+and the hand-off views give the real figures.
+
+Two databases are handed over, the base for 820 MHz and the ECO database for
+850 MHz, and both revisions ship. The ports, transfers and
+registers are specified in the Memory-Cache Slice Interface Specification,
+and the design in the Memory-Cache Slice Specification.
+
+2 Edges
+=======
+
+The edges and what abuts them are given in the following table.
+
+====== ============================ ==========================================
+Edge   Abutted by                   Pins
+====== ============================ ==========================================
+south  cluster network interface    all wide ports (``req_``, ``rsp_``,
+                                    ``rsp_ack_``, ``coh_``, ``coh_ack_``,
+                                    ``ext_req_``, ``ext_rsp_``), 1,216 pins
+                                    on the vertical layers
+west   cluster clock, reset and     ``clk``, ``pclk``, ``rst_n``,
+       test distribution            ``presetn``, ``segment``, ``apb_``,
+                                    ``scan_``, ``test_mode``, 125 pins on the
+                                    horizontal layers, within 76 um of the
+                                    south-west corner
+north  any                          none, data macros reach the edge
+east   any                          none, data macros reach the edge
+====== ============================ ==========================================
+
+The network interface carries all three networks of the cluster, and all
+wide ports of the slice face it. The south pins follow that block's pin
+order, which the design keeps as a separate file. A change of the order on
+either side must be made on both. Chip signals do not cross the block, whose
+M1 to M7 are used by the block's routing and whose M8 and M9 carry its supply
+mesh.
+
+3 Clocks
+========
+
+The clocks to provide are given in the following table.
+
+====== ============================= ========= =====================================
+Pin    Function                      Shift     Note
+====== ============================= ========= =====================================
+clk    820 MHz, 850 MHz after ECO    100 MHz   cluster core clock
+pclk   100 MHz                       100 MHz   APB clock, asynchronous to ``clk``
+====== ============================= ========= =====================================
+
+The insertion delay of ``clk`` inside the block is part of its Liberty model.
+The port budgets count from the mean clock arrival at the block's port
+registers, so the network interface's clock must be balanced against that
+arrival. The clocks need no phase relation to each other.
+
+4 Resets
+========
+
+``rst_n`` resets the core domain and ``presetn`` the APB bridge. Both are
+active low, asserted asynchronously and released inside the block through
+synchronizers, so they need no timing at the pin. Either may be asserted
+alone. The effect of each is given in the Memory-Cache Slice Interface
+Specification, section 6.
+
+The power-up sequence is as follows.
+
+1. Assert ``rst_n`` and ``presetn``, hold ``test_mode`` and ``scan_en`` at 0,
+   and drive ``segment``.
+2. Run both clocks with both resets asserted for at least four cycles of
+   each clock. Most registers take their reset at a clock edge, and
+   ``presetn`` reaches the core domain through a two-stage synchronizer.
+3. Release ``rst_n`` while ``presetn`` is still asserted, then release
+   ``presetn``. The epoch bit of the transaction numbers is set to 0 only
+   when ``presetn`` is low through the whole core reset.
+4. Wait for ``req_ready``. The slice sweeps its tags after the release and
+   accepts requests within 80 cycles, and STATUS bit 0 reads 1 from then on.
+   APB accesses before that complete with ``apb_slverr``.
+
+A core reset alone loses the directory, the dirty lines and the transactions
+in flight. The slice relies on the L1 copies of its lines being dropped by
+the same reset (interface section 6.1). Copies held by the L1s of
+other clusters are dropped only if the chip's reset scheme does so, and the
+chip team must confirm that it does.
+
+5 Static and test inputs
+========================
+
+``segment[5:0]`` is the number of the cluster, which is also address bits
+[39:34] of the segment that the slice owns. It is tied at the cluster. It is
+not timed, so it must be stable from the release of ``rst_n`` on and never
+change while the slice is out of reset.
+
+``test_mode`` and ``scan_en`` are 0 in functional use. In scan shift both are
+1, both clocks run at 100 MHz, and the 16 chains shift from
+``scan_in[15:0]`` to ``scan_out[15:0]``. Their length is given with the
+netlist.
+
+6 Supply and IR drop
+====================
+
+The block has one supply pair, VDD and VSS, and no power domains. M8 and M9
+carry its mesh, and its supply pins are the M9 stripes, where the chip's grid
+connects. No signal is routed above M7.
+
+The static IR drops of the levels add, so the budget is shared between them
+as given in the following table.
+
+====== =================================== ===================================
+Level  Span                                Static drop per rail
+====== =================================== ===================================
+block  from its M9 pins to any cell or     at most 3% of the supply, 21 mV at
+       macro                               the typical 0.70 V
+chip   from the chip's supply to the       the chip's total budget less the
+       block's M9 pins                     block's 3%
+====== =================================== ===================================
+
+The power that the block's analysis assumes is given in the Memory-Cache
+Slice Specification, section 12.5. Its macros alone draw about 55 mA. The
+cell power is not known until the sustained workload has been run on the
+routed netlist.
+
+7 Port timing
+=============
+
+The block has no path from port to port. The share of each port's cycle
+that lies outside the block, and the driver and load assumed on each port,
+are given in the Memory-Cache Slice Specification, section 12.4. The
+neighbours must meet those budgets at both clocks, because they do not change
+with the ECO.
+
+8 Obligations of the neighbours
+===============================
+
+The L1 caches must follow the rules of the Memory-Cache Slice Interface
+Specification, section 4.2, and the testbench models them by those rules.
+The external memory must keep the order and beat rules of section 5 of that
+document.
+
+9 Hand-off views
+================
+
+The views delivered for each database are given in the following table.
+
+=========== ==================================================================
+View        Contents
+=========== ==================================================================
+GDS         full layout, macros merged
+LEF         abstract with outline, pins, routing obstructions on M1 to M7
+            and supply pins on M9
+Liberty     timing model at the slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V)
+            and typical (TT, 0.70 V) corners, at the database's clock
+netlist     routed Verilog netlist, scan chains stitched
+SPEF        parasitics of the routed block
+SDC         constraints of the ``func`` and ``shift`` modes
+ECO scripts for the 850 MHz database, the rounds applied to the base
+=========== ==================================================================
+
+The SRAM macros have typical views only, so the slow and fast Liberty
+models of the block are estimates on all paths through a macro.
