@@ -269,19 +269,19 @@ queue of the addressed bank is full.
 The slice sends three kinds of message, each to one destination or to all
 L1s. They are given in the following table.
 
-========== ============================ =================================== ======================
-Kind       When                         Destination                         Acknowledged by
-========== ============================ =================================== ======================
-update     write or successful SC to a  each sharer pointer, once for each  each destination
-           data line with at most four  time the pointer is listed
+========== ============================ =================================== ========================
+Kind       When                         Destination                         Answered by
+========== ============================ =================================== ========================
+update     write or successful SC to a  each sharer pointer, once for each  an acknowledgment from
+           data line with at most four  time the pointer is listed          each destination
            sharers
-invalidate victim of a miss with at     each sharer pointer                 each destination
-           most four sharers, data line
-broadcast  write or successful SC to a  all L1s (``coh_dest`` 0)            each L1 that holds the
-           code line or one with more                                       line, and a cleanup of
-           than four sharers, or the                                        the line also counts
+invalidate victim of a miss with at     each sharer pointer                 one cleanup of the line
+           most four sharers, data line                                     for each sharer counted
+broadcast  write or successful SC to a  all L1s (``coh_dest`` 0)            one cleanup of the line
+           code line or one with more                                       for each sharer counted
+           than four sharers, or the
            victim of such a line
-========== ============================ =================================== ======================
+========== ============================ =================================== ========================
 
 A line with more than four sharers is kept in broadcast mode, and its
 ``code`` bit is set, until its count returns to 0. After a broadcast the line
@@ -293,33 +293,42 @@ has no sharers and ``code`` is cleared.
 The slice relies on the L1s for the following rules. The testbench models
 its L1s by them.
 
-1. An L1 reads a line only when it does not hold it. Each copy that it gets
-   ends either by an invalidation or by a cleanup that it sends when it
-   evicts the copy.
+1. An L1 reads a line only when it does not hold it. Each copy that it gets,
+   a copy used once under rule 4 included, ends with exactly one cleanup of
+   the line: when the L1 evicts it, when an invalidate or a broadcast drops
+   it, or after its single use.
 2. An L1 changes its copy only when an update arrives, never at its own
    write, so that every copy follows the order of the slice.
-3. An L1 acknowledges every update and every invalidate addressed to it,
-   whether it holds the line or not. It acknowledges a broadcast only when it
-   holds the line, and then drops it.
+3. An L1 acknowledges every update addressed to it, whether it holds the
+   line or not. It answers an invalidate or a broadcast only when it holds
+   the line, by dropping the line and sending a cleanup, and it never
+   acknowledges either of them.
 4. An L1 that receives a coherence message for a line for which it has a read
-   outstanding acknowledges it as in rule 3, uses the data of that read once
-   when it comes, does not keep it, and then sends a cleanup of the line.
+   outstanding answers an update as in rule 3 and leaves an invalidate or a
+   broadcast unanswered. It uses the data of that read once when it comes,
+   does not keep it, and then sends a cleanup of the line.
 5. An L1 sends its acknowledgments and cleanups on ``coh_ack_`` in the order
    of the events that caused them, and the network keeps that order for each
    L1.
-6. An L1 accepts coherence messages without waiting for any answer of the
-   slice.
+6. An L1 accepts coherence messages and line answers without waiting for any
+   answer of the slice, because an invalidation may wait for the cleanup
+   that follows a line answer.
 7. An L1 uses a ``tid`` for one outstanding request at a time.
 
 4.3 Cleanups
 ------------
 
-A cleanup removes one sharer of its line. If the line has a broadcast
-outstanding, the cleanup counts as the acknowledgment of its L1. If the line
-is being evicted by a multicast invalidate, it is dropped, because the L1
-acknowledges the invalidate too. A cleanup of a line that the slice does not
-hold is dropped. In every other case it removes one pointer that names its
-L1, if any, and decrements the count.
+A cleanup ends one copy of its line. While an invalidation of the line is
+pending (the multicast invalidate of a victim, or a broadcast), the cleanup
+counts as one of the answers that the invalidation waits for. An
+invalidation waits for as many cleanups as the line had sharers when it was
+sent, and an acknowledgment never counts for it. In every other case the
+cleanup removes one pointer that names its L1, if any, and decrements the
+count. A cleanup of a line that the slice does not hold is dropped. Under
+the rules of 4.2 this happens only after a core reset.
+
+An acknowledgment whose ``tid`` names no update that waits for it (an old
+epoch, or an entry that expects none) is accepted and dropped.
 
 5 External memory
 =================
@@ -349,8 +358,9 @@ reset. Acknowledgments and external read data of the old epoch that arrive
 after the sweep are accepted and dropped. APB accesses during the core reset
 and sweep complete at once with ``apb_slverr``.
 
-When ``presetn`` is low during the whole core reset, as at power-up, the
-epoch bit is set to 0 instead of flipping.
+When ``presetn`` is still low at the release of ``rst_n``, as at power-up,
+the epoch bit is set to 0 instead of flipping. At power-up ``rst_n`` must
+therefore be released before ``presetn``.
 
 6.2 APB reset
 -------------
