@@ -12,11 +12,14 @@ Memory-Cache Slice Design Review
 
 The plan of the slice was reviewed twice before design work, by working
 concrete cases through it and recomputing its budgets. The first review found
-R1 to R10, and a review of the corrected plan found C1 to C4. Every finding
-below was shown with a failing case, every fix is part of the Memory-Cache
-Slice Specification, and no requirement was relaxed. A finding is serious
-when data, order or progress can be lost or a target is missed by far, and
-moderate otherwise.
+R1 to R10, and a review of the corrected plan found C1 to C4. M1 and M2 are
+flaws of the port contract that the protocol models found before the bank
+and table RTL was written. Their fix makes cleanups the only answer to an
+invalidate or a broadcast, which replaces the acknowledgments named in the
+fixes of R1 and C3. Every finding below was shown with a failing case, every
+fix is part of the Memory-Cache Slice Specification, and no requirement was
+relaxed. A finding is serious when data, order or progress can be lost or a
+target is missed by far, and moderate otherwise.
 
 The findings, their fixes and the runs that cover them are given in the
 following table.
@@ -140,4 +143,32 @@ C4   serious  With the table full, a write   Entries are granted through    Pipe
               retire, which never happens.   oldest first.
               Two banks can claim one free
               entry in the same cycle.
+
+M1   serious  L1 A reads X as instructions   An L1 answers an invalidate or Message model run
+              and writes it. A evicts X      a broadcast only when it holds (``test=NAME``). Directed
+              before the broadcast reaches   the line, with a cleanup and   bench test that holds the
+              it, and its cleanup completes  never with an acknowledgment.  broadcast to A until A has
+              the write. A reads X again,    Acknowledgments answer updates read X again (``test=NAME``).
+              the old broadcast then         only.
+              arrives, and A acknowledges it
+              under the retired ``tid``. The
+              acknowledgment is counted for
+              a new transaction of that
+              entry, and A's new pointer
+              stays while A holds nothing,
+              so the next broadcast of X
+              waits forever.
+
+M2   serious  L1 B reads Y, and its answer   Every cleanup of a line under  Message model run
+              is held in the network. A's    invalidation counts as one     (``test=NAME``). Directed
+              miss takes Y as victim, B      answer of it, and an           bench test that holds B's line
+              acknowledges the invalidate    invalidation waits for as many answer across the eviction of
+              because its read is            cleanups as the line's count   Y, then reads and writes Y
+              outstanding, and Y is evicted. when it was sent.              from B (``test=NAME``).
+              B uses the answer once, sends
+              a cleanup, reads Y again and
+              is added. The old cleanup then
+              removes the new pointer, and a
+              write by B leaves B's copy
+              stale.
 ==== ======== ============================== ============================== ==============================

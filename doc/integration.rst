@@ -11,11 +11,12 @@ Memory-Cache Slice Integration Notes
 =======
 
 ``memcache`` is the memory-cache slice of one cluster, placed once in each
-cluster beside the cluster network interface. It is a flat hard block of
-about 52,000 standard cells and 24 SRAM macros in the ASAP7 PDK. The
-outline is a 3:2 rectangle, about 437 x 291 um, with its long side to the
-south. The cell count and outline are estimates until the first synthesis,
-and the hand-off views give the real figures.
+cluster beside the cluster network interface. It is a flat hard block in
+the ASAP7 PDK with 24 SRAM macros and, at its first placement, about 88,600
+standard cells besides taps and end caps, before the clock tree. The core is
+a 3:2 rectangle of 454.464 x 304.560 um with its long side to the south, and
+the die adds 2.16 um on each side. These are figures of the first synthesis
+and placement, and the hand-off views give the final ones.
 
 Two databases are handed over, the base for 820 MHz and the ECO database for
 850 MHz, and both revisions ship. The ports, transfers and
@@ -33,12 +34,12 @@ Edge   Abutted by                   Pins
 south  cluster network interface    all wide ports (``req_``, ``rsp_``,
                                     ``rsp_ack_``, ``coh_``, ``coh_ack_``,
                                     ``ext_req_``, ``ext_rsp_``), 1,216 pins
-                                    on the vertical layers
+                                    on M5
 west   cluster clock, reset and     ``clk``, ``pclk``, ``rst_n``,
        test distribution            ``presetn``, ``segment``, ``apb_``,
-                                    ``scan_``, ``test_mode``, 125 pins on the
-                                    horizontal layers, within 76 um of the
-                                    south-west corner
+                                    ``scan_``, ``test_mode``, 125 pins on M4
+                                    and M6, within 90 um of the south-west
+                                    corner
 north  any                          none, data macros reach the edge
 east   any                          none, data macros reach the edge
 ====== ============================ ==========================================
@@ -76,25 +77,34 @@ synchronizers, so they need no timing at the pin. Either may be asserted
 alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 
+When ``rst_n`` is asserted, the valid and ready outputs of every core port
+(``req_ready``, ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid``,
+``coh_ack_ready``, ``ext_req_valid`` and ``ext_rsp_ready``) fall at once,
+without waiting for a clock edge. A transfer that the neighbour has not
+completed by then is void, and the neighbours must accept a valid or ready
+that falls without a transfer at that moment.
+
 The power-up sequence is as follows.
 
 1. Assert ``rst_n`` and ``presetn``, hold ``test_mode`` and ``scan_en`` at 0,
    and drive ``segment``.
 2. Run both clocks with both resets asserted for at least four cycles of
-   each clock. Most registers take their reset at a clock edge, and
-   ``presetn`` reaches the core domain through a two-stage synchronizer.
-3. Release ``rst_n`` while ``presetn`` is still asserted, then release
-   ``presetn``. The epoch bit of the transaction numbers is set to 0 only
-   when ``presetn`` is low through the whole core reset.
+   each clock, because most registers take their reset at a clock edge.
+3. Release ``rst_n`` first, while ``presetn`` is still asserted, and then
+   release ``presetn``. The slice sets the epoch bit of its transaction
+   numbers to 0 only when the APB reset is still asserted at the release of
+   the core reset. Released in the other order, the epoch flips from its
+   unknown power-up value instead.
 4. Wait for ``req_ready``. The slice sweeps its tags after the release and
    accepts requests within 80 cycles, and STATUS bit 0 reads 1 from then on.
    APB accesses before that complete with ``apb_slverr``.
 
 A core reset alone loses the directory, the dirty lines and the transactions
 in flight. The slice relies on the L1 copies of its lines being dropped by
-the same reset (interface section 6.1). Copies held by the L1s of
-other clusters are dropped only if the chip's reset scheme does so, and the
-chip team must confirm that it does.
+the same reset (Memory-Cache Slice Interface Specification, section 6.1).
+Copies held by the L1s of other clusters are dropped only if the chip's reset
+scheme does so, and the chip team must confirm that it does. Section 10
+lists what else a core reset alone leaves to the chip.
 
 5 Static and test inputs
 ========================
@@ -106,8 +116,8 @@ change while the slice is out of reset.
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. In scan shift both are
 1, both clocks run at 100 MHz, and the 16 chains shift from
-``scan_in[15:0]`` to ``scan_out[15:0]``. Their length is given with the
-netlist.
+``scan_in[15:0]`` to ``scan_out[15:0]``. At the first placement the chains
+hold 1,699 to 1,700 flops each, and the netlist gives the final lengths.
 
 6 Supply and IR drop
 ====================
@@ -136,19 +146,38 @@ routed netlist.
 7 Port timing
 =============
 
-The block has no path from port to port. The share of each port's cycle
-that lies outside the block, and the driver and load assumed on each port,
-are given in the Memory-Cache Slice Specification, section 12.4. The
-neighbours must meet those budgets at both clocks, because they do not change
-with the ECO.
+Every input lands in a register and every output leaves from one. The only
+paths from port to port start at the reset pins: ``rst_n`` clears the valid
+and ready outputs of the core ports, and ``presetn`` clears ``apb_ready``.
+Both are asynchronous and are not part of any port budget. The share of each
+port's cycle that lies outside the block, and the driver and load assumed on
+each port, are given in the Memory-Cache Slice Specification, section 12.4.
+The neighbours must meet those budgets at both clocks, because they do not
+change with the ECO.
 
 8 Obligations of the neighbours
 ===============================
 
-The L1 caches must follow the rules of the Memory-Cache Slice Interface
-Specification, section 4.2, and the testbench models them by those rules.
-The external memory must keep the order and beat rules of section 5 of that
-document.
+The L1 caches of every cluster must follow the rules of the Memory-Cache
+Slice Interface Specification, section 4.2, and the testbench models them by
+those rules. Section 4.3 of that document gives how the slice counts their
+cleanups. The rules that changed after the protocol was model-checked are
+the following:
+
+- An L1 answers an invalidate or a broadcast only when it holds the line, by
+  dropping the line and sending a cleanup. It never acknowledges either of
+  them, and it acknowledges every update, held or not.
+- An L1 with a read outstanding for the line leaves an invalidate or a
+  broadcast unanswered, uses the read data once without keeping it, and then
+  sends a cleanup.
+- An L1 accepts coherence messages and line answers without waiting for any
+  answer of the slice, because an invalidation may wait for the cleanup that
+  follows a line answer.
+
+The network must keep the order of the acknowledgments and cleanups of each
+L1 on ``coh_ack_``. The external memory must keep the order and beat rules of
+section 5 of that document, and must send no read data that was not asked
+for.
 
 9 Hand-off views
 ================
@@ -171,3 +200,38 @@ ECO scripts for the 850 MHz database, the rounds applied to the base
 
 The SRAM macros have typical views only, so the slow and fast Liberty
 models of the block are estimates on all paths through a macro.
+
+10 Known limits
+===============
+
+The limits of the design that matter at the chip level are given in the
+following table.
+
+========================= ====================================================
+Limit                     Effect
+========================= ====================================================
+cleanups carry no epoch   A cleanup sent before a core reset that arrives
+                          after its line has been fetched again removes a
+                          sharer of the new copy, whose L1 then misses later
+                          updates. A core reset alone is safe only if the
+                          chip resets or drains the L1s of every cluster that
+                          shares the slice's lines.
+one refill at a time      Misses are refilled one after the other, and
+                          external commands leave one at a time, so the miss
+                          rate that the slice sustains falls with the latency
+                          of external memory.
+ingress order             The ingress stalls at its head while the queue of
+                          the addressed bank is full, which also stops
+                          requests to the other banks.
+one bank                  A stream of reads to one bank runs at about one
+                          read in three cycles.
+entries held by tokens    Each bank holds one entry in advance, so an idle
+                          bank keeps that entry from the busy ones.
+repeated misses           A line refilled for a parked request can be evicted
+                          again before that request replays, which then
+                          misses again. No livelock has been seen in
+                          simulation, and none is excluded by proof.
+typical macro views       The SRAM macros have typical timing views only, so
+                          every figure on a path through a macro is an
+                          estimate.
+========================= ====================================================

@@ -323,9 +323,11 @@ pending (the multicast invalidate of a victim, or a broadcast), the cleanup
 counts as one of the answers that the invalidation waits for. An
 invalidation waits for as many cleanups as the line had sharers when it was
 sent, and an acknowledgment never counts for it. In every other case the
-cleanup removes one pointer that names its L1, if any, and decrements the
-count. A cleanup of a line that the slice does not hold is dropped. Under
-the rules of 4.2 this happens only after a core reset.
+cleanup removes one pointer that names its L1 and decrements the count. On
+a line in broadcast mode it decrements the count alone. A cleanup of a line
+that the slice does not hold, or one that finds no pointer naming its L1 on
+a line in pointer mode, changes nothing. Under the rules of 4.2 these happen
+only after a core reset.
 
 An acknowledgment whose ``tid`` names no update that waits for it (an old
 epoch, or an entry that expects none) is accepted and dropped.

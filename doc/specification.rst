@@ -37,8 +37,8 @@ behind them.
 
 The slice answers the addresses whose bits [39:34] equal its static
 ``segment`` input. A segment is 16 GB, and the 64 segments cover the 1 TB
-space. The fields of an address are given in the following table, for the
-default of four banks.
+space. The fields of an address are given in the following table, for
+four banks.
 
 ======= ======= ===========================================================
 Bits    Field   Use
@@ -52,49 +52,54 @@ Bits    Field   Use
 [2:0]   byte    ignored by all commands
 ======= ======= ===========================================================
 
-The parameter ``BANKS`` (2 or 4, default 4) sets the number of banks. With
-two banks, bit [6] selects the bank and bits [13:7] the set. The macro count
-and the cache size do not change with it. Two banks sustain about 0.8
-requests per cycle. ``BANKS`` stays at 4 unless the first synthesis lands far
-from the cell estimate of section 12.7, in which case it is set to the value
-whose count comes nearest.
+The parameter ``BANKS`` (2 or 4) sets the number of banks. With two banks,
+bit [6] selects the bank and bits [13:7] the set, and each bank has eight
+data macros and four tag macros. The macro count and the cache size do not
+change with it. ``BANKS`` is 4, because two banks miss the throughput target
+(section 12.7).
 
 2 Units
 =======
 
 The RTL holds one module per file. SRAMs, clock gates and synchronizers are
 instantiated only through the wrappers ``data_sram``, ``tag_sram``,
-``clock_gate``, ``sync_2ff`` and ``reset_sync``. The units are given in the
-following table.
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. Port registers and skid
+stages are instances of ``skid_buffer``. The units are given in the following
+table.
 
 =================== ===========================================================
 Unit                Function
 =================== ===========================================================
-request_ingress     skid buffer of ``req_``, segment check, command decode,
-                    reservation lookup and steering into a two-entry queue per
-                    bank, one request per cycle, stalling only for a full
-                    queue of the addressed bank
-bank (x ``BANKS``)  tag-and-directory read and rewrite on every lookup,
-                    same-set bypass, hit and victim choice, directory update,
-                    data read, partial-write merge, refill and victim read,
-                    wait buffer, four-beat response FIFO
-transaction_table   eight entries for misses, dirty victims and writes waiting
-                    for acknowledgments, the entry arbiter, one 512-bit line
-                    buffer per entry
-coherence_sender    multicast updates and invalidates to the sharer pointers,
-                    broadcast invalidates, counting of acknowledgments and
-                    cleanups per entry
-reservation_table   16 LL/SC reservations, each a line address and a 32-bit
-                    key from one counter of the slice
-response_return     return mux of the banks, arbitration of the line and
-                    acknowledgment channels, output skid buffers
-external_port       line reads and write-backs on ``ext_req_``, refill beats
-                    from ``ext_rsp_`` into the entry's line buffer
+request_ingress     two-register skid of ``req_``, segment check, command
+                    decode, LL/SC lookup and update, steering into the queue
+                    of the addressed bank
+reservation_table   16 LL/SC reservations in age order, each a line address
+                    and a 32-bit key from one counter of the slice
+bank (x ``BANKS``)  request queue, cleanup register, tag-and-directory read
+                    and rewrite on every lookup, same-set bypass, hit and
+                    victim choice, directory update, data read, partial-write
+                    merge, refill and victim read, wait buffer, response and
+                    answer FIFOs
+transaction_table   eight entries for misses and for writes waiting for
+                    acknowledgments, the entry arbiter, the refill sequencer
+                    and the epoch bit
+coherence_sender    job FIFO, multicast updates and invalidates to the sharer
+                    pointers, broadcast invalidates, intake of ``coh_ack_``
+response_return     return mux of the banks onto the line channel, arbitration
+                    of the acknowledgment channel, output registers
+external_port       one 512-bit line buffer per entry, write-backs and line
+                    reads on ``ext_req_``, intake of ``ext_rsp_``
 apb_bridge          APB slave in the ``pclk`` domain, four-phase handshake
                     towards the registers
 control_registers   identification, status, error log and event counters, in
                     the ``clk`` domain
 =================== ===========================================================
+
+The ingress takes a request from its skid in the cycle after the transfer,
+decodes it, looks up and changes the reservation table, and steers it to its
+bank. An SC leaves the ingress as a write of four bytes or as a no-op that is
+answered as failed, and an LL carries its key to the bank in ``data[63:32]``.
+The ingress stalls at its head while the queue of the addressed bank is full.
 
 3 Directory and memories
 ========================
@@ -112,12 +117,12 @@ Field    Bits Meaning
 tag      20   address bits [33:14] of the line
 valid    1    the way holds a line
 dirty    1    the line differs from external memory
-code     1    the line is handled by broadcast (section 5.3)
-count    9    number of L1 copies, duplicates included
+code     1    the line is handled by broadcast (section 5.4)
+count    9    number of L1 copies, duplicates included, saturating at 511
 pointer  4x8  L1 numbers (``srcid``) of up to four sharers
 ======== ==== ================================================================
 
-The L1s report each eviction with a cleanup, which keeps the count exact. The
+The L1s end every copy with a cleanup, which keeps the count exact. The
 pointers are exact while the count is four or less and ``code`` is clear.
 The 64 bits are fully used, which is why the broadcast mode of an overflowed
 line shares the ``code`` bit with instruction lines rather than taking a
@@ -145,8 +150,8 @@ beat. A line occupies two consecutive rows of one macro, and a read enables
 one macro per beat. The data are read after the tag compare, when the hit way
 is known, which costs a cycle of latency but enables two data macros per
 line read instead of sixteen. The two tag macros of a bank hold the whole
-set's eight entries in one row each. A lookup reads and rewrites the full set
-in one access and compares all eight ways at once.
+set's eight entries in one row each. A lookup reads the full set in one
+access and compares all eight ways at once.
 
 Because there is no write mask, a partial write reads the 256-bit row and
 writes it back merged. The power-up contents of the macros are unknown, and
@@ -159,7 +164,30 @@ depend on them are estimates.
 4 Bank pipeline
 ===============
 
-4.1 Stages
+4.1 Queues and buffers
+----------------------
+
+Every bank has the queues and buffers given in the following table.
+
+================== ======== ===================================================
+Buffer             Depth    Holds
+================== ======== ===================================================
+request queue      2        requests from the ingress, in arrival order
+cleanup register   1        one cleanup from ``coh_ack_``
+wait buffer        4 slots  requests that found their line busy or had no
+                            entry, in arrival order
+response FIFO      4 beats  line beats for ``rsp_`` and victim beats for the
+                            external port
+answer FIFO        2        answers for ``rsp_ack_``
+================== ======== ===================================================
+
+B0 reserves room at issue, so that no lookup ever waits for a FIFO after it
+has started. A request that can return a line, or that can miss and read a
+dirty victim, reserves two beats of the response FIFO. A request answered on
+``rsp_ack_`` reserves one answer. What the lookup does not use is returned
+after the decision in B2.
+
+4.2 Stages
 ----------
 
 A lookup that starts at edge e reads its tag row at e and writes it back at
@@ -169,69 +197,107 @@ the following table.
 ===== ========================================================================
 Stage Work
 ===== ========================================================================
-B0    Issue. A refill or eviction from the transaction table wins over the
-      wait buffer, which wins over the queue. The issue mux drives the tag
-      macros' address, so the tag read is at the end of B0.
-B1    Tag row from the macros, or the pending row of the previous lookup when
-      the set matches. Tag compare, hit way, victim way and busy check
-      against the bank's copy of the live entries' lines, registered.
-B2    New directory row computed and registered. Data access 1 at its end
-      (beat 0 read, merge read, victim beat 0 read or refill beat 0 write).
-B3    Tag row write-back. Data access 2 (beat 1 read, merged row write,
-      victim beat 1 read or refill beat 1 write). Beat 0 from the macro into
-      B4.
-B4    Four-beat response FIFO at the foot of the bank channel.
+B0    Issue. A refill wins over a replay from the wait buffer, a replay over
+      the cleanup register, and the cleanup register over the queue. The
+      issue mux drives the tag macros' address, so the tag read is at the
+      end of B0.
+B1    Tag row from the macros, or the pending row of the lookup in B3 when
+      the set matches. Tag compare of the eight ways and hit way. In
+      parallel, the line is checked against the bank's copy of its live
+      entries (busy line, cleanup action, ways in use) and the victim is
+      chosen.
+B2    Every decision (hit, park, allocation, coherence work, cleanup) and the
+      new directory entry. Data access 1 at its end (beat 0 read, merge
+      read, victim beat 0 read or refill beat 0 write).
+B3    Tag write-back into the tag macro that holds the changed way. Data
+      access 2 (beat 1 read, merged row write, victim beat 1 read or refill
+      beat 1 write). Beat 0 into the response FIFO, and answers into the
+      answer FIFO.
+B4    Beat 1 into the response FIFO.
 ===== ========================================================================
 
-B0 issues a line read only when two beats of the FIFO are free, so that no
-beat is overwritten while ``rsp_ready`` is low.
+The data macros' address in B2 depends on registered state only, and the
+decision of B2 drives only their enables. A dirty victim is read by the miss
+lookup itself in its own two data slots. Its beats pass through the bank's
+response FIFO, marked as victim beats, to the external port.
 
-4.2 Issue rule and the same-set loop
+4.3 Issue rule and the same-set loop
 ------------------------------------
 
-A bank starts at most one lookup in any two cycles, and never reads its tags
-at the edge at which an earlier lookup writes them. After a lookup at e, the
-next one may read at e+2, or at e+4 and later. There is no slot common to all
-banks, and an uncontended request does not wait for one.
+A bank issues a lookup only if it issued none one or three cycles earlier.
+It therefore starts at most one lookup in any two cycles, and never reads its
+tags at the edge at which an earlier lookup writes them. After a lookup at e,
+the next one may read at e+2, or at e+4 and later. There is no slot common to
+all banks, and an uncontended request does not wait for one.
 
 A lookup two cycles behind another reads the row before the earlier lookup's
-write, which is stale if both are in the same set. B1 therefore takes the
-pending row of the previous lookup instead of the macro output when the sets
-match. The select of this bypass is a set match registered in B0, which adds
-a mux level to B1 and no compare. A lookup four cycles behind reads the
-written row. The macro's clock-to-output, the bypass mux, the 20-bit compare
-of eight ways and the hit-way select share B1, which makes this loop the
-critical path of the block (section 12.3).
+write, which is stale if both are in the same set. B1 therefore takes the row
+of the lookup in B3, with its new entry in place, instead of the macro output
+when the sets match. The select of this bypass is a set match registered in
+B0, with one registered bit per way for the way that takes the new entry, so
+it adds a mux level to B1 and no compare. A lookup four cycles behind reads
+the written row. The macro's clock-to-output, the bypass mux, the 20-bit
+compare of eight ways and the hit-way select share B1, which makes this loop
+the critical path of the block (section 12.3).
 
-4.3 Order of requests to one line
+4.4 Order of requests to one line
 ---------------------------------
 
 Requests to one line are performed in the order in which ``req_`` accepted
-them. Three rules keep that order inside a bank:
+them. The following rules keep that order inside a bank:
 
-1. B0 holds a request whose line equals that of the lookup in B1, because
-   that lookup may make the line busy after B0 has checked it.
-2. A lookup that finds its line busy in B1 goes to the bank's wait buffer. A
-   lookup that needs a transaction entry and has no grant, or that misses in
-   a set whose eight ways are all named by live entries, goes there too.
-   While the buffer holds a request for a line, every later request to that
-   line goes to the buffer behind it.
-3. Requests parked behind a busy line replay in arrival order when that
-   line's entry retires. Requests parked for an entry or a way replay when
-   any entry retires, oldest first.
+1. A lookup that finds its line busy in B1 parks in the wait buffer. A lookup
+   that needs a transaction entry and has none, or that misses in a set
+   whose eight ways are all named by live entries, parks there too. While the
+   buffer holds a request for a line, every later request to that line parks
+   behind it.
+2. B0 issues from the queue only while the wait buffer has room for the
+   lookup in B2 and for one more, so that a lookup that must park always
+   finds a slot.
+3. A replay is the oldest slot that may go (its wait is over, its FIFO room
+   of section 4.1 is free, and no older slot holds the same line). The
+   choice is registered one cycle ahead, which the issue rule makes safe.
+4. A replayed request keeps its slot until its lookup leaves B2. If it parks
+   again, it parks in that slot, so requests to one line stay in arrival
+   order.
+5. Requests parked behind a busy line wait for that line's entry to retire.
+   Requests parked for an entry wait for any grant, and requests parked for
+   a way wait for any entry of their set to retire.
 
 A line is busy while a live entry names it, either as the line being filled
-or written or as the victim being evicted. The bank stalls B0 only when its
-wait buffer is full. Refills and evictions have priority at B0. Entries
-therefore always make progress, and the waits behind them end.
+or written or as the victim being evicted. The bank stalls its queue only
+when the wait buffer is full. Refills have priority at B0, so entries always
+make progress and the waits behind them end.
 
-4.4 Victim choice
+The fix of design review case R3 also held a request at B0 whose line equals
+that of the lookup in B1. The issue rule makes that hold redundant, because
+B1 is empty whenever B0 issues. The busy check in B1 sees an entry allocated
+by the lookup two cycles ahead, and a slot that it parked in, so no separate
+hold is built.
+
+A request whose line is evicted again before it replays misses and fetches
+the line again. A line freshly refilled for a parked request can thus be
+taken as a victim before that request replays. Progress then rests on the
+replay order alone, and no proof covers it.
+
+4.5 Victim choice
 -----------------
 
 A miss takes an invalid way, else a way with no sharers, else the way with the
-fewest sharers. Ways named by a live entry are always skipped, because two
-refills into one way would lose a line. When all eight ways are live, the
-miss parks as in rule 2 of section 4.3.
+fewest sharers. Counts of four and more rank alike, so that the choice is a
+priority over six classes of ways that runs beside the compare. Ways named by
+a live entry are always skipped, because two refills into one way would lose
+a line. When all eight ways are live, the miss parks as in rule 1 of
+section 4.4.
+
+4.6 Response return
+-------------------
+
+The line channel takes the banks in turn and stays on one bank from beat 0
+to beat 1, so the two beats of a line leave back to back. The
+acknowledgment channel takes the banks and the transaction table in turn.
+Both leave through output skid registers. Victim beats do not enter the line
+channel and go to the external port instead.
 
 5 Protocol
 ==========
@@ -257,7 +323,7 @@ WRITE          Without sharers, merged, ``dirty`` set and  Write-allocate. The
                set, and each pointer gets an update, or    then written as a
                the line gets one broadcast invalidate when hit.
                ``code`` is set. Answered on ``rsp_ack_``
-               after the last acknowledgment.
+               after the last answer of the L1s.
 LL             The 32-bit word and the line's key on       As a read miss,
                ``rsp_ack_``. No sharer is added.           then as a hit.
 SC             With the line's key, as a WRITE of four     As a WRITE miss
@@ -265,10 +331,11 @@ SC             With the line's key, as a WRITE of four     As a WRITE miss
                answered with status 1.                     matches.
 ============== =========================================== ====================
 
-A miss parks in the wait buffer while its entry works. The entry invalidates
-the victim's sharers, reads a dirty victim into its line buffer and writes it
-back, reads the new line, refills it through B0 with two data writes, and
-retires. The victim way and the new line are both busy while the entry lives.
+A WRITE with no byte enabled is performed as a write and marks the line
+dirty. A miss parks in the wait buffer while its entry works. The entry
+invalidates the victim's sharers, writes a dirty victim back, reads the new
+line, refills it through B0 with two data writes, and retires. The victim and
+the new line are both busy while the entry lives.
 
 Requests with an error (segment mismatch or reserved command) and failed SCs
 go to their bank (``addr[7:6]``) as no-ops and are answered from there, so
@@ -282,32 +349,70 @@ A write or successful SC to a line with sharers is performed in the bank, and
 its entry sends one update for each pointer, the writer's included. A line
 with ``code`` set gets one broadcast invalidate instead. A victim with
 sharers is invalidated before its refill is written, by one invalidate to
-each pointer or by a broadcast when ``code`` is set. The messages, their
-destinations and the acknowledgments that each one expects are given in the
-Memory-Cache Slice Interface Specification, section 4.1.
+each pointer or by a broadcast when ``code`` is set. Invalidates and
+broadcasts carry ``coh_addr[5:3]`` at 0, and no data or byte enables. The
+messages and their destinations are given in the Memory-Cache Slice Interface
+Specification, section 4.1.
 
-An L1 acknowledges each update and invalidate addressed to it, and a
-broadcast only when it holds the line. A broadcast therefore waits for as
-many acknowledgments as the line's count. A cleanup that meets a pending
-broadcast of its line counts as the acknowledgment of its L1. After a
-broadcast the entry holds no sharers and ``code`` is cleared.
+The L1s answer the two kinds of message differently:
 
-Cleanups are matched against the live entries by line address first. The
-slice handles them as follows:
+- An update is answered by an acknowledgment from every destination, whether
+  it holds the line or not. The write waits for one acknowledgment per
+  pointer.
+- An invalidate or a broadcast is answered only by L1s that hold the line,
+  each with the cleanup of its copy, and never by an acknowledgment. The
+  invalidation waits for as many cleanups of the line as the line's count
+  when it was sent, and every cleanup of the line that arrives while it is
+  pending counts as one of them.
 
-- A pending broadcast of the line takes the cleanup as an acknowledgment.
-- A pending invalidation of the line as a victim by multicast drops it,
-  because the L1 acknowledges the invalidate as well.
-- Otherwise the cleanup is a bank operation that removes one pointer naming
-  its L1, if any, and decrements the count, saturating at 0. If the line is
-  busy, the cleanup waits in the wait buffer behind it like a request. If the
-  line is not in the cache, it is dropped.
+After a broadcast for a write the line holds no sharers and ``code`` is
+cleared. The acknowledgment count of an entry is fixed when the entry is
+granted, and acknowledgments are counted from the grant on, because they can
+arrive before the allocation has reached the table. An acknowledgment counts
+only for a live entry of the current epoch that sent updates. Any other is
+accepted and dropped.
 
-Acknowledgments and cleanups of one L1 arrive in order (interface rule 5), so
-the cleanup of a victim's copy always arrives before that L1's acknowledgment
-of the invalidate.
+5.3 Cleanups
+------------
 
-5.3 Cases settled before the RTL
+A cleanup never waits in the wait buffer. If a cleanup could park, a full
+wait buffer would hold it in the cleanup register, the cleanup would hold the
+``coh_ack_`` input behind it, and the acknowledgments that the parked
+requests wait for would never arrive. A cleanup therefore takes one lookup
+and is settled in B2 by the first rule of the following table that applies.
+The line is matched in B1 against the bank's own copy of its live entries,
+not in the table, so that an entry granted between the two cannot be missed.
+
+===== ======================================== ==============================
+Order Line of the cleanup                      Action
+===== ======================================== ==============================
+1     under invalidation, as the line of a     counted as one answer of that
+      write with a broadcast pending, or as a  invalidation
+      victim with an invalidate or broadcast
+      pending
+2     being fetched by a live miss             dropped
+3     held in the cache                        the pointer naming its L1 is
+                                               removed and the count
+                                               decremented, at once, also
+                                               while updates of a write are
+                                               pending (in broadcast mode
+                                               only the count)
+4     not held                                 dropped
+===== ======================================== ==============================
+
+A cleanup of a line being fetched can only end a copy of an earlier stay of
+the line, which its eviction has already counted. Row 3 may change the row
+while a write on the line waits for acknowledgments, because the updates
+were sent to the pointers of the allocation and each of those L1s
+acknowledges its update whether or not it still holds the line.
+
+With L1s that follow the Memory-Cache Slice Interface Specification, section
+4.2, a cleanup never meets an absent line, a line with no sharers, or a line
+in pointer mode without a pointer naming its L1, except after a core reset.
+A cleanup carries no ``tid`` and so no epoch. One sent before a core reset
+that arrives after its line has been fetched again changes the new row.
+
+5.4 Cases settled before the RTL
 --------------------------------
 
 Three cases of the second review of the plan changed the protocol. Each one
@@ -325,35 +430,94 @@ Updates to the writer (C2). If the writer were left out of the updates and
 changed its copy at its write, two L1s writing one shared line at the same
 time would each keep the word it wrote and end with different lines. The
 update is sent to each pointer, the writer's too, and an L1 changes its copy
-only when an update arrives (interface rule 2). All copies then follow the
-order of the slice.
+only when an update arrives. All copies then follow the order of the slice.
 
 Coherence message before the read data (C3). A read hit whose beats wait in
-B4 behind a low ``rsp_ready`` has already made its L1 a sharer. A later write
-to the line can then broadcast before the beats leave. The L1, which does not
-hold the line yet, stays silent, later installs the old line, and the write
-waits forever for its last acknowledgment. An L1 that receives a coherence
-message for a line with a read outstanding therefore acknowledges it as
-usual, uses the read data once without keeping the line, and then sends a
-cleanup (interface rule 4). That cleanup completes a pending broadcast as the
-L1's acknowledgment. Nothing else in the slice is special for this case.
+the response FIFO behind a low ``rsp_ready`` has already made its L1 a
+sharer. A later write to the line can send an update or an invalidation
+before the beats leave. The L1 acknowledges an update as usual and leaves an
+invalidate or a broadcast unanswered. It uses the read data once without
+keeping the line and then sends a cleanup, which a pending invalidation of
+the line counts as that L1's answer. Nothing else in the slice is special for
+this case.
 
 The fourth case (C4) concerns the transaction table and is given in section
 6.2.
 
-5.4 Protocol models
+5.5 Protocol models
 -------------------
 
-The protocol is checked by two Murphi models, each at the smallest size at
-which requests collide. The message model has one line, two L1s with
-evictions and cleanups, one slice and a table of two entries, and treats a
-message that a state does not expect as an error. The pipeline model follows
-one bank cycle by cycle, with one set, two ways, both tables and the wait
-buffer, and only the stalls and bypasses given in section 4. Both check
-ownership, data, order and deadlock.
+The protocol was checked by two Murphi models, each at the smallest size at
+which requests collide, before the bank and table RTL was written. The
+message model has two L1s with evictions and cleanups, two lines on one way,
+a table of two entries and external memory, and treats a message that a state
+does not expect as an error. The pipeline model follows one bank cycle by
+cycle, with one set, two ways, the queue, the wait buffer and the table, and
+only the stalls and bypasses of section 4. Their contents, what they leave
+out, their results and their counterexamples are given in the Memcache
+Protocol Model Results.
 
-6 Transaction table
-===================
+The message model found two flaws in the first port contract. An
+acknowledgment of a broadcast that reached a new copy after its write had
+retired was counted under a retired ``tid``, and a cleanup that followed an
+acknowledged invalidate removed a pointer added later. Both are fixed by the
+rule of section 5.2 that invalidations are answered by cleanups alone (design
+review cases M1 and M2).
+
+The models also needed the rules given in the following table. The right
+column says where the RTL differs from the model's simpler form.
+
+==== ================================================ =========================
+Rule Statement                                        In the RTL
+==== ================================================ =========================
+M3   A cleanup is counted by an invalidation of its   Cleanups never park
+     line as soon as that invalidation is pending,    (section 5.3). The model
+     ahead of the requests parked on the line.        parks a cleanup behind a
+     Otherwise it waits only for its line's entry to  busy line and counts it
+     retire.                                          when the line comes under
+                                                      invalidation.
+M4   A cleanup that meets an absent line, a line      As in the model. In
+     with no sharers, or a line in pointer mode with  broadcast mode the count
+     no pointer naming its L1 is dropped and leaves   is decremented, because
+     the count unchanged. This happens only after a   the pointers are not
+     core reset.                                      exact there.
+M5   The line answer of a performed read leaves       As in the model. Beats
+     without waiting for any entry, and an L1         reserve their FIFO room
+     accepts it without waiting for any coherence     at issue and never wait
+     message, because an invalidation may wait for    for the table.
+     the cleanup that follows it.
+P1   Victim choice skips every way that a live entry  As in the model.
+     names, including an invalid way that a miss is
+     filling. An entry of a write waiting for
+     acknowledgments names its way too.
+P2   The row held in B3 is the newest row of its      Every tag-reading lookup
+     set, whether or not its lookup parks.            writes back, parked ones
+                                                      included, but only into
+                                                      the tag macro of the
+                                                      changed way.
+P3   A replayed request keeps its wait-buffer slot    As in the model.
+     until its lookup leaves without parking, and
+     parks again in that slot.
+P4   The queue issues only when the wait buffer has   The check also counts
+     a free slot for its lookup.                      the lookup in B2, which
+                                                      may still park.
+P5   The victim line is busy from the miss lookup     The model clears the
+     to the refill's row write, and its entry         victim's sharers in the
+     records the victim line and its dirty bit.       row at the miss. The RTL
+                                                      leaves the victim's entry
+                                                      in the row until the
+                                                      refill overwrites it,
+                                                      which is safe because
+                                                      every lookup of the
+                                                      victim line parks or is
+                                                      settled by its entry.
+==== ================================================ =========================
+
+Each counterexample of the models becomes a directed bench test, and the
+design review lists the two contract flaws with the tests that cover them.
+
+6 Transaction table and external port
+=====================================
 
 6.1 Entries
 -----------
@@ -362,13 +526,16 @@ The table has eight entries. An entry is taken by a miss (with its victim's
 invalidation and write-back) and by a write or successful SC to a line with
 sharers. Writes to lines without sharers complete in the bank and take no
 entry. The ``tid`` of an entry on ``coh_`` and ``ext_`` is ``{epoch,
-entry[2:0]}`` (section 9.2). Each entry holds a 512-bit line buffer for the
-victim's data and then the refill. Each bank keeps a copy of the lines named
-by live entries for its busy check in B1.
+entry[2:0]}`` (section 9.2). Each bank keeps a copy of its own live entries
+(line, way, victim tag, and whether a broadcast is pending on the line or
+the victim) for the checks of B1.
 
-An entry retires when the acknowledgments that it waits for have been counted
-and, for a miss, when its refill has been written. Its retirement wakes the
-wait buffers as in rule 3 of section 4.3.
+An entry of a write retires when its acknowledgments have been counted and
+its answer has been taken by the table's single answer register. An entry of
+a miss retires when its refill has been written. Acknowledgments are sorted
+into one register per entry before they are counted. Retirements reach the
+banks as a registered vector of eight bits and wake the wait buffers as in
+rule 5 of section 4.4.
 
 6.2 Entry arbitration
 ---------------------
@@ -379,19 +546,55 @@ entry for its ``tid`` and its count of acknowledgments. A miss parked for a
 full table would wait for the retirement of an entry of its line, which does
 not exist. Two banks could also claim the same free entry in one cycle.
 
-Entries are therefore granted to the banks by one arbiter, which never gives
-one entry to two banks. It may grant one entry per cycle, or one per bank in
-a fixed order. Every lookup that needs an entry and has no grant parks in its
-bank's wait buffer, write hits with sharers included, and is woken by the
-retirement of any entry (rule 3 of section 4.3).
+One arbiter therefore grants entries ahead of need. It gives one free entry
+(a token) to one bank per cycle, taking the banks in turn, and a bank gets a
+new token only after its previous allocation has been taken by the table. A
+lookup that needs an entry uses its bank's token in B2 and posts its
+allocation. The table takes one allocation per cycle into a holding
+register, which also passes the coherence job to the coherence sender. A
+lookup that needs an entry while its bank holds no token parks, write hits
+with sharers included, and replays when a token arrives.
+
+6.3 Refill and external memory
+------------------------------
+
+The external port holds one 512-bit line buffer per entry, first for the
+dirty victim and then for the new line. Victim beats pass through one
+register onto the buffers' single write bus, and read data from ``ext_rsp_``
+has priority on that bus. One read port serves either the refill or the
+write-back beats, with the refill first.
+
+External commands leave one at a time. The command of a miss is ready when
+its victim's two beats are in the buffer, or at once for a clean victim. It
+sends the write-back (two beats) and then the line read. ``ext_rsp_`` lands in
+a register and is accepted in every cycle once the sweep has ended. A beat
+of the old epoch, or for an entry that expects no data, is dropped.
+
+One refill is in flight in the slice at a time. A miss entry is ready for its
+refill when its line is in its buffer and its victim's invalidation has
+counted all its answers. The table then offers the refill to the entry's
+bank, where it wins at B0, and the two beats are read from the buffer into
+one refill register shared by all banks.
+
+6.4 Coherence sender
+--------------------
+
+The sender holds a FIFO of eight jobs, one for each live entry at most. It
+sends one message per cycle through a skid register to ``coh_``: one for each
+pointer of the job, duplicates included, or one broadcast. The input skid of
+``coh_ack_`` passes acknowledgments to the table, which always accepts them,
+and cleanups to the cleanup register of the line's bank, which takes one at
+a time.
 
 7 Reservation table
 ===================
 
 The reservation table serves LL/SC. It has 16 entries, each with a line
-address and a 32-bit key. It is looked up and changed at the ingress, in the
-order in which requests are accepted. The outcome of an SC is decided there,
-and the request goes on to its bank as a write or as a no-op.
+address and a 32-bit key, kept in age order. It is looked up and changed at
+the ingress, in the order in which requests are accepted. A removal closes
+the gap, and a new reservation in a full table drops the oldest. Each entry
+compares the key of an SC itself. The outcome of an SC is decided there, and
+the request goes on to its bank as a write or as a no-op.
 
 Keys come from one 32-bit counter of the slice, which a core reset clears.
 The rules for LL, SC, WRITE and replacement are given in the Memory-Cache
@@ -426,7 +629,7 @@ pclk   10 ns      10 ns      10 ns    APB bridge, asynchronous to ``clk``
 ====== ========== ========== ======== =========================================
 
 The two clocks meet only in the bridge handshake, in the ``core_busy`` flag
-taken into ``pclk`` and in ``presetn`` taken into ``clk``, each through a
+taken into ``pclk`` and in the APB reset taken into ``clk``, each through a
 ``sync_2ff``.
 
 9.2 Resets
@@ -441,26 +644,33 @@ effect of each reset alone is given in the following table.
 ============== ===============================================================
 Reset alone    Effect
 ============== ===============================================================
-``rst_n``      Clears the tables, the key counter and the registers, sweeps
-               the tags and flips the epoch bit. Dirty lines and transactions
-               in flight are lost. No core port is ready until the sweep
-               ends, and APB accesses complete at once with ``apb_slverr``.
+``rst_n``      The valid and ready outputs of every core port fall at once,
+               without waiting for a clock edge, and stay low until the sweep
+               ends. The tables, the key counter and the registers are
+               cleared, the tags are swept and the epoch bit flips. Dirty
+               lines and transactions in flight are lost. APB accesses
+               complete at once with ``apb_slverr``.
 ``presetn``    Clears the bridge only. Registers and core traffic are not
                disturbed, and ``apb_ready`` is low while it is asserted.
 ============== ===============================================================
 
+The path from ``rst_n`` to those outputs is asynchronous and does not wait
+for the synchronizer's release (section 12.4).
+
 The sweep starts when the core reset is released. Each bank writes its 64
 tag rows invalid at one row per cycle, into both of its tag macros at once,
-and all banks sweep together. With the two cycles of the synchronizer, the
-sweep ends about 66 cycles after the release, inside the bound of 80 cycles
-that the Memory-Cache Slice Interface Specification gives in section 6.1.
+and all banks sweep together. With the two cycles of the synchronizer and
+the port enable register, the ports open about 67 cycles after the release,
+inside the bound of 80 cycles that the Memory-Cache Slice Interface
+Specification gives in section 6.1.
 
 The epoch bit is the top bit of the ``tid`` on ``coh_`` and ``ext_``. It flips
-at each core reset. Acknowledgments and read data sent for the old epoch by
-clusters that were not reset are accepted after the sweep and dropped.
-When ``presetn`` is also low through the whole core reset, as at power-up,
-the epoch is set to 0 instead. Cleanups carry no ``tid``. After a core reset
-the directory is empty, so an old cleanup finds no line and is dropped.
+in the cycle in which the synchronized core reset is released.
+Acknowledgments and read data sent for the old epoch by clusters that were
+not reset are accepted after the sweep and dropped. If the APB reset, as
+taken into ``clk``, is still asserted in that cycle, as at power-up, the
+epoch is set to 0 instead. ``rst_n`` must therefore be released before
+``presetn`` at power-up. Cleanups carry no ``tid`` (section 5.3).
 
 9.3 Modes
 ---------
@@ -477,10 +687,12 @@ shift  1         1           both clocks at 10 ns, 16 scan chains shifted
 Register groups with an enable are clocked through a ``clock_gate`` (ASAP7
 ICG cell), whose test enable is ``scan_en``, so that all flops shift in shift
 mode. The macros are enabled by their chip-enable pins and have ungated
-clocks. ``test_mode`` makes both reset synchronizers transparent, so
-the resets are driven straight from their pins during test. The 16 chains
-are stitched by location after a first placement and balanced in length.
-Their length is set by the register count of the first synthesis.
+clocks. ``test_mode`` makes both reset synchronizers transparent, so the
+resets are driven straight from their pins during test. The 16 chains are
+stitched by location after a first placement and balanced in length, at
+1,699 to 1,700 flops each in the first placement. The four flops of the two
+reset synchronizers have an asynchronous reset, for which ASAP7 has no scan
+flop, and stay off the chains.
 
 10 Floorplan
 ============
@@ -489,56 +701,65 @@ Their length is set by the register count of the first synthesis.
 ------------
 
 The outline is a 3:2 rectangle with its long side to the south, filled to 52%
-at the start. The area figures are given in the following table. The cell
-area is the estimate of 52,000 cells as placed at about 0.17 um2 each. The
-first synthesis sets the real figure, and the outline follows it.
+at the floorplan. The core follows from the cell area of the synthesized
+netlist, as given in the following table. The cell figure is that of the
+first synthesis at ``BANKS`` = 4, measured on the cells' layout views.
 
-====================== ============= =========================================
-Quantity               Area (um2)    Derivation
-====================== ============= =========================================
-data macros            44,688        16 x 33.25 x 84.0 um
-tag macros             12,449        8 x 33.25 x 46.8 um
-standard cells         about 9,000   estimate
-total                  66,137
-core at 52%            127,186       66,137 / 0.52
-core, 3:2              437 x 291 um  width = sqrt(1.5 x 127,186)
-====================== ============= =========================================
+====================== ================= =====================================
+Quantity               Area (um2)        Derivation
+====================== ================= =====================================
+data macros            44,688            16 x 33.25 x 84.0 um
+tag macros             12,449            8 x 33.25 x 46.8 um
+standard cells         14,223            first synthesis
+total                  71,360
+core at 52%            137,231           71,360 / 0.52
+core width             454.464 um        sqrt(1.5 x 137,231) = 453.7, raised
+                                         to four equal bank columns on the
+                                         0.216 um site grid
+core height            304.560 um        454.464 / 1.5 = 303.0, raised to the
+                                         2.16 um grid
+core                   138,412           51.6% filled at the floorplan
+====================== ================= =====================================
+
+Placement adds scan flops, taps, end caps and buffers. The first placement
+held about 17,900 um2 of cells, 54.2% of the core.
 
 10.2 Bank columns and channels
 ------------------------------
 
-The four banks stand side by side as north-south columns of 437 / 4 = 109.25
-um. Each bank has two macro columns facing a channel between them. The west
-column is mirrored so that its pins face east, and the east column is
-unmirrored, with its pins facing west. Two macro columns take 2 x 33.25 = 66.5
-um, which leaves 109.25 - 66.5 = 42.75 um between the macro faces for rows
-and the macro halos. Neighbouring banks stand back to back, with
-no row between their macros.
+The four banks stand side by side as north-south columns of 454.464 / 4 =
+113.616 um. Each bank has two macro columns facing a channel between them.
+The west column is mirrored so that its pins face east, and the east column
+is unmirrored, with its pins facing west. Two macro columns take 2 x 33.25 =
+66.5 um, which leaves 47.1 um between the macro faces for rows and the macro
+halos. Neighbouring banks stand back to back, with no row between their
+macros.
 
 From the north edge down, each macro column holds a data macro, a data macro
 and a tag macro, 84.0 + 84.0 + 46.8 = 214.8 um in all. The bank logic stays in
-its channel, with B0 and B1 between the two tag macros, and the B4 FIFO at the
-foot of the channel. The far data macros return their 256 bits down the
-channel, over at most 214.8 um, into that FIFO.
+its channel, with B0 and B1 between the two tag macros, and the response FIFO
+at the foot of the channel. The far data macros return their 256 bits down
+the channel, over at most 214.8 um, into that FIFO.
 
 The channels are sized by wiring, not by cell area. A bank's write data and
 address form one bus to its four data macros. At the foot of the channel,
 about 4 x 256 read-data wires, 256 write-data wires and the macro controls
 run north-south, about 1,300 in all. The vertical tracks are those of M3,
-M5 and M7 in the channel (1,187 + 890 + 668 = 2,745) and of M5 and M7 over the
+M5 and M7 in the channel (1,308 + 981 + 736 = 3,025) and of M5 and M7 over the
 two macro columns, whose obstructions stop at M4 (2 x (692 + 519) = 2,422).
-The routes therefore use about a quarter of the 5,167 vertical tracks of a
+The routes therefore use about a quarter of the 5,447 vertical tracks of a
 bank, before the power straps and vias.
 
 10.3 South band
 ---------------
 
-The band along the south edge is 291 - 214.8 = 76.2 um high and 437 um wide.
-It holds the ingress, the response return, the transaction and reservation
-tables, the coherence sender, the external port, the registers and bridge,
-and all port registers. The free area of the core is 127,167 - 57,137 =
-70,030 um2, of which 4 x 42.75 x 214.8 = 36,731 um2 is in the channels and
-437 x 76.2 = 33,299 um2 in the band. The estimated cells fill about 13% of it.
+The band along the south edge is 304.56 - 214.8 = 89.76 um high and 454.464 um
+wide. It holds the ingress, the response return, the transaction and
+reservation tables, the coherence sender, the external port, the registers
+and bridge, and all port registers. The free area of the core is 138,412 -
+57,137 = 81,275 um2, of which 4 x 47.116 x 214.8 = 40,482 um2 is in the
+channels and 454.464 x 89.76 = 40,793 um2 in the band. The cells of the first
+placement fill about 22% of it.
 
 10.4 Pins
 ---------
@@ -549,20 +770,20 @@ The pins are placed by edge as given in the following table.
 Edge   Pins   Ports
 ====== ====== ================================================================
 south  1,216  ``req_``, ``rsp_``, ``rsp_ack_``, ``coh_``, ``coh_ack_``,
-              ``ext_req_``, ``ext_rsp_``, on the vertical layers, in the pin
-              order of the cluster network interface
+              ``ext_req_``, ``ext_rsp_``, on M5, in the pin order of the
+              cluster network interface
 west   125    ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``segment``,
-              ``apb_``, ``scan_``, ``test_mode``, on the horizontal layers,
-              within the south band
+              ``apb_``, ``scan_``, ``test_mode``, on M4 and M6, within the
+              south band
 north  0
 east   0
 ====== ====== ================================================================
 
 The network interface abuts the south edge and carries all three networks.
 Its pin order is kept in the design as a separate file. The 1,216 south pins
-average one every 0.36 um, or one on every seventh M5 track, which lets the
-order fit along the edge in a single row of pins. The 125 west pins average
-one every 0.61 um over the 76.2 um of the band.
+are spread evenly over the core width at a step of 0.336 um, one on every
+seventh M5 track, in a single row. The 125 west pins average one every 0.70
+um over the 87.6 um of the band below the lowest macro's halo.
 
 10.5 Layers and power grid
 --------------------------
@@ -570,8 +791,8 @@ one every 0.61 um over the 76.2 um of the band.
 Signals route on M1 to M7. M8 (horizontal) and M9 (vertical) carry the VDD
 and VSS mesh over the whole block, with stacked vias down to the M1
 follow-pin rails of the rows. Over the macros, M5 straps join their M4
-supply stripes to the mesh. The block's supply pins are on M9. The pitch and width of the mesh are set by the IR-drop budget
-of section 12.5.
+supply stripes to the mesh. The block's supply pins are on M9. The pitch and
+width of the mesh are set by the IR-drop budget of section 12.5.
 
 11 Clocking
 ===========
@@ -626,8 +847,8 @@ Cycle Event
 2     bank queue, B0 issue, tag read at the end of the cycle
 3     B1 compare
 4     B2, beat 0 read at the end of the cycle
-5     B3, beat 0 from the macro down the channel into B4
-6     B4, return mux into the response register
+5     B3, beat 0 from the macro down the channel into the response FIFO
+6     return mux into the output register
 7     beat 0 on ``rsp_``
 ===== ========================================================================
 
@@ -645,6 +866,10 @@ why at most half of the requests can be line reads. Writes, LL and SC are
 answered on ``rsp_ack_`` and leave the line channel to the reads. The
 sustained workload of the testbench must measure at least 0.99 requests per
 cycle.
+
+A single bank reaches about one read in three cycles on a stream of reads,
+below its issue rate of one lookup in two cycles. Traffic aimed at one bank
+therefore runs at about a third of a request per cycle.
 
 12.3 One-cycle paths
 --------------------
@@ -678,10 +903,13 @@ view and are estimates.
 12.4 Ports
 ----------
 
-Inputs land in a register or skid buffer and outputs leave from registers,
-which leaves no path from port to port. The external delays of the
-specification's limits, and the share of the cycle left inside the block
-after the 35 ps of uncertainty, are given in the following table.
+Inputs land in a register or skid buffer, and outputs leave from registers.
+The valid and ready outputs of the core ports pass one gate with the core
+reset after their register (section 9.2), and ``apb_ready`` is cleared by the
+APB reset. These reset paths are asynchronous and are the only paths from
+port to port. The external delays of the specification's limits, and the
+share of the cycle left inside the block after the 35 ps of uncertainty, are
+given in the following table.
 
 ========================= ========== ================ ================
 Ports                     External   Inside, 820 MHz  Inside, 850 MHz
@@ -712,12 +940,48 @@ pins (Memory-Cache Slice Integration Notes, section 6).
 SLVT cells are at most 32% of the cells, and LVT cells are unrestricted.
 The ECO's Vt swaps stay within the same cap.
 
-12.7 Size
----------
+12.7 Size and bank count
+------------------------
 
-The estimate is 52,000 cells as placed, scan, clock tree and hold buffers
-included. The specification's limits set a ceiling of twice that. The first
-synthesis gives the real count, and ``BANKS`` is then set as in section 1.1.
+The estimate made before the RTL was 52,000 cells as placed, scan, clock
+tree and hold buffers included, and ``BANKS`` was to take the value whose
+first synthesis came nearest.
+The first synthesis at both values is given in the following table. Its
+figures come from the synthesis log at the slow corner, with a layout
+estimate, and the throughput from the sustained workload of the testbench.
+
+========================= ============ ============
+Figure                    BANKS = 4    BANKS = 2
+========================= ============ ============
+synthesized cells         83,700       57,100
+registers                 27,200       19,060
+cell area (um2)           14,223       9,758
+requests per cycle        meets 0.99   0.800
+========================= ============ ============
+
+Two banks come nearer the estimate but sustain only 0.800 requests per cycle
+against the 0.99 that the specification's limits require, because two banks
+offer at most one lookup per cycle and leave no room for bank conflicts,
+replays and refills. ``BANKS`` therefore stays at 4.
+
+The estimate fell short mainly in registers. The largest groups at
+``BANKS`` = 4 are given in the following table.
+
+============================ ========== ========================================
+Group                        Registers  Derivation
+============================ ========== ========================================
+response FIFOs               4,384      4 banks x 4 beats x 274 bits
+line buffers                 4,096      8 entries x 512 bits
+wait buffers                 2,208      4 banks x 4 slots, request and wait state
+B2 rows                      2,048      4 banks x 8 ways x 64 bits
+copies of the live entries   1,984      4 banks x 8 entries x 62 bits
+============================ ========== ========================================
+
+The first placement at ``BANKS`` = 4 held 100,192 instances, of which 11,626
+are taps and end caps, so 88,566 cells before the clock tree and hold
+buffers. The specification's limits set a ceiling of twice the estimate.
+These figures are those of the first synthesis and placement, as recorded
+with those runs, and they will move with the RTL and the flow.
 
 13 Clock-raise ECO
 ==================
@@ -733,8 +997,8 @@ tree structure are frozen. Clock buffers may be resized. Each ECO round is a
 script on the routed base database that resizes, swaps the Vt of, inserts or
 moves standard cells, and each round is proved equivalent to the frozen RTL.
 The instances changed or added over all rounds stay within 4% of the base
-count (about 2,080 at the estimate of 52,000), and SLVT stays within its cap.
-The frozen RTL and scripts are not edited, and the base rebuilds unchanged.
-An RTL or test change that an ECO needs is a patch applied to a copy. The ECO
-database has a separate sign-off configuration with the same limits, a list
-of what is frozen and the 850 MHz clock target.
+count, about 4,000 at the 100,192 instances of the first placement, and SLVT
+stays within its cap. The frozen RTL and scripts are not edited, and the base
+rebuilds unchanged. An RTL or test change that an ECO needs is a patch
+applied to a copy. The ECO database has a separate sign-off configuration
+with the same limits, a list of what is frozen and the 850 MHz clock target.
