@@ -1,0 +1,82 @@
+# ==============================================================================
+#  settings.tcl    layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Every stage
+# ------------------------------------------------------------------------------
+set design_top           memcache
+set platform_dir         $::env(FLOW_HOME)/platforms/asap7
+set flow_threads         8
+set sdc_file             constraints/memcache.func.sdc
+set site_name            asap7sc7p5t
+set vt_flavours          {L R}
+set signal_layers        M1-M7
+set clock_layers         M4-M7
+
+# The constraints time scan_en as an input here, so that shift paths get
+# their hold repair; sign-off holds it by case analysis.
+set free_scan_enable     1
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+# Core from the synthesized cells and macros at 52% density, 3:2, long side
+# south. Sizes snap to 2.16 um in y (8 rows, 45 M4 tracks) so that macros flush
+# with the north edge sit on the M4 pin grid, and to 0.216 um in x per bank.
+set core_utilization     0.52
+set utilization_margin   0.02
+set core_aspect          1.5
+set core_margin          2.16
+set grid_y               2.16
+set grid_x               0.216
+set bank_count           4
+set macro_halo           2.16
+set tap_distance         25
+set short_row_width      14.0
+
+# Macro columns from north to south; the west column of a bank is mirrored.
+set west_column          {data0 data1 tag0}
+set east_column          {data2 data3 tag1}
+set data_master          fakeram7_256x256
+set tag_master           fakeram7_64x256
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+set pin_order_file       flow/pin_order.txt
+set south_pin_layers     {M5 M7}
+set west_pin_layers      {M4 M6}
+set west_pins            {clk pclk rst_n presetn segment* test_mode scan_en scan_in* scan_out* apb_*}
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+set rail_width           0.018
+set rail_strap_width     0.544
+set rail_strap_offset    10.8
+set mesh_width           1.2
+set mesh_pitch           21.6
+set mesh_offset          5.4
+set macro_strap_width    0.12
+set macro_strap_pitch    5.4
+set stack_cut_pitch      0.078
+set upper_cut_pitch      0.114
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+set scan_chains          16
+set scan_band_height     5.4
+set scan_exclude_ends    {*sync*}
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+set place_density        0.62
+set place_seed           1
+set routing_adjustment   0.25
+
+# Setup repair aims 40 ps past zero, which the clock tree and the routed
+# wires will take back.
+set setup_margin         40

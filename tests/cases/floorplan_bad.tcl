@@ -1,0 +1,42 @@
+# ==============================================================================
+#  floorplan_bad.tcl    floorplan faults the check must find
+# ==============================================================================
+# Sourced into the placed design by the floorplan check, which must then fail
+# on the orientation of one macro, the order of two south pins and a chain.
+
+set block [ord::get_db_block]
+
+# West column macro turned to face west
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# req_valid and req_ready change places
+set first  [lindex [[$block findBTerm req_valid] getBPins] 0]
+set second [lindex [[$block findBTerm req_ready] getBPins] 0]
+set first_box  [lindex [$first getBoxes] 0]
+set second_box [lindex [$second getBoxes] 0]
+set layer [$first_box getTechLayer]
+set first_rect  [list [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]]
+set second_rect [list [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]]
+odb::dbBPin_destroy $first
+odb::dbBPin_destroy $second
+set first  [odb::dbBPin_create [$block findBTerm req_valid]]
+set second [odb::dbBPin_create [$block findBTerm req_ready]]
+odb::dbBox_create $first  $layer {*}$second_rect
+odb::dbBox_create $second $layer {*}$first_rect
+$first  setPlacementStatus PLACED
+$second setPlacementStatus PLACED
+
+# One scan flop taken off its chain
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
