@@ -60,6 +60,7 @@ module control_registers (
 
   logic [31:0]       counter   [COUNTERS];
   logic [2:0]        increment [COUNTERS];
+  logic [2:0]        increment_held [COUNTERS];
   logic [COUNTERS-1:0] counter_write;
 
   logic              log_valid;
@@ -198,15 +199,25 @@ module control_registers (
   assign increment[5] = inc_write_backs;
   assign increment[6] = inc_errors;
 
-  // A write wins over the events of its own cycle.
+  // The event counts come from every unit of the slice, so they are
+  // registered here first and the adders see them one cycle late. A write
+  // wins over the events that reach the adder in its own cycle.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        increment_held[index] <= 3'd0;
+      end else begin
+        increment_held[index] <= increment[index];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         counter[index] <= 32'd0;
       end else if (counter_write[index]) begin
         counter[index] <= bridge_wdata;
       end else begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        counter[index] <= counter[index] + 32'(increment_held[index]);
       end
     end
   end
