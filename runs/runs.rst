@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   runs.rst : table of layout runs of memcache
+   ===========================================================================
+
+==============
+Memcache Runs
+==============
+
+Each row is one run of the flow on the RTL of the commit named. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and
+35 ps setup uncertainty, before the clock tree unless the stage says
+otherwise. Every figure that rests on the macros' typical-only timing views
+is an estimate. The records of the runs that decided something follow the
+table.
+
+The runs are given in the following table.
+
+===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
+Run   RTL      Stage        WNS (ps) TNS (ps) Hold     Overflow  DRC   Cells    Record
+===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
+A0    0c810b5  placement    -61.6    -95.5    n/a      n/a       n/a   100,192  `001 <001_first_placement.rst>`_
+A     0c810b5  placement    -13.2    -36.1    +13.8    n/a       n/a   100,192  `001 <001_first_placement.rst>`_
+B     work     placement    +31.6    0.0      +22.7    n/a       n/a   101,255  `001 <001_first_placement.rst>`_
+===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
+
+Cells are placed standard cells without the 11,626 taps and end caps. Hold
+before the clock tree is with ideal clocks. Overflow and DRC count are
+figures of routing, which these runs did not reach.
