@@ -1,0 +1,1396 @@
+// ============================================================================
+// memcache_tb.sv : self-checking testbench of the memory-cache slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module memcache_tb;
+
+  import memcache_model_pkg::*;
+  import memcache_tb_pkg::*;
+
+  localparam bit [5:0] SEGMENT = 6'h2B;
+  localparam real      PCLK_PERIOD_NS = 10.0;
+
+  // register offsets
+  localparam bit [11:0] REG_ID            = 12'h000;
+  localparam bit [11:0] REG_STATUS        = 12'h004;
+  localparam bit [11:0] REG_ERROR_ADDR_LO = 12'h008;
+  localparam bit [11:0] REG_ERROR_ADDR_HI = 12'h00C;
+  localparam bit [11:0] REG_READ_HITS     = 12'h010;
+  localparam bit [11:0] REG_READ_MISSES   = 12'h014;
+  localparam bit [11:0] REG_WRITES        = 12'h018;
+  localparam bit [11:0] REG_SC_FAILS      = 12'h01C;
+  localparam bit [11:0] REG_BROADCASTS    = 12'h020;
+  localparam bit [11:0] REG_WRITE_BACKS   = 12'h024;
+  localparam bit [11:0] REG_ERRORS        = 12'h028;
+
+  // ==========================================================================
+  // Clocks, resets and pins
+  // ==========================================================================
+
+  real          period_ns;
+  string        test;
+  int unsigned  seed;
+  longint       timeout_cycles;
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+
+  logic         req_valid;
+  logic         req_ready;
+  logic [39:0]  req_addr;
+  logic [63:0]  req_data;
+  logic [7:0]   req_be;
+  logic [2:0]   req_cmd;
+  logic [7:0]   req_srcid;
+  logic [3:0]   req_tid;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [255:0] rsp_data;
+  logic         rsp_last;
+  logic [7:0]   rsp_srcid;
+  logic [3:0]   rsp_tid;
+  logic         rsp_error;
+  logic         rsp_ack_valid;
+  logic         rsp_ack_ready;
+  logic [63:0]  rsp_ack_data;
+  logic [7:0]   rsp_ack_srcid;
+  logic [3:0]   rsp_ack_tid;
+  logic [1:0]   rsp_ack_status;
+  logic         coh_valid;
+  logic         coh_ready;
+  logic [1:0]   coh_kind;
+  logic [7:0]   coh_dest;
+  logic [39:3]  coh_addr;
+  logic [63:0]  coh_data;
+  logic [7:0]   coh_be;
+  logic [3:0]   coh_tid;
+  logic         coh_ack_valid;
+  logic         coh_ack_ready;
+  logic         coh_ack_kind;
+  logic [3:0]   coh_ack_tid;
+  logic [7:0]   coh_ack_srcid;
+  logic [39:6]  coh_ack_addr;
+  logic         ext_req_valid;
+  logic         ext_req_ready;
+  logic         ext_req_write;
+  logic [39:6]  ext_req_addr;
+  logic [255:0] ext_req_data;
+  logic         ext_req_last;
+  logic [3:0]   ext_req_tid;
+  logic         ext_rsp_valid;
+  logic         ext_rsp_ready;
+  logic [255:0] ext_rsp_data;
+  logic         ext_rsp_last;
+  logic [3:0]   ext_rsp_tid;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [11:0]  apb_addr;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+  logic [15:0]  scan_out;
+
+  memcache_env env;
+
+  initial begin
+    period_ns = 1.2195;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.2195;
+    if (!$value$plusargs("test=%s", test))
+      test = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
+      timeout_cycles = 150000;
+    void'($urandom(seed));
+    env = new(SEGMENT);
+    env.verbose = $test$plusargs("verbose");
+  end
+
+  initial begin
+    clk = 1'b0;
+    #(0.1);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(0.37);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  memcache dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .segment        (SEGMENT),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_data       (req_data),
+    .req_be         (req_be),
+    .req_cmd        (req_cmd),
+    .req_srcid      (req_srcid),
+    .req_tid        (req_tid),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_last       (rsp_last),
+    .rsp_srcid      (rsp_srcid),
+    .rsp_tid        (rsp_tid),
+    .rsp_error      (rsp_error),
+    .rsp_ack_valid  (rsp_ack_valid),
+    .rsp_ack_ready  (rsp_ack_ready),
+    .rsp_ack_data   (rsp_ack_data),
+    .rsp_ack_srcid  (rsp_ack_srcid),
+    .rsp_ack_tid    (rsp_ack_tid),
+    .rsp_ack_status (rsp_ack_status),
+    .coh_valid      (coh_valid),
+    .coh_ready      (coh_ready),
+    .coh_kind       (coh_kind),
+    .coh_dest       (coh_dest),
+    .coh_addr       (coh_addr),
+    .coh_data       (coh_data),
+    .coh_be         (coh_be),
+    .coh_tid        (coh_tid),
+    .coh_ack_valid  (coh_ack_valid),
+    .coh_ack_ready  (coh_ack_ready),
+    .coh_ack_kind   (coh_ack_kind),
+    .coh_ack_tid    (coh_ack_tid),
+    .coh_ack_srcid  (coh_ack_srcid),
+    .coh_ack_addr   (coh_ack_addr),
+    .ext_req_valid  (ext_req_valid),
+    .ext_req_ready  (ext_req_ready),
+    .ext_req_write  (ext_req_write),
+    .ext_req_addr   (ext_req_addr),
+    .ext_req_data   (ext_req_data),
+    .ext_req_last   (ext_req_last),
+    .ext_req_tid    (ext_req_tid),
+    .ext_rsp_valid  (ext_rsp_valid),
+    .ext_rsp_ready  (ext_rsp_ready),
+    .ext_rsp_data   (ext_rsp_data),
+    .ext_rsp_last   (ext_rsp_last),
+    .ext_rsp_tid    (ext_rsp_tid),
+    .apb_sel        (apb_sel),
+    .apb_enable     (apb_enable),
+    .apb_write      (apb_write),
+    .apb_addr       (apb_addr),
+    .apb_wdata      (apb_wdata),
+    .apb_rdata      (apb_rdata),
+    .apb_ready      (apb_ready),
+    .apb_slverr     (apb_slverr)
+  );
+
+  // ==========================================================================
+  // Core ports: sample at the edge, drive after it
+  // ==========================================================================
+
+  initial begin
+    req_valid     = 1'b0;
+    req_addr      = '0;
+    req_data      = '0;
+    req_be        = '0;
+    req_cmd       = '0;
+    req_srcid     = '0;
+    req_tid       = '0;
+    rsp_ready     = 1'b0;
+    rsp_ack_ready = 1'b0;
+    coh_ready     = 1'b0;
+    coh_ack_valid = 1'b0;
+    coh_ack_kind  = 1'b0;
+    coh_ack_tid   = '0;
+    coh_ack_srcid = '0;
+    coh_ack_addr  = '0;
+    ext_req_ready = 1'b0;
+    ext_rsp_valid = 1'b0;
+    ext_rsp_data  = '0;
+    ext_rsp_last  = 1'b0;
+    ext_rsp_tid   = '0;
+  end
+
+  // The clock-edge process draws its own random numbers, so it is seeded
+  // too; the seed of the test process does not reach it in every simulator.
+  bit edge_seeded = 0;
+
+  always @(posedge clk) begin
+    if (!edge_seeded) begin
+      void'($urandom(seed ^ 32'h5EED_0001));
+      edge_seeded = 1;
+    end
+    if (env != null) begin
+      env.rst_n          = rst_n;
+      env.req_ready      = req_ready;
+      env.rsp_valid      = rsp_valid;
+      env.rsp_data       = rsp_data;
+      env.rsp_last       = rsp_last;
+      env.rsp_srcid      = rsp_srcid;
+      env.rsp_tid        = rsp_tid;
+      env.rsp_error      = rsp_error;
+      env.rsp_ack_valid  = rsp_ack_valid;
+      env.rsp_ack_data   = rsp_ack_data;
+      env.rsp_ack_srcid  = rsp_ack_srcid;
+      env.rsp_ack_tid    = rsp_ack_tid;
+      env.rsp_ack_status = rsp_ack_status;
+      env.coh_valid      = coh_valid;
+      env.coh_kind       = coh_kind;
+      env.coh_dest       = coh_dest;
+      env.coh_addr       = coh_addr;
+      env.coh_data       = coh_data;
+      env.coh_be         = coh_be;
+      env.coh_tid        = coh_tid;
+      env.coh_ack_ready  = coh_ack_ready;
+      env.ext_req_valid  = ext_req_valid;
+      env.ext_req_write  = ext_req_write;
+      env.ext_req_addr   = ext_req_addr;
+      env.ext_req_data   = ext_req_data;
+      env.ext_req_last   = ext_req_last;
+      env.ext_req_tid    = ext_req_tid;
+      env.ext_rsp_ready  = ext_rsp_ready;
+      env.step();
+      req_valid     <= env.drive_req_valid;
+      req_addr      <= env.drive_req_addr;
+      req_data      <= env.drive_req_data;
+      req_be        <= env.drive_req_be;
+      req_cmd       <= env.drive_req_cmd;
+      req_srcid     <= env.drive_req_srcid;
+      req_tid       <= env.drive_req_tid;
+      rsp_ready     <= env.drive_rsp_ready;
+      rsp_ack_ready <= env.drive_rsp_ack_ready;
+      coh_ready     <= env.drive_coh_ready;
+      coh_ack_valid <= env.drive_coh_ack_valid;
+      coh_ack_kind  <= env.drive_coh_ack_kind;
+      coh_ack_tid   <= env.drive_coh_ack_tid;
+      coh_ack_srcid <= env.drive_coh_ack_srcid;
+      coh_ack_addr  <= env.drive_coh_ack_addr;
+      ext_req_ready <= env.drive_ext_req_ready;
+      ext_rsp_valid <= env.drive_ext_rsp_valid;
+      ext_rsp_data  <= env.drive_ext_rsp_data;
+      ext_rsp_last  <= env.drive_ext_rsp_last;
+      ext_rsp_tid   <= env.drive_ext_rsp_tid;
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  bit  apb_busy;
+  bit  presetn_released;
+  int  presetn_low_edges;
+
+  initial begin
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+    apb_write  = 1'b0;
+    apb_addr   = '0;
+    apb_wdata  = '0;
+    apb_busy   = 0;
+    presetn_released  = 0;
+    presetn_low_edges = 0;
+  end
+
+  // apb_ready stays low while the bridge is in reset; at power-up the
+  // synchronizer takes its reset at a clock edge, so the check starts later
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      presetn_low_edges++;
+      if (presetn_low_edges >= (presetn_released ? 2 : 4) && apb_ready !== 1'b0)
+        env.fail("apb_ready is not low during the APB reset");
+    end
+    else begin
+      presetn_low_edges = 0;
+      presetn_released = 1;
+    end
+  end
+
+  // One access, driven at the falling edge of pclk. With start_now the
+  // setup phase starts at once, which the reset tests use for the first
+  // cycle after a reset.
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output int wait_cycles,
+                            input bit start_now = 0);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1;
+    if (!start_now)
+      @(negedge pclk);
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = write;
+    apb_addr   = address;
+    apb_wdata  = wdata;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge pclk);
+      wait_cycles++;
+    end while (apb_ready !== 1'b1 && wait_cycles < 400 && presetn === 1'b1);
+    rdata  = apb_rdata;
+    slverr = apb_slverr;
+    if (apb_ready !== 1'b1 && presetn === 1'b1)
+      env.fail($sformatf("APB access to %h did not complete", address));
+    else if (presetn === 1'b1 && $isunknown({apb_rdata, apb_slverr}))
+      env.fail($sformatf("APB access to %h completed with unknown data", address));
+    @(negedge pclk);
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata);
+    bit slverr;
+    int wait_cycles;
+    apb_access(0, address, 0, rdata, slverr, wait_cycles);
+    if (slverr)
+      env.fail($sformatf("APB read of %h failed", address));
+  endtask
+
+  task automatic apb_write_register(input bit [11:0] address, input bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit        slverr;
+    int        wait_cycles;
+    apb_access(1, address, wdata, rdata, slverr, wait_cycles);
+    if (slverr)
+      env.fail($sformatf("APB write of %h failed", address));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      env.fail($sformatf("register %s reads %h, expected %h", name, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  bit [31:0] offset_writes;
+  bit [31:0] offset_sc_fails;
+  bit [31:0] offset_errors;
+  bit [31:0] offset_broadcasts;
+  bit [31:0] offset_write_backs;
+  int        reads_base;
+
+  task automatic clear_offsets();
+    offset_writes      = 0;
+    offset_sc_fails    = 0;
+    offset_errors      = 0;
+    offset_broadcasts  = 0;
+    offset_write_backs = 0;
+    reads_base         = 0;
+  endtask
+
+  // Counters are read only once traffic has drained.
+  task automatic check_counters();
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] status;
+    apb_expect(REG_WRITES, env.model.writes_performed + offset_writes, "WRITES");
+    apb_expect(REG_SC_FAILS, env.model.sc_fails + offset_sc_fails, "SC_FAILS");
+    apb_expect(REG_ERRORS, env.model.errors + offset_errors, "ERRORS");
+    apb_expect(REG_BROADCASTS, env.broadcasts_since_reset + offset_broadcasts, "BROADCASTS");
+    apb_expect(REG_WRITE_BACKS, env.write_backs_since_reset + offset_write_backs, "WRITE_BACKS");
+    apb_read(REG_READ_HITS, hits);
+    apb_read(REG_READ_MISSES, misses);
+    if (hits + misses < env.model.line_reads - reads_base || hits + misses > 2 * env.model.line_reads)
+      env.fail($sformatf("READ_HITS %0d and READ_MISSES %0d do not account for %0d line reads",
+                         hits, misses, env.model.line_reads));
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      env.fail("STATUS shows the sweep not done");
+    if (status[11:8] !== 4'd0)
+      env.fail($sformatf("STATUS shows %0d live transactions with no traffic", status[11:8]));
+    if (status[20:16] !== 5'(env.model.reservations_in_use()))
+      env.fail($sformatf("STATUS shows %0d reservations, expected %0d", status[20:16],
+                         env.model.reservations_in_use()));
+  endtask
+
+  // The table may keep an entry free while a request waits for a grant, so
+  // only an overflow is an error here.
+  task automatic show_live_entries(string where);
+    bit [31:0] status;
+    apb_read(REG_STATUS, status);
+    $display("%s: STATUS shows %0d live transactions", where, status[11:8]);
+    if (status[11:8] > 4'd8)
+      env.fail($sformatf("STATUS shows %0d live transactions", status[11:8]));
+  endtask
+
+  task automatic check_registers_basic();
+    bit [31:0] value;
+    bit        slverr;
+    int        wait_cycles;
+    apb_expect(REG_ID, 32'h4D43_0001, "ID");
+
+    // unknown offsets fail and keep nothing
+    apb_access(1, 12'h02C, 32'hFFFF_FFFF, value, slverr, wait_cycles);
+    if (!slverr)
+      env.fail("write to offset 02C completed without apb_slverr");
+    apb_access(0, 12'h02C, 0, value, slverr, wait_cycles);
+    if (!slverr)
+      env.fail("read of offset 02C completed without apb_slverr");
+    apb_access(0, 12'hFFC, 0, value, slverr, wait_cycles);
+    if (!slverr)
+      env.fail("read of offset FFC completed without apb_slverr");
+
+    // a counter takes the written value
+    apb_write_register(REG_READ_HITS, 32'h1234_5678);
+    apb_expect(REG_READ_HITS, 32'h1234_5678, "READ_HITS");
+    apb_write_register(REG_READ_HITS, 32'h0);
+    apb_write_register(REG_READ_MISSES, 32'h0);
+    reads_base = env.model.line_reads;
+    // SC_FAILS wraps during the LL/SC tests
+    apb_write_register(REG_SC_FAILS, 32'hFFFF_FFFE);
+    offset_sc_fails = 32'hFFFF_FFFE - env.model.sc_fails;
+  endtask
+
+  // ==========================================================================
+  // Helpers for the tests
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic post(input int l1, input bit [2:0] command, input bit [39:0] address,
+                      input bit [63:0] data, input bit [7:0] be, output int id);
+    int waited = 0;
+    if (command == CMD_READ || command == CMD_READ_INS)
+      env.evict(l1, address[39:6]);
+    id = env.issue(l1, command, address, data, be);
+    while (id == 0 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+      id = env.issue(l1, command, address, data, be);
+    end
+    if (id == 0)
+      env.fail($sformatf("L1 %0d could not issue command %0d to %h", l1, command, address));
+  endtask
+
+  // Keep a few requests queued at the port, and fail if the port stalls.
+  task automatic wait_queue(int depth, int limit = 5000);
+    int waited = 0;
+    while (env.queue.size() > depth && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      env.fail($sformatf("request port stalled for %0d cycles", limit));
+  endtask
+
+  task automatic wait_answer(int id, int limit = 5000);
+    int waited = 0;
+    while (!env.answered(id) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!env.answered(id))
+      env.fail($sformatf("request %0d not answered within %0d cycles", id, limit));
+  endtask
+
+  task automatic do_request(input int l1, input bit [2:0] command, input bit [39:0] address,
+                            input bit [63:0] data = 0, input bit [7:0] be = 8'hFF);
+    int id;
+    post(l1, command, address, data, be, id);
+    wait_answer(id);
+  endtask
+
+  // An L1 that holds the line evicts it first, as it may read only lines
+  // that it does not hold.
+  task automatic read_line(int l1, bit [39:0] address);
+    env.evict(l1, address[39:6]);
+    do_request(l1, CMD_READ, address);
+  endtask
+
+  task automatic write_word(int l1, bit [39:0] address, bit [63:0] data, bit [7:0] be = 8'hFF);
+    do_request(l1, CMD_WRITE, address, data, be);
+  endtask
+
+  // Wait until nothing is open, give the slice time for the last cleanups,
+  // then compare every copy with memory.
+  task automatic drain(int limit = 15000);
+    int waited = 0;
+    bit quiet = 0;
+    env.traffic = 0;
+    while (!quiet && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (env.idle()) begin
+        int calm = 0;
+        while (calm < 40 && env.idle() && rsp_valid !== 1'b1 && rsp_ack_valid !== 1'b1 &&
+               coh_valid !== 1'b1 && ext_req_valid !== 1'b1) begin
+          @(negedge clk);
+          calm++;
+        end
+        quiet = calm >= 40;
+      end
+    end
+    if (!quiet) begin
+      env.fail($sformatf("traffic did not drain within %0d cycles (%0d requests open)", limit,
+                         env.open_requests()));
+      env.report_open();
+      return;
+    end
+    env.shadow_settle();
+    env.check_copies();
+  endtask
+
+  task automatic set_pressure(int percent);
+    env.rsp_ready_percent     = percent;
+    env.rsp_ack_ready_percent = percent;
+    env.coh_ready_percent     = percent;
+    env.ext_req_ready_percent = percent;
+  endtask
+
+  task automatic expect_count(string what, int count_before, int count_after, int low, int high);
+    if (count_after - count_before < low || count_after - count_before > high)
+      env.fail($sformatf("%s: %0d messages, expected %0d to %0d", what, count_after - count_before, low, high));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // The core reset is asserted between clock edges and held for the given
+  // number of cycles. A request is presented during it, so that it is taken
+  // in the first cycle in which req_ready is high again.
+  task automatic core_reset(int low_cycles, int l1, bit [39:0] first_address);
+    int id;
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    env.core_reset();
+    clear_offsets();
+    repeat (low_cycles) @(negedge clk);
+    id = env.issue(l1, CMD_READ, first_address);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    env.core_release(presetn !== 1'b1);
+    wait_answer(id);
+    if (env.sweep_cycles > SWEEP_MAX)
+      env.fail($sformatf("sweep took %0d cycles", env.sweep_cycles));
+    $display("core reset: sweep ended %0d cycles after the release, first request taken at once",
+             env.sweep_cycles);
+  endtask
+
+  task automatic power_up();
+    int id;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    env.core_reset();
+    clear_offsets();
+    repeat (12) @(negedge clk);
+    id = env.issue(0, CMD_READ, env.address(1, 0, 0));
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    env.core_release(presetn !== 1'b1);
+    wait_answer(id);
+    #(150.0);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    // first pclk cycle after the release
+    begin
+      bit [31:0] value;
+      bit        slverr;
+      int        wait_cycles;
+      apb_access(0, REG_ID, 0, value, slverr, wait_cycles, 1);
+      if (slverr || value !== 32'h4D43_0001)
+        env.fail($sformatf("first APB access after power-up read %h slverr %b", value, slverr));
+    end
+  endtask
+
+  // ==========================================================================
+  // Directed tests: basic operation
+  // ==========================================================================
+
+  task automatic test_basic();
+    bit [39:0] a;
+    bit [39:0] c;
+    bit [39:0] o;
+    bit [39:0] d;
+    int        count_before;
+    int        id;
+    bit [31:0] key;
+    bit [31:0] value;
+
+    env.ack_delay_max = 6;
+    check_registers_basic();
+
+    // read miss, hit, and a write that updates both sharers; each line read
+    // counts once, as a hit or as a miss
+    a = env.address(100, 3, 1, 2);
+    apb_write_register(REG_READ_HITS, 32'h0);
+    apb_write_register(REG_READ_MISSES, 32'h0);
+    read_line(1, a);
+    read_line(2, a);
+    apb_expect(REG_READ_MISSES, 32'd1, "READ_MISSES after one cold and one warm read");
+    apb_expect(REG_READ_HITS, 32'd1, "READ_HITS after one cold and one warm read");
+    reads_base = env.model.line_reads - 2;
+    count_before = env.coh_counts[KIND_UPDATE];
+    write_word(3, a, 64'h0123_4567_89AB_CDEF, 8'h3C);
+    expect_count("write to a line with two sharers", count_before, env.coh_counts[KIND_UPDATE], 2, 2);
+    write_word(1, a, 64'hFEDC_BA98_7654_3210, 8'hFF);
+    expect_count("writer among the sharers", count_before, env.coh_counts[KIND_UPDATE], 4, 4);
+    drain();
+
+    // instruction line: a write broadcasts
+    c = env.address(101, 4, 2);
+    do_request(3, CMD_READ_INS, c);
+    do_request(4, CMD_READ_INS, c);
+    count_before = env.coh_counts[KIND_BROADCAST];
+    write_word(5, c | 40'h18, 64'h1111_2222_3333_4444);
+    expect_count("write to a code line", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
+    read_line(6, c);
+    count_before = env.coh_counts[KIND_UPDATE];
+    write_word(6, c | 40'h8, 64'h5555_6666_7777_8888);
+    expect_count("code bit cleared by the broadcast", count_before, env.coh_counts[KIND_UPDATE], 1, 1);
+    drain();
+
+    // more than four sharers
+    o = env.address(102, 5, 3);
+    for (int i = 0; i < 6; i++)
+      read_line(i, o);
+    count_before = env.coh_counts[KIND_BROADCAST];
+    write_word(7, o, 64'hAAAA_BBBB_CCCC_DDDD, 8'h81);
+    expect_count("write to a line with six sharers", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
+    drain();
+
+    // cleanup leaves no sharer, so a write sends nothing
+    d = env.address(103, 6, 0);
+    read_line(2, d);
+    env.evict(2, d[39:6]);
+    drain();
+    count_before = env.coh_counts[KIND_UPDATE] + env.coh_counts[KIND_BROADCAST];
+    write_word(4, d, 64'h0BAD_CAFE_0BAD_CAFE);
+    expect_count("write after the only cleanup", count_before,
+                 env.coh_counts[KIND_UPDATE] + env.coh_counts[KIND_BROADCAST], 0, 0);
+
+    // a write of no bytes is fetched and updates the sharers
+    read_line(0, env.address(104, 6, 1));
+    count_before = env.coh_counts[KIND_UPDATE];
+    write_word(1, env.address(104, 6, 1, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
+    expect_count("write of no bytes", count_before, env.coh_counts[KIND_UPDATE], 1, 1);
+    write_word(1, env.address(105, 6, 1, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
+    drain();
+
+    // clean and dirty victims: one set, twelve lines
+    for (int t = 0; t < 12; t++)
+      write_word(t % 8, env.address(200 + t, 9, 2, t % 8), {32'(t), 32'hD1D1_0000 + 32'(t)}, 8'hFF);
+    for (int t = 0; t < 12; t++)
+      read_line((t + 1) % 8, env.address(200 + t, 9, 2));
+    for (int t = 0; t < 12; t++)
+      read_line((t + 3) % 8, env.address(300 + t, 9, 2));
+    if (env.external.write_back_count == 0)
+      env.fail("no dirty victim was written back");
+    drain();
+
+    // victims with sharers: pointers get invalidates, code lines a broadcast
+    for (int t = 0; t < 3; t++)
+      do_request(t, CMD_READ_INS, env.address(400, 10, 3));
+    for (int t = 0; t < 10; t++)
+      read_line(t % 8, env.address(401 + t, 10, 3));
+    drain();
+    if (env.coh_counts[KIND_INVALIDATE] == 0)
+      env.fail("no victim with sharers was invalidated");
+
+    // LL and SC
+    a = env.address(500, 11, 0, 3);
+    do_request(0, CMD_LL, a);
+    key = env.l1[0].keys[a[39:6]];
+    do_request(1, CMD_LL, a | 40'h4);
+    if (env.l1[1].keys[a[39:6]] !== key)
+      env.fail("second LL to a reserved line got another key");
+    do_request(0, CMD_SC, a, {key, 32'hC0DE_0001});
+    do_request(1, CMD_SC, a | 40'h4, {key, 32'hC0DE_0002});
+    do_request(2, CMD_SC, a, {key - 32'd1, 32'hC0DE_0003});
+    do_request(2, CMD_LL, a);
+    key = env.l1[2].keys[a[39:6]];
+    write_word(3, a | 40'h20, 64'h7);
+    do_request(2, CMD_SC, a, {key, 32'hC0DE_0004});
+    do_request(4, CMD_SC, env.address(501, 11, 0), {32'd1, 32'h5});
+
+    // seventeen reservations: the oldest goes
+    for (int t = 0; t < 17; t++)
+      do_request(t % 8, CMD_LL, env.address(600 + t, 12, t % 4));
+    do_request(0, CMD_SC, env.address(600, 12, 0), {env.l1[0].keys[env.address(600, 12, 0) >> 6], 32'h1});
+    do_request(1, CMD_SC, env.address(601, 12, 1), {env.l1[1].keys[env.address(601, 12, 1) >> 6], 32'h2});
+    drain();
+
+    // errors: outside the segment and reserved commands
+    apb_write_register(REG_ERROR_ADDR_HI, 32'h8000_0000);
+    apb_read(REG_ERROR_ADDR_HI, value);
+    if (value[31] !== 1'b0)
+      env.fail("error log still valid after it was cleared");
+    a = {SEGMENT ^ 6'h05, 34'h1_2345_6789};
+    do_request(2, CMD_READ, a);
+    do_request(3, CMD_WRITE, a, 64'h1);
+    do_request(4, 3'd5, env.address(700, 1, 1));
+    do_request(5, 3'd6, env.address(700, 1, 1));
+    do_request(6, 3'd7, env.address(700, 1, 1));
+    do_request(7, CMD_LL, {SEGMENT ^ 6'h10, 34'h0_0000_0040});
+    apb_expect(REG_ERROR_ADDR_LO, a[31:0], "ERROR_ADDR_LO");
+    apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, CMD_READ, srcid_of(2), a[39:32]}, "ERROR_ADDR_HI");
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic fill_pool(int lines, int sets, int code_lines, int locks);
+    env.pool.delete();
+    env.code_pool.delete();
+    env.lock_pool.delete();
+    for (int i = 0; i < lines; i++)
+      env.pool.push_back(env.address(1000 + i, 20 + (i % sets) / 4, (i % sets) % 4));
+    for (int i = 0; i < code_lines; i++)
+      env.code_pool.push_back(env.address(2000 + i, 20 + i % 3, i % 4));
+    for (int i = 0; i < locks; i++)
+      env.lock_pool.push_back(env.address(3000 + i, 40 + i % 2, i % 4));
+  endtask
+
+  task automatic random_phase(int length);
+    env.traffic = 1;
+    cycles(length);
+    env.traffic = 0;
+    drain();
+  endtask
+
+  task automatic test_random(int pressure);
+    int lines;
+    int sets;
+    if (!$value$plusargs("lines=%d", lines))
+      lines = 48;
+    if (!$value$plusargs("sets=%d", sets))
+      sets = 12;
+    fill_pool(lines, sets, 4, 6);
+    set_pressure(pressure);
+    env.ack_delay_max = 12;
+    env.evict_percent = 4;
+    env.req_gap_percent = 10;
+    random_phase(2500);
+
+    // heavier back-pressure and more writes
+    set_pressure(pressure / 2 + 5);
+    env.weight_write = 60;
+    env.ack_delay_max = 30;
+    random_phase(2000);
+
+    // no back-pressure, full rate
+    set_pressure(100);
+    env.req_gap_percent = 0;
+    env.traffic_percent = 100;
+    env.weight_write = 35;
+    random_phase(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Order, victims and full tables
+  // ==========================================================================
+
+  task automatic test_order();
+    int        ids[$];
+    int        id;
+    bit [39:0] x;
+
+    // back-to-back writes and reads to one line behind a miss
+    x = env.address(800, 30, 1, 4);
+    env.external.delay_min = 60;
+    env.external.delay_spread = 10;
+    for (int i = 0; i < 8; i++) begin
+      post(i, (i % 3 == 2) ? CMD_READ : CMD_WRITE, x | 40'(i % 2 << 3), {32'(i), 32'hABCD_0000 + 32'(i)}, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // writes and reads behind a write that waits for its acknowledgments
+    env.external.delay_min = 4;
+    env.external.delay_spread = 20;
+    read_line(0, x);
+    read_line(1, x);
+    env.hold_coh_ready_low = 1;
+    post(2, CMD_WRITE, x, 64'h1, 8'h01, id);
+    ids.push_back(id);
+    for (int i = 3; i < 8; i++) begin
+      post(i, (i % 2) ? CMD_WRITE : CMD_READ, x | 40'(i << 3), 64'h100 * i, 8'hF0, id);
+      ids.push_back(id);
+    end
+    cycles(80);
+    env.hold_coh_ready_low = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // nine concurrent misses to one set, the eight old lines dirty and shared
+    for (int t = 0; t < 8; t++) begin
+      write_word(t, env.address(900 + t, 31, 2, t), {32'hBEEF_0000 + 32'(t), 32'(t)});
+      read_line((t + 1) % 8, env.address(900 + t, 31, 2));
+    end
+    env.external.delay_min = 30;
+    env.external.delay_spread = 60;
+    for (int t = 0; t < 9; t++) begin
+      post(t % 8, t % 2 ? CMD_WRITE : CMD_READ, env.address(920 + t, 31, 2, t % 8), {32'hFACE_0000 + 32'(t), 32'(t)}, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+    for (int t = 0; t < 9; t++)
+      read_line((t + 2) % 8, env.address(920 + t, 31, 2));
+    for (int t = 0; t < 8; t++)
+      read_line((t + 3) % 8, env.address(900 + t, 31, 2));
+    drain();
+
+    // full transaction table: sixteen misses in flight, then full wait buffers
+    env.hold_ext_rsp = 1;
+    for (int t = 0; t < 16; t++) begin
+      post(t % 8, CMD_READ, env.address(1100 + t, 33 + t / 4, t % 4), 0, 8'hFF, id);
+      ids.push_back(id);
+    end
+    for (int t = 0; t < 12; t++) begin
+      post(t % 8, CMD_WRITE, env.address(1100 + t % 4, 33, t % 4, t % 8), 64'h5A5A_0000 + t, 8'hFF, id);
+      ids.push_back(id);
+    end
+    cycles(200);
+    show_live_entries("sixteen misses held");
+    env.hold_ext_rsp = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // wait buffer: many requests to one busy line, with other banks busy too
+    env.hold_ext_rsp = 1;
+    for (int t = 0; t < 24; t++) begin
+      post((t % 4 == 0) ? t / 4 : t % 8, (t % 4 == 0) ? CMD_READ : CMD_WRITE, env.address(1200, 40, 0, t % 8),
+           64'h6B6B_0000 + t, 8'h0F, id);
+      ids.push_back(id);
+      post((t + 3) % 8, CMD_WRITE, env.address(1201 + t % 3, 41, 1 + t % 3, t % 8), 64'h7C7C_0000 + t, 8'hF0, id);
+      ids.push_back(id);
+    end
+    cycles(150);
+    env.hold_ext_rsp = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // everything again under random back-pressure
+    set_pressure(50);
+    env.ack_delay_max = 20;
+    fill_pool(20, 4, 2, 2);
+    env.evict_percent = 5;
+    random_phase(2000);
+    set_pressure(100);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Cases from the second review of the plan
+  // ==========================================================================
+
+  task automatic test_review();
+    bit [39:0] x;
+    int        count_before;
+    int        id;
+    int        ids[$];
+
+    // 1: overflow, a cleanup, then a write: still a broadcast
+    x = env.address(1300, 50, 1);
+    for (int i = 1; i <= 5; i++)
+      read_line(i, x);
+    env.evict(1, x[39:6]);
+    cycles(2);
+    count_before = env.coh_counts[KIND_BROADCAST];
+    write_word(2, x | 40'h10, 64'h1111_0000_2222_0000);
+    expect_count("write after overflow and one cleanup", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
+    if (env.l1[5].copies.exists(x[39:6]))
+      env.fail("L1 5 keeps its copy after the broadcast");
+    drain();
+
+    // 2: two sharers write one word at nearly the same time
+    for (int round = 0; round < 6; round++) begin
+      x = env.address(1310 + round, 51, round % 4, 3);
+      read_line(3, x);
+      read_line(4, x);
+      read_line(6, x);
+      post(3, CMD_WRITE, x, 64'h3333_3333_3333_3333 + round, 8'hFF, id);
+      ids.push_back(id);
+      cycles(round % 3);
+      post(4, CMD_WRITE, x, 64'h4444_4444_4444_4444 + round, round % 2 ? 8'h0F : 8'hFF, id);
+      ids.push_back(id);
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      drain();
+    end
+
+    // 3: a code read waits at rsp_ while another core's write broadcasts
+    for (int round = 0; round < 3; round++) begin
+      x = env.address(1320 + round, 52, round, 1);
+      do_request(0, CMD_READ_INS, x);
+      env.hold_rsp_ready_low = 1;
+      post(2, CMD_READ_INS, x, 0, 8'hFF, id);
+      ids.push_back(id);
+      cycles(20);
+      count_before = env.coh_counts[KIND_BROADCAST];
+      post(3, CMD_WRITE, x, 64'h3C3C_3C3C_0000_0000 + round, 8'hFF, id);
+      ids.push_back(id);
+      cycles(60 + 40 * round);
+      env.hold_rsp_ready_low = 0;
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      expect_count("write to a code line with a read waiting", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
+      drain();
+      if (env.l1[2].copies.exists(x[39:6]))
+        env.fail("L1 2 kept the data of a read that met a broadcast");
+    end
+
+    // 4: ten misses fill the table; a write hits a shared line in another
+    // bank and a read misses
+    x = env.address(1330, 53, 3, 2);
+    read_line(5, x);
+    read_line(6, x);
+    env.hold_ext_rsp = 1;
+    for (int t = 0; t < 10; t++) begin
+      post(t % 8, CMD_READ, env.address(1340 + t, 54 + t / 3, t % 3), 0, 8'hFF, id);
+      ids.push_back(id);
+    end
+    cycles(30);
+    show_live_entries("review case 4");
+    count_before = env.coh_counts[KIND_UPDATE];
+    post(7, CMD_WRITE, x, 64'h0404_0404_0404_0404, 8'hFF, id);
+    ids.push_back(id);
+    post(4, CMD_READ, env.address(1350, 57, 2), 0, 8'hFF, id);
+    ids.push_back(id);
+    cycles(100);
+    env.hold_ext_rsp = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    expect_count("write hit with the table full", count_before, env.coh_counts[KIND_UPDATE], 2, 2);
+    drain();
+
+    // 5: a read waits at rsp_ while its line is evicted by a multicast
+    // invalidate and refetched by another L1. The cleanup that follows the
+    // waiting read answers the invalidate and must not remove the new sharer.
+    for (int t = 0; t < 7; t++) begin
+      read_line(6, env.address(1360 + t, 58, 1));
+      read_line(7, env.address(1360 + t, 58, 1));
+    end
+    x = env.address(1370, 58, 1);
+    env.hold_rsp_ready_low = 1;
+    post(0, CMD_READ, x, 0, 8'hFF, id);
+    ids.push_back(id);
+    cycles(120);
+    count_before = env.coh_counts[KIND_INVALIDATE];
+    post(5, CMD_READ, env.address(1371, 58, 1), 0, 8'hFF, id);
+    ids.push_back(id);
+    cycles(150);
+    post(1, CMD_READ, x, 0, 8'hFF, id);
+    ids.push_back(id);
+    cycles(150);
+    env.hold_rsp_ready_low = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    if (env.coh_counts[KIND_INVALIDATE] == count_before)
+      $display("review case 5: the waiting read's line was not chosen as the victim");
+    cycles(40);
+    write_word(2, x | 40'h8, 64'h0505_0505_0505_0505);
+    drain();
+    if (env.l1[1].copies.exists(x[39:6]) && env.l1[1].copies[x[39:6]] !== env.model.read_line(x[39:6]))
+      env.fail("review case 5: the cleanup after an invalidated waiting read removed the refetching L1 as sharer");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Cases from the design review
+  // ==========================================================================
+
+  task automatic test_banks();
+    bit [39:0] x;
+    int        id;
+    int        ids[$];
+    int        start;
+    longint    first;
+    real       throughput;
+    int        count_before;
+
+    // warm lines in banks 1 to 3
+    for (int t = 0; t < 24; t++)
+      write_word(t % 8, env.address(1400 + t, 60 + t / 3, 1 + t % 3), 64'h1000 + t);
+
+    // line kept busy in bank 0 while the other banks stream
+    x = env.address(1450, 61, 0);
+    env.hold_ext_rsp = 1;
+    post(0, CMD_READ, x, 0, 8'hFF, id);
+    ids.push_back(id);
+    for (int t = 0; t < 3; t++) begin
+      post(1 + t, CMD_WRITE, x | 40'(t << 3), 64'hB0B0 + t, 8'hFF, id);
+      ids.push_back(id);
+    end
+    cycles(20);
+    start = env.accepted;
+    first = env.cycle;
+    for (int t = 0; t < 240; t++) begin
+      if (t % 2 == 0)
+        id = env.issue(t % 8, CMD_WRITE, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3),
+                       64'h2000 + t, 8'hFF);
+      else
+        id = env.issue(t % 8, CMD_READ, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3));
+      if (id == 0)
+        id = env.issue(t % 8, CMD_WRITE, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3),
+                       64'h3000 + t, 8'hFF);
+      wait_queue(3);
+      if (env.errors > 0)
+        break;
+    end
+    wait_queue(0);
+    throughput = real'(env.accepted - start) / real'(env.cycle - first);
+    $display("banks 1 to 3 with a busy line in bank 0: %0.3f requests per cycle", throughput);
+    if (throughput < 0.5)
+      env.fail("a busy line in one bank stalls the other banks");
+    env.hold_ext_rsp = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // back-to-back reads to adjacent banks with rsp_ready held low
+    for (int round = 0; round < 4; round++) begin
+      env.hold_rsp_ready_low = 1;
+      for (int t = 0; t < 12; t++) begin
+        post(t % 8, CMD_READ, env.address(1400 + (t + round * 5) % 24, 60 + ((t + round * 5) % 24) / 3,
+                                          1 + ((t + round * 5) % 24) % 3), 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+      for (int t = 0; t < 4; t++) begin
+        post(t, CMD_READ, env.address(1460 + round, 62, t), 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+      cycles(40 + 30 * round);
+      env.hold_rsp_ready_low = 0;
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      for (int t = 0; t < L1S; t++)
+        env.evict_all(t);
+      drain();
+    end
+
+    // broadcasts whose acknowledgments race cleanups
+    env.ack_delay_max = 25;
+    for (int round = 0; round < 10; round++) begin
+      x = env.address(1500 + round, 63, round % 4);
+      for (int i = 0; i < 4 + round % 3; i++)
+        do_request(i, round % 2 ? CMD_READ_INS : CMD_READ, x);
+      if (round % 2 == 0 && 4 + round % 3 <= 4)
+        do_request(7, CMD_READ_INS, x);
+      env.evict(0, x[39:6]);
+      env.evict(1, x[39:6]);
+      cycles(round % 5);
+      count_before = env.coh_counts[KIND_BROADCAST];
+      post(6, CMD_WRITE, x | 40'h8, 64'h5EED_0000 + round, 8'hFF, id);
+      cycles(round % 3);
+      env.evict(2, x[39:6]);
+      wait_answer(id);
+      expect_count("write racing cleanups", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    bit        slverr;
+    int        wait_cycles;
+
+    fill_pool(32, 8, 3, 4);
+    set_pressure(70);
+    env.evict_percent = 3;
+    env.ack_delay_max = 40;
+    env.external.delay_min = 20;
+    env.external.delay_spread = 80;
+    for (int round = 0; round < 2; round++) begin
+      env.traffic = 1;
+      cycles(1500);
+
+      // reset with acknowledgments and external reads in flight
+      env.hold_ext_rsp = 1;
+      for (int t = 0; t < 3; t++)
+        void'(env.issue(5 + t, CMD_READ, env.address(1600 + 8 * round + t, 20 + t, t)));
+      for (int waited = 0; waited < 2000 && !(env.acks_in_network() > 0 && env.external.reads.size() > 0); waited++)
+        @(negedge clk);
+      env.traffic = 0;
+      fork
+        core_reset(110 + 10 * round, round + 2, env.address(1000 + round, 20, round));
+        begin
+          @(negedge rst_n);
+          env.hold_ext_rsp = 0;
+        end
+        begin
+          #(45.0);
+          apb_access(0, REG_ID, 0, value, slverr, wait_cycles);
+          if (!slverr || wait_cycles > 4)
+            env.fail($sformatf("APB access during the core reset: slverr %b after %0d cycles", slverr, wait_cycles));
+          if (rst_n !== 1'b1)
+            @(posedge rst_n);
+          else
+            env.fail("bench: core reset released before the access in reset ended");
+          #(3.0);
+          apb_access(0, REG_ID, 0, value, slverr, wait_cycles);
+          if (!slverr || wait_cycles > 4)
+            env.fail($sformatf("APB access during the sweep: slverr %b after %0d cycles", slverr, wait_cycles));
+        end
+      join
+      $display("core reset %0d: %0d old acknowledgments and %0d old read answers sent after it", round,
+               env.stale_acks_sent, env.stale_responses_sent);
+      apb_expect(REG_WRITES, 32'd0, "WRITES after the reset");
+      apb_expect(REG_ERRORS, 32'd0, "ERRORS after the reset");
+      env.traffic = 1;
+      cycles(1500);
+      drain();
+      check_counters();
+    end
+    if (env.stale_acks_sent == 0 || env.stale_responses_sent == 0)
+      env.fail("the core reset test sent no old-epoch acknowledgment or read answer");
+  endtask
+
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit        slverr;
+    int        wait_cycles;
+
+    fill_pool(32, 8, 2, 4);
+    set_pressure(80);
+    env.evict_percent = 3;
+    env.ack_delay_max = 10;
+    apb_write_register(REG_BROADCASTS, 32'h0100_0000);
+    offset_broadcasts = 32'h0100_0000 - env.broadcasts_since_reset;
+    env.traffic = 1;
+    cycles(800);
+
+    for (int round = 0; round < 2; round++) begin
+      // reset in the middle of an access
+      fork
+        apb_access(0, REG_STATUS, 0, value, slverr, wait_cycles);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #(3.1);
+          presetn = 1'b0;
+        end
+      join
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      repeat (3 + round) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      apb_access(0, REG_ID, 0, value, slverr, wait_cycles, 1);
+      if (slverr || value !== 32'h4D43_0001)
+        env.fail($sformatf("first APB access after the APB reset read %h slverr %b", value, slverr));
+      cycles(600);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    bit [39:0] reads[4][40];
+    bit [39:0] writes[4][6];
+    int        read_next[4];
+    int        read_reader[4];
+    int        write_next[4];
+    int        k;
+    int        window = 1500;
+    int        start;
+    int        id;
+    real       rate;
+    int        latency;
+    int        worst;
+    bit [31:0] value;
+    bit        stop_apb;
+
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 40; i++)
+        reads[b][i] = env.address(5000 + i, i, b);
+      for (int i = 0; i < 6; i++)
+        writes[b][i] = env.address(6000 + i, 48 + i, b);
+      read_next[b] = 0;
+      read_reader[b] = 1;
+      write_next[b] = 0;
+    end
+
+    // register traffic in the background keeps pclk logic busy
+    stop_apb = 0;
+    fork
+      while (!stop_apb) begin
+        apb_read(REG_STATUS, value);
+        #(200.0);
+      end
+    join_none
+
+    // warm-up: L1 0 reads every read line, writes allocate the others
+    env.external.delay_min = 10;
+    env.external.delay_spread = 20;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 40; i++)
+        post(0, CMD_READ, reads[b][i], 0, 8'hFF, id);
+      for (int i = 0; i < 6; i++)
+        post(0, CMD_WRITE, writes[b][i], 64'h1, 8'h01, id);
+    end
+    drain();
+
+    // steady window: banks in turn, reads and writes one to one
+    k = 0;
+    env.count_window = 0;
+    while (k < 400 + window + 200) begin
+      int b = k % 4;
+      bit is_read = ((k + k / 4) % 2) == 0;
+      if (k == 400) begin
+        @(negedge clk);
+        env.accepted_in_window = 0;
+        start = env.cycle;
+        env.count_window = 1;
+      end
+      if (is_read) begin
+        int reader = read_reader[b];
+        id = env.issue(reader, CMD_READ, reads[b][read_next[b]]);
+        if (id != 0) begin
+          read_next[b]++;
+          if (read_next[b] == 40) begin
+            read_next[b] = 0;
+            read_reader[b]++;
+            if (read_reader[b] == L1S)
+              read_reader[b] = 1;
+          end
+        end
+      end
+      else
+        id = env.issue(k % 8, CMD_WRITE, writes[b][write_next[b]] | 40'(k % 8 << 3), 64'(k), 8'hFF);
+      if (id == 0) begin
+        env.fail("workload: no free tid");
+        break;
+      end
+      if (!is_read)
+        write_next[b] = (write_next[b] + 1) % 6;
+      k++;
+      wait_queue(4);
+      if (env.errors > 0)
+        break;
+      if (k == 400 + window) begin
+        env.count_window = 0;
+        rate = real'(env.accepted_in_window) / real'(env.cycle - start);
+      end
+    end
+    drain();
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    if (rate < 0.99)
+      env.fail($sformatf("sustained workload accepted %0.3f requests per cycle", rate));
+
+    // latency of an uncontended read hit, one per bank
+    worst = 0;
+    for (int b = 0; b < 4; b++) begin
+      post(1 + b, CMD_READ, writes[b][0], 0, 8'hFF, id);
+      wait_answer(id);
+      latency = int'(env.by_id[id].first_beat_cycle - env.by_id[id].accept_cycle);
+      if (latency > worst)
+        worst = latency;
+      cycles(20);
+    end
+    $display("FIGURE read_hit_latency_cycles %0d", worst);
+    if (worst > 9)
+      env.fail($sformatf("read hit latency %0d cycles", worst));
+    stop_apb = 1;
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(1.0);
+    power_up();
+    case (test)
+      "basic":      test_basic();
+      "random":     test_random($test$plusargs("pressure_high") ? 40 : 75);
+      "order":      test_order();
+      "review":     test_review();
+      "banks":      test_banks();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "workload":   test_workload();
+      default:      env.fail($sformatf("unknown test %s", test));
+    endcase
+    drain();
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(1.0);
+    wait (env != null);
+    while (env.cycle < timeout_cycles && (env.errors == 0 || $test$plusargs("keep_going")))
+      @(negedge clk);
+    // after the first error the run ends soon, so that a broken design
+    // does not spend the time limit in waits
+    if (env.errors == 0)
+      env.fail($sformatf("watchdog: test %s still running after %0d cycles", test, timeout_cycles));
+    else
+      cycles(500);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("test %s seed %0d: %0d cycles, %0d requests, %0d updates, %0d invalidates, %0d broadcasts, %0d cleanups (%0d after a message met a read)",
+             test, seed, env.cycle, env.accepted, env.coh_counts[0], env.coh_counts[1], env.coh_counts[2],
+             env.cleanups_sent, env.rule4_cleanups);
+    $display("external memory: %0d reads, %0d write-backs", env.external.read_count, env.external.write_back_count);
+    if (env.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", env.errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+endmodule
