@@ -56,7 +56,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=basic +seed=1"
+      "+test=basic +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +lines=24 +sets=2",
+      "+test=random +seed=9 +lines=40 +sets=4 +pressure_high",
+      "+test=order +seed=4",
+      "+test=review +seed=5",
+      "+test=banks +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
