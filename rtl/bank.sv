@@ -93,7 +93,7 @@ module bank
     logic        victim_valid;
     logic [19:0] victim_tag;
     logic        line_broadcast;
-    logic        victim_broadcast;
+    logic        victim_invalidate;
   } copy_t;
 
   function automatic logic uses_tags(input op_t op);
@@ -124,31 +124,34 @@ module bank
     return result;
   endfunction
 
-  // Removes the pointer naming the source, else the last one, by moving the
-  // last pointer into its slot.
+  // Removes the pointer naming the source by moving the last pointer into its
+  // slot. In pointer mode a cleanup that no pointer names is left without
+  // effect, because only a stale cleanup after a core reset can be one.
   function automatic directory_t remove_sharer(input directory_t entry, input logic [7:0] srcid);
     directory_t result;
     logic [1:0] last;
     logic [1:0] index;
+    logic       named;
     result = entry;
     last   = entry.count[1:0] - 2'd1;
     index  = last;
+    named  = 1'b0;
     for (int i = 3; i >= 0; i--) begin
       if (i < entry.count && entry.pointers[i*8 +: 8] == srcid) begin
         index = 2'(i);
+        named = 1'b1;
       end
     end
-    if (entry.count != 9'd0 && entry.count <= 9'd4) begin
-      result.pointers[index*8 +: 8] = entry.pointers[last*8 +: 8];
-      result.pointers[last*8 +: 8]  = 8'd0;
-    end
-    if (entry.count != 9'd0) begin
+    if (entry.count != 9'd0 && (named || entry.code)) begin
+      if (!entry.code) begin
+        result.pointers[index*8 +: 8] = entry.pointers[last*8 +: 8];
+        result.pointers[last*8 +: 8]  = 8'd0;
+      end
       result.count = entry.count - 9'd1;
-    end
-    if (entry.count <= 9'd1) begin
-      result.count    = 9'd0;
-      result.code     = 1'b0;
-      result.pointers = 32'd0;
+      if (entry.count == 9'd1) begin
+        result.code     = 1'b0;
+        result.pointers = 32'd0;
+      end
     end
     return result;
   endfunction
@@ -562,7 +565,7 @@ module bank
       victim_match      = same_set && copy[e].victim_valid && copy[e].victim_tag == b1_req.line[27:8];
       b1_busy[e]        = (line_match || victim_match) && b1_req.op != OP_REFILL;
       b1_ack[e]         = (line_match && copy[e].line_broadcast) ||
-                          (victim_match && copy[e].victim_broadcast);
+                          (victim_match && copy[e].victim_invalidate);
       b1_drop[e]        = victim_match || (line_match && copy[e].miss);
       b1_set_entries[e] = same_set;
       if (same_set) begin
@@ -714,9 +717,10 @@ module bank
     answer_status  = STATUS_DONE;
 
     if (b2_valid) begin
-      // A cleanup never waits: it counts for a pending broadcast, is dropped
-      // for a line being evicted or fetched, and else updates the row at once.
-      // A waiting cleanup would hold up the acknowledgments behind it.
+      // A cleanup never waits, because a parked cleanup would hold up the
+      // acknowledgments behind it. It answers a pending invalidation of its
+      // line, is dropped for a line being fetched or a victim without one,
+      // and else updates the row at once.
       if (b2_req.op == OP_CLEANUP) begin
         if (b2_cleanup_ack) begin
           do_cleanup_ack = 1'b1;
@@ -885,14 +889,14 @@ module bank
   copy_t copy_in;
 
   always_comb begin
-    copy_in                  = '0;
-    copy_in.miss             = !b2_hit;
-    copy_in.line             = b2_req.line;
-    copy_in.way              = b2_hit ? b2_way : victim_way;
-    copy_in.victim_valid     = !b2_hit && victim_entry.valid;
-    copy_in.victim_tag       = victim_entry.tag;
-    copy_in.line_broadcast   = b2_hit && hit_code;
-    copy_in.victim_broadcast = !b2_hit && victim_entry.count != 9'd0 && victim_entry.code;
+    copy_in                   = '0;
+    copy_in.miss              = !b2_hit;
+    copy_in.line              = b2_req.line;
+    copy_in.way               = b2_hit ? b2_way : victim_way;
+    copy_in.victim_valid      = !b2_hit && victim_entry.valid;
+    copy_in.victim_tag        = victim_entry.tag;
+    copy_in.line_broadcast    = b2_hit && hit_code;
+    copy_in.victim_invalidate = !b2_hit && victim_entry.valid && victim_entry.count != 9'd0;
   end
 
   // The allocation decision only enables the gate of one copy entry

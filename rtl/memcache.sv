@@ -117,6 +117,29 @@ module memcache
   assign scan_out = 16'd0;
 
   // --------------------------------------------------------------------------
+  // Port handshake outputs
+  // --------------------------------------------------------------------------
+
+  logic req_ready_q;
+  logic rsp_valid_q;
+  logic rsp_ack_valid_q;
+  logic coh_valid_q;
+  logic coh_ack_ready_q;
+  logic ext_req_valid_q;
+  logic ext_rsp_ready_q;
+
+  // The registered valid and ready outputs are gated with the core reset,
+  // which asserts without a clock edge, so that no port completes a transfer
+  // at the edge where the logic behind it resets.
+  assign req_ready     = req_ready_q && !rst;
+  assign rsp_valid     = rsp_valid_q && !rst;
+  assign rsp_ack_valid = rsp_ack_valid_q && !rst;
+  assign coh_valid     = coh_valid_q && !rst;
+  assign coh_ack_ready = coh_ack_ready_q && !rst;
+  assign ext_req_valid = ext_req_valid_q && !rst;
+  assign ext_rsp_ready = ext_rsp_ready_q && !rst;
+
+  // --------------------------------------------------------------------------
   // Unit connections
   // --------------------------------------------------------------------------
 
@@ -223,7 +246,7 @@ module memcache
     .segment           (segment),
     .port_open         (port_open),
     .req_valid         (req_valid),
-    .req_ready         (req_ready),
+    .req_ready         (req_ready_q),
     .req_addr          (req_addr),
     .req_data          (req_data),
     .req_be            (req_be),
@@ -357,7 +380,7 @@ module memcache
     .job_sent        (job_sent),
     .job_sent_entry  (job_sent_entry),
     .event_broadcast (event_broadcast),
-    .coh_valid       (coh_valid),
+    .coh_valid       (coh_valid_q),
     .coh_ready       (coh_ready),
     .coh_kind        (coh_kind),
     .coh_dest        (coh_dest),
@@ -366,7 +389,7 @@ module memcache
     .coh_be          (coh_be),
     .coh_tid         (coh_tid),
     .coh_ack_valid   (coh_ack_valid),
-    .coh_ack_ready   (coh_ack_ready),
+    .coh_ack_ready   (coh_ack_ready_q),
     .coh_ack_kind    (coh_ack_kind),
     .coh_ack_tid     (coh_ack_tid),
     .coh_ack_srcid   (coh_ack_srcid),
@@ -398,14 +421,14 @@ module memcache
     .table_answer_valid (table_answer_valid),
     .table_answer       (table_answer),
     .table_answer_pop   (table_answer_pop),
-    .rsp_valid          (rsp_valid),
+    .rsp_valid          (rsp_valid_q),
     .rsp_ready          (rsp_ready),
     .rsp_data           (rsp_data),
     .rsp_last           (rsp_last),
     .rsp_srcid          (rsp_srcid),
     .rsp_tid            (rsp_tid),
     .rsp_error          (rsp_error),
-    .rsp_ack_valid      (rsp_ack_valid),
+    .rsp_ack_valid      (rsp_ack_valid_q),
     .rsp_ack_ready      (rsp_ack_ready),
     .rsp_ack_data       (rsp_ack_data),
     .rsp_ack_srcid      (rsp_ack_srcid),
@@ -430,7 +453,7 @@ module memcache
     .victim_pop          (victim_pop),
     .victim_beat         (victim_beat),
     .ext_rsp_valid       (ext_rsp_valid),
-    .ext_rsp_ready       (ext_rsp_ready),
+    .ext_rsp_ready       (ext_rsp_ready_q),
     .ext_rsp_data        (ext_rsp_data),
     .ext_rsp_last        (ext_rsp_last),
     .ext_rsp_tid         (ext_rsp_tid),
@@ -446,7 +469,7 @@ module memcache
     .refill_start        (|refill_accept),
     .refill_entry        (refill_entry),
     .refill_beat         (refill_beat),
-    .ext_req_valid       (ext_req_valid),
+    .ext_req_valid       (ext_req_valid_q),
     .ext_req_ready       (ext_req_ready),
     .ext_req_write       (ext_req_write),
     .ext_req_addr        (ext_req_addr),

@@ -96,6 +96,7 @@ module transaction_table
   logic [BANK_BITS-1:0] entry_bank [8];
   logic [7:0]           miss;
   logic [7:0]           write_back;
+  logic [7:0]           update;
   logic [8:0]           ack_expected [8];
   logic [33:0]          entry_line [8];
   logic [33:0]          entry_victim [8];
@@ -359,15 +360,17 @@ module transaction_table
   // Entry update
   // --------------------------------------------------------------------------
 
-  // Acknowledgments are sorted by entry into registers before they are
-  // counted; an entry retires only after all of its own have been counted.
+  // Acknowledgments and cleanups are sorted by entry into registers before
+  // they are counted. Acknowledgments count only for an entry that sent
+  // updates, and cleanups only for an invalidation, as matched in the bank.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
       if (rst) begin
         port_acks[e] <= 1'b0;
         bank_acks[e] <= 1'b0;
       end else begin
-        port_acks[e] <= ack_valid && ack_tid[3] == epoch && ack_tid[2:0] == 3'(e);
+        port_acks[e] <= live[e] && update[e] && ack_valid && ack_tid[3] == epoch &&
+                        ack_tid[2:0] == 3'(e);
         bank_acks[e] <= (live[e] || reserved[e]) && cleanup_ack[entry_bank[e]] &&
                         cleanup_ack_entry[entry_bank[e]] == 3'(e);
       end
@@ -376,8 +379,9 @@ module transaction_table
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      logic [1:0] acks_in;
-      acks_in = 2'(port_acks[e]) + 2'(bank_acks[e]);
+      logic acks_in;
+      // An entry waits for acknowledgments or for cleanups, never for both
+      acks_in = port_acks[e] || bank_acks[e];
       if (rst) begin
         live[e]     <= 1'b0;
         reserved[e] <= 1'b0;
@@ -429,6 +433,7 @@ module transaction_table
     logic        entry_clk;
     logic        stored_miss;
     logic        stored_write_back;
+    logic        stored_update;
     logic [8:0]  stored_acks;
     logic [33:0] stored_line;
     logic [33:0] stored_victim;
@@ -446,6 +451,7 @@ module transaction_table
     always_ff @(posedge entry_clk) begin
       stored_miss       <= held.miss;
       stored_write_back <= held.victim_dirty;
+      stored_update     <= !held.miss && held.coh_valid && held.coh_kind == KIND_UPDATE;
       stored_acks       <= held.acks;
       stored_line       <= held.line;
       stored_victim     <= held.victim_line;
@@ -456,6 +462,7 @@ module transaction_table
 
     assign miss[e]         = stored_miss;
     assign write_back[e]   = stored_write_back;
+    assign update[e]       = stored_update;
     assign ack_expected[e] = stored_acks;
     assign entry_line[e]   = stored_line;
     assign entry_victim[e] = stored_victim;
