@@ -29,10 +29,10 @@ Case Severity Failing case                   Fix                            Cove
 ==== ======== ============================== ============================== ==============================
 R1   serious  The L1s evicted lines without  The L1s send a cleanup for     Message model run with a
               notice, so sharer counts only  every eviction, so the count   cleanup racing a broadcast and
-              grew. Most victims and every   is exact. Lines with up to     an update (``test=NAME``).
+              grew. Most victims and every   is exact. Lines with up to     an update (``make model``).
               contended lock line            four sharers use multicast. A  Bench runs with overflowed
               overflowed, and each broadcast broadcast waits for the line's lines, code lines and victims
-              waited for 256 acknowledgments count, and a cleanup that      with sharers (``test=NAME``).
+              waited for 256 acknowledgments count, and a cleanup that      with sharers (``test=basic``).
               at one per cycle. At a 2% miss meets it counts as its L1's
               ratio the slice fell to about  acknowledgment.
               0.2 requests per cycle.
@@ -40,71 +40,71 @@ R1   serious  The L1s evicted lines without  The L1s send a cleanup for     Mess
 R2   serious  A core stores eight words to a Each bank has a wait buffer    Bench run that keeps one line
               new line. The first store      that takes requests to busy    busy in one bank while loading
               misses, the second waits at B0 lines out of its queue. The    the others, and measures their
-              and the third fills the bank   ingress stalls only for a full throughput (``test=NAME``).
+              and the third fills the bank   ingress stalls only for a full throughput (``test=banks``).
               queue. The in-order ingress    queue of the addressed bank.
               then stops every bank for the
               whole miss.
 
 R3   serious  A write takes its entry in B1  B0 holds a request to the line Pipeline model run
-              while a second request to its  of the lookup in B1. A refused (``test=NAME``). Directed
+              while a second request to its  of the lookup in B1. A refused (``make model``). Directed
               line leaves B0, or a refused   lookup and every later request bench test of back-to-back
               write is overtaken by a        to its line go to the wait     writes and reads to one line
               younger read of its line. The  buffer and replay in arrival   behind a live entry
-              read misses the write's data,  order.                         (``test=NAME``).
+              read misses the write's data,  order.                         (``test=order``).
               and two stores of one core
               land in the wrong order.
 
 R4   serious  All eight ways of a set have   Victim choice skips every way  Pipeline model run
-              sharers. Miss A takes way 3    named by a live entry. With    (``test=NAME``). Bench test
+              sharers. Miss A takes way 3    named by a live entry. With    (``make model``). Bench test
               and waits for a broadcast, and all eight live, the miss       with nine concurrent misses to
-              a later miss B in the set      parks.                         one set (``test=NAME``).
+              a later miss B in the set      parks.                         one set (``test=order``).
               takes way 3 again. Both
               refills write way 3, and a
               dirty line is lost.
 
 R5   serious  Reads to banks 0 and 1 one     Each bank has a four-beat      Sustained workload run
               cycle apart deliver four beats response FIFO, and B0 issues a measuring requests per cycle
-              in two cycles into one output  read only with two beats free. (``test=NAME``). Bench test of
+              in two cycles into one output  read only with two beats free. (``test=workload``). Bench test of
               register per bank, and a beat  LL is answered on              back-to-back reads to adjacent
               is overwritten. LL answers on  ``rsp_ack_``, which carries 64 banks with ``rsp_ready`` held
-              the line channel raise its     data bits.                     low (``test=NAME``).
+              the line channel raise its     data bits.                     low (``test=banks``).
               load to 1.5 beats per cycle.
 
 R6   serious  The request port had no field  A 32-bit key from one counter  Bench tests of contended
               for the key of an SC, and an   of the slice. A write or       LL/SC, SC with a stale key and
               8-bit key repeated after 256   successful SC removes the      SC after another core's write
-              reservations, so an SC could   reservation. SC carries its    (``test=NAME``).
+              reservations, so an SC could   reservation. SC carries its    (``test=basic``).
               succeed on a changed line.     key in ``data[63:32]`` and its
                                              word in ``data[31:0]``.
 
 R7   serious  Acknowledgments and read data  The ``tid`` on ``coh_`` and    Core reset in mid-traffic with
               sent before a core reset       ``ext_`` carries an epoch bit  acknowledgments and external
               arrive after the sweep from    that flips at every core       responses delayed past the
-              clusters that were not reset.  reset. Traffic of the old      reset (``test=NAME``).
+              clusters that were not reset.  reset. Traffic of the old      reset (``test=core_reset``).
               They complete or fill a new    epoch is accepted and dropped.
               entry with the same ``tid``.
 
 R8   moderate Counted with the macro access, The issue mux drives the tag   Latency probe of the sustained
               the first beat of a read hit   address, so the tag read ends  workload run,
               left in cycle 8, or 9 after a  B0, and a rule per bank        ``bench_read_hit_latency_cycles``
-              wait for a global slot, so no  replaces the global slot. The  at most 9 (``test=NAME``).
+              wait for a global slot, so no  replaces the global slot. The  at most 9 (``test=workload``).
               cycle was left for a register  first beat leaves in cycle 7
               on a long wire.                of the 9 allowed.
 
 R9   moderate A segment register in the core The segment number comes from  Reset runs with an access in
               domain was cleared by a core   the static input               the first cycle after each
-              reset, so requests from other  ``segment[5:0]``.              reset (``test=NAME``).
+              reset, so requests from other  ``segment[5:0]``.              reset (``test=core_reset, test=apb_reset``).
               clusters got errors until                                     Four-state simulation after
-              software wrote it again.                                      reset (``test=NAME``).
+              software wrote it again.                                      reset (``make four-state``).
               Before its first write the
               compare read X.
 
 R10  moderate A macro clock lead of 50 ps    The macro clock leads the      Clock-tree run reporting macro
               built at the slow corner       registers that feed it by at   arrival against the feeding
               shrinks to about 26 ps at the  least 45 ps at the fast        registers at the fast corner
-              fast one. From an SLVT         corner, about 85 ps at the     (``test=NAME``). Sign-off hold
+              fast one. From an SLVT         corner, about 85 ps at the     (``clock report, not yet run``). Sign-off hold
               register the hold slack at a   slow one. Setup into the       at the fast corner
-              macro input is then about -12  macros keeps over 500 ps of    (``test=NAME``).
+              macro input is then about -12  macros keeps over 500 ps of    (``sign-off, not yet run``).
               ps, and some 6,400 macro       slack.
               inputs would need hold
               buffers.
@@ -112,43 +112,43 @@ R10  moderate A macro clock lead of 50 ps    The macro clock leads the      Cloc
 C1   serious  L1s 1 to 5 read a line. The    The fifth sharer also sets     Directed bench test of five
               pointers hold 1 to 4 and the   ``code``, which serves as the  readers, one cleanup and a
               count is 5. The cleanup of L1  broadcast flag of the line and write, checking every copy
-              1 brings the count to 4 and    is cleared only when the count (``test=NAME``).
+              1 brings the count to 4 and    is cleared only when the count (``test=review``).
               the entry looks exact. L1 2    reaches 0.
               writes, and L1 5 keeps a stale
               copy.
 
 C2   serious  Two L1s write one shared line  Updates go to every pointer,   Message model run with two
               at the same time. Each is left the writer's too, and an L1    writers of one line
-              out of its own update and      changes its copy only when an  (``test=NAME``). Bench test of
+              out of its own update and      changes its copy only when an  (``make model``). Bench test of
               changes its copy at its write, update arrives.                simultaneous writes by two
               so the two copies end with                                    sharers, comparing all copies
-              different words.                                              (``test=NAME``).
+              different words.                                              (``test=review``).
 
 C3   serious  A read hit waits in B4 behind  An L1 that receives a          Message model run with an
               a low ``rsp_ready``. A write   coherence message for a line   update and a broadcast
               to the line broadcasts, and    with a read outstanding uses   overtaking read data
-              the reader, which does not     the read data once, does not   (``test=NAME``). Bench test
+              the reader, which does not     the read data once, does not   (``make model``). Bench test
               hold the line yet, stays       keep it, and sends a cleanup,  holding ``rsp_ready`` low
               silent and then installs the   which completes a pending      across a write to the line
-              old line. The write waits      broadcast.                     being read (``test=NAME``).
+              old line. The write waits      broadcast.                     being read (``test=review``).
               forever for its last
               acknowledgment.
 
 C4   serious  With the table full, a write   Entries are granted through    Pipeline model run with the
-              hit with sharers has no entry  one arbiter. Every lookup that table full (``test=NAME``).
+              hit with sharers has no entry  one arbiter. Every lookup that table full (``make model``).
               for its ``tid`` and            needs an entry and has no      Bench test with more
               acknowledgment count. A miss   grant parks, write hits        outstanding misses and shared
               parked for a full table waits  included. Parked requests      writes than entries, across
-              for its own line's entry to    replay when any entry retires, all banks (``test=NAME``).
+              for its own line's entry to    replay when any entry retires, all banks (``test=review``).
               retire, which never happens.   oldest first.
               Two banks can claim one free
               entry in the same cycle.
 
 M1   serious  L1 A reads X as instructions   An L1 answers an invalidate or Message model run
-              and writes it. A evicts X      a broadcast only when it holds (``test=NAME``). Directed
+              and writes it. A evicts X      a broadcast only when it holds (``make model``). Directed
               before the broadcast reaches   the line, with a cleanup and   bench test that holds the
               it, and its cleanup completes  never with an acknowledgment.  broadcast to A until A has
-              the write. A reads X again,    Acknowledgments answer updates read X again (``test=NAME``).
+              the write. A reads X again,    Acknowledgments answer updates read X again (``test=review``).
               the old broadcast then         only.
               arrives, and A acknowledges it
               under the retired ``tid``. The
@@ -160,11 +160,11 @@ M1   serious  L1 A reads X as instructions   An L1 answers an invalidate or Mess
               waits forever.
 
 M2   serious  L1 B reads Y, and its answer   Every cleanup of a line under  Message model run
-              is held in the network. A's    invalidation counts as one     (``test=NAME``). Directed
+              is held in the network. A's    invalidation counts as one     (``make model``). Directed
               miss takes Y as victim, B      answer of it, and an           bench test that holds B's line
               acknowledges the invalidate    invalidation waits for as many answer across the eviction of
               because its read is            cleanups as the line's count   Y, then reads and writes Y
-              outstanding, and Y is evicted. when it was sent.              from B (``test=NAME``).
+              outstanding, and Y is evicted. when it was sent.              from B (``test=review``).
               B uses the answer once, sends
               a cleanup, reads Y again and
               is added. The old cleanup then
