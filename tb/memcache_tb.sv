@@ -1026,7 +1026,455 @@ module memcache_tb;
     drain();
     if (env.l1[1].copies.exists(x[39:6]) && env.l1[1].copies[x[39:6]] !== env.model.read_line(x[39:6]))
       env.fail("review case 5: the cleanup after an invalidated waiting read removed the refetching L1 as sharer");
+
+    test_model_cases();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the protocol models
+  // ==========================================================================
+
+  function automatic int logged(bit [33:0] line, int kind = -1, int l1 = -1);
+    int count = 0;
+    foreach (env.message_log[i])
+      if (env.message_log[i].line == line && (kind < 0 || env.message_log[i].kind == kind) &&
+          (l1 < 0 || env.message_log[i].dest == srcid_of(l1)))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int messages_total();
+    return env.coh_counts[KIND_UPDATE] + env.coh_counts[KIND_INVALIDATE] + env.coh_counts[KIND_BROADCAST];
+  endfunction
+
+  task automatic wait_message(bit [33:0] line, int kind, int l1, string what, int limit = 2000);
+    int waited = 0;
+    while (logged(line, kind, l1) == 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (logged(line, kind, l1) == 0)
+      env.fail($sformatf("%s: no message of kind %0d for line %h within %0d cycles", what, kind, line, limit));
+  endtask
+
+  task automatic wait_accepted(int id, int limit = 2000);
+    int waited = 0;
+    while (!env.by_id[id].accepted && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!env.by_id[id].accepted)
+      env.fail($sformatf("request %0d not accepted within %0d cycles", id, limit));
+  endtask
+
+  task automatic wait_cleanup_taken(int l1, int previous, string what, int limit = 500);
+    int waited = 0;
+    while (env.l1[l1].cleanups_taken == previous && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (env.l1[l1].cleanups_taken == previous)
+      env.fail($sformatf("%s: cleanup of L1 %h not taken within %0d cycles", what, srcid_of(l1), limit));
+  endtask
+
+  task automatic live_entries(output int count);
+    bit [31:0] status;
+    apb_read(REG_STATUS, status);
+    count = status[11:8];
+  endtask
+
+  // Seven lines of the set with two sharers each, so that a line with one
+  // sharer in the eighth way is the only choice of victim.
+  task automatic fill_set(int row, int bank, int first_tag, output bit [33:0] lines[$]);
+    lines.delete();
+    for (int t = 0; t < 7; t++) begin
+      bit [39:0] z = env.address(first_tag + t, row, bank);
+      read_line(6, z);
+      read_line(7, z);
+      lines.push_back(z[39:6]);
+    end
+  endtask
+
+  task automatic expect_silent(bit [33:0] lines[$], string what);
+    foreach (lines[i])
+      if (logged(lines[i]) > 0)
+        env.fail($sformatf("%s: %0d coherence messages for line %h, which is not involved", what, logged(lines[i]),
+                           lines[i]));
+  endtask
+
+  // 4.1: a broadcast reaches its L1 after the write that sent it retired
+  // and after that L1 read the line again
+  task automatic model_late_broadcast();
+    bit [39:0] x = env.address(1700, 42, 1);
+    bit [33:0] line = x[39:6];
+    string     what = "model case 4.1";
+    int        id;
+    int        cleanups;
+    int        count_before;
+    coh_record held;
+
+    do_request(0, CMD_READ_INS, x);
+    env.message_log.delete();
+    env.hold_messages_to(0, line);
+    post(0, CMD_WRITE, x | 40'h8, 64'h4141_0000_0000_0001, 8'hFF, id);
+    wait_message(line, KIND_BROADCAST, -1, what);
+    env.l1[0].hold_messages = 0;
+    cycles(60);
+    if (env.answered(id))
+      env.fail($sformatf("%s: write to code line %h answered before any cleanup of the line", what, line));
+
+    // A evicts X, and its cleanup answers the broadcast
+    cleanups = env.l1[0].cleanups_taken;
+    env.evict(0, line);
+    wait_answer(id);
+    if (env.l1[0].cleanups_taken == cleanups || env.by_id[id].answer_cycle <= env.l1[0].cleanup_cycle)
+      env.fail($sformatf("%s: write answered in cycle %0d, before the cleanup of L1 %h", what,
+                         env.by_id[id].answer_cycle, srcid_of(0)));
+
+    // new copy, then the old broadcast
+    do_request(0, CMD_READ, x);
+    if (env.l1[0].held_messages.size() != 1 || !env.l1[0].copies.exists(line)) begin
+      env.fail($sformatf("%s not exercised: %0d messages held, copy %b", what, env.l1[0].held_messages.size(),
+                         env.l1[0].copies.exists(line)));
+      env.release_messages(0);
+      drain();
+      return;
+    end
+    held = env.l1[0].held_messages[0];
+
+    // the new copy is listed, so a write reaches it
+    env.message_log.delete();
+    write_word(2, x | 40'h18, 64'h4141_0000_0000_0003);
+    if (logged(line, KIND_UPDATE, 0) != 1 || logged(line) != 1)
+      env.fail($sformatf("%s: write after the new read sent %0d messages, %0d of them updates to L1 %h, expected one update",
+                         what, logged(line), logged(line, KIND_UPDATE, 0), srcid_of(0)));
+    cleanups = env.l1[0].cleanups_taken;
+    env.release_messages(0);
+    wait_cleanup_taken(0, cleanups, what);
+    drain();
+
+    // no sharer is left, so another writer sends nothing
+    count_before = messages_total();
+    write_word(1, x | 40'h10, 64'h4141_0000_0000_0002);
+    expect_count($sformatf("%s: write after the late broadcast", what), count_before, messages_total(), 0, 0);
+    drain();
+    $display("%s late broadcast: exercised, broadcast tid %h reached L1 %h after the write retired and the line was read again, answered by a cleanup",
+             what, held.tid, srcid_of(0));
+  endtask
+
+  // 4.2: the victim's only sharer has its line answer held in the network
+  task automatic model_stray_cleanup();
+    bit [39:0] y = env.address(1717, 42, 2);
+    bit [39:0] x = env.address(1718, 42, 2);
+    bit [33:0] others[$];
+    string     what = "model case 4.2";
+    int        id_y;
+    int        id_x;
+    int        id_again;
+    bit        invalidated;
+
+    fill_set(42, 2, 1710, others);
+    env.message_log.delete();
+    env.hold_answers_to(1, y[39:6]);
+    post(1, CMD_READ, y, 0, 8'hFF, id_y);
+    wait_answer(id_y);
+
+    // A's miss takes Y, whose only sharer B still waits for its answer
+    post(0, CMD_READ, x, 0, 8'hFF, id_x);
+    wait_message(y[39:6], KIND_INVALIDATE, 1, what);
+    invalidated = logged(y[39:6], KIND_INVALIDATE, 1) > 0;
+    cycles(150);
+    if (env.answered(id_x))
+      env.fail($sformatf("%s: the miss to %h completed before any cleanup of its victim %h", what, x[39:6], y[39:6]));
+
+    // B uses Y once; its cleanup stays in the network until B reads Y again
+    env.l1[1].hold_acks = 1;
+    env.release_answers(1);
+    if (env.l1[1].network.size() != 1 || !env.l1[1].network[0].cleanup)
+      env.fail($sformatf("%s: bench: L1 %h queued no cleanup after its single use of %h", what, srcid_of(1), y[39:6]));
+    post(1, CMD_READ, y, 0, 8'hFF, id_again);
+    wait_accepted(id_again);
+    for (int waited = 0; waited < 200 && !env.answered(id_again); waited++)
+      @(negedge clk);
+    if (env.answered(id_x) || env.answered(id_again))
+      env.fail($sformatf("%s: the miss to %h or the new read of its victim %h completed before the victim's cleanup",
+                         what, x[39:6], y[39:6]));
+    env.l1[1].hold_acks = 0;
+    wait_answer(id_x);
+    wait_answer(id_again);
+    if (env.by_id[id_x].answer_cycle <= env.l1[1].cleanup_cycle)
+      env.fail($sformatf("%s: the miss to %h answered in cycle %0d, before the cleanup of its victim in cycle %0d", what,
+                         x[39:6], env.by_id[id_x].answer_cycle, env.l1[1].cleanup_cycle));
+    drain();
+    expect_silent(others, what);
+
+    // B is a sharer again and gets its own update
+    env.message_log.delete();
+    write_word(1, y | 40'h18, 64'h4242_0000_0000_0001);
+    if (logged(y[39:6], KIND_UPDATE, 1) != 1 || logged(y[39:6]) != 1)
+      env.fail($sformatf("%s: B's write of %h sent %0d messages, %0d of them updates to B, expected one update", what,
+                         y[39:6], logged(y[39:6]), logged(y[39:6], KIND_UPDATE, 1)));
+    drain();
+    if (invalidated)
+      $display("%s stray cleanup: exercised, victim invalidated while the sharer's line answer was held, cleanup held past the sharer's new read",
+               what);
+  endtask
+
+  // 4.3: a cleanup arrives after the last acknowledgment of a write and
+  // before the write's entry retires, then the line becomes a victim
+  task automatic model_parked_cleanup();
+    bit [39:0] y = env.address(1727, 42, 3);
+    bit [39:0] x = env.address(1728, 42, 3);
+    bit [39:0] blockers[$];
+    bit [33:0] others[$];
+    string     what = "model case 4.3";
+    int        id_read;
+    int        id_write;
+    int        id_again;
+    int        id_x;
+    int        id;
+    int        ids[$];
+    int        cleanups;
+    int        live_before;
+    int        live_after;
+    longint    ack_at;
+    longint    cleanup_at;
+    bit        in_window;
+
+    fill_set(42, 3, 1720, others);
+    for (int t = 0; t < 6; t++) begin
+      blockers.push_back(env.address(1730 + t, 43, t % 3));
+      read_line(5, blockers[t]);
+    end
+    env.message_log.delete();
+
+    // B's miss, A's write parked behind it; B gets the update before its data
+    env.hold_ext_rsp = 1;
+    env.hold_answers_to(1, y[39:6]);
+    env.l1[1].hold_acks = 1;
+    post(1, CMD_READ, y, 0, 8'hFF, id_read);
+    post(0, CMD_WRITE, y | 40'h20, 64'h4343_0000_0000_0001, 8'hFF, id_write);
+    cycles(40);
+    env.hold_rsp_ack_ready_low = 1;
+    env.hold_ext_rsp = 0;
+    wait_message(y[39:6], KIND_UPDATE, 1, what);
+    wait_answer(id_read);
+
+    // Answers of six other writes fill the acknowledgment path, so that the
+    // write's entry outlives its last acknowledgment.
+    for (int t = 0; t < 6; t++) begin
+      post(2 + t % 3, CMD_WRITE, blockers[t] | 40'h8, 64'h4343_0000_0000_0100 + t, 8'hFF, id);
+      ids.push_back(id);
+    end
+    cycles(80);
+    live_entries(live_before);
+
+    // acknowledgment, then the cleanup after the single use of the data
+    env.release_answers(1);
+    if (env.l1[1].network.size() != 2 || env.l1[1].network[0].cleanup || !env.l1[1].network[1].cleanup)
+      env.fail($sformatf("%s: bench: L1 %h does not hold an acknowledgment and a cleanup", what, srcid_of(1)));
+    cleanups = env.l1[1].cleanups_taken;
+    env.l1[1].hold_acks = 0;
+    wait_cleanup_taken(1, cleanups, what);
+    cycles(10);
+    live_entries(live_after);
+    ack_at = env.l1[1].ack_cycle;
+    cleanup_at = env.l1[1].cleanup_cycle;
+    in_window = ack_at < cleanup_at && live_after == live_before && live_after > 0 && !env.answered(id_write);
+
+    // B reads Y again, and its answer is held, so that B holds nothing
+    // when Y is invalidated
+    post(1, CMD_READ, y, 0, 8'hFF, id_again);
+    wait_accepted(id_again);
+    cycles(20);
+    env.hold_answers_to(1, y[39:6]);
+    env.hold_rsp_ack_ready_low = 0;
+    wait_answer(id_write);
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    wait_answer(id_again);
+
+    post(0, CMD_READ, x, 0, 8'hFF, id_x);
+    wait_message(y[39:6], KIND_INVALIDATE, 1, what);
+    cycles(150);
+    if (env.answered(id_x))
+      env.fail($sformatf("%s: the miss to %h completed before any cleanup of its victim %h", what, x[39:6], y[39:6]));
+    cleanups = env.l1[1].cleanups_taken;
+    env.release_answers(1);
+    wait_cleanup_taken(1, cleanups, what);
+    wait_answer(id_x);
+    if (env.by_id[id_x].answer_cycle <= env.l1[1].cleanup_cycle)
+      env.fail($sformatf("%s: the miss to %h answered in cycle %0d, before the cleanup of its victim in cycle %0d", what,
+                         x[39:6], env.by_id[id_x].answer_cycle, env.l1[1].cleanup_cycle));
+    drain();
+    expect_silent(others, what);
+    if (in_window)
+      $display("%s parked cleanup: exercised, cleanup taken %0d cycles after the last acknowledgment with the write's entry live (%0d live entries before and after), line then invalidated as a victim",
+               what, cleanup_at - ack_at, live_after);
+    else
+      env.fail($sformatf("%s not exercised: acknowledgment in cycle %0d, cleanup in cycle %0d, %0d and %0d live entries",
+                         what, ack_at, cleanup_at, live_before, live_after));
+  endtask
+
+  // 4.4: a write and a read close behind a miss whose refill comes at once;
+  // the gap and the memory latency are swept over the bypass window
+  task automatic model_refill_bypass();
+    string     what = "model case 4.4";
+    bit [31:0] hits;
+    bit [31:0] misses;
+    int        rounds = 0;
+    int        delay_min = env.external.delay_min;
+    int        delay_spread = env.external.delay_spread;
+
+    for (int delay = 0; delay < 3; delay++)
+      for (int gap = 0; gap < 4; gap++) begin
+        bit [39:0] x = env.address(1740 + rounds, 44 + rounds / 4, rounds % 4, 2);
+        bit [33:0] line = x[39:6];
+        int        ids[3];
+        env.external.delay_min = delay;
+        env.external.delay_spread = 0;
+        apb_write_register(REG_READ_HITS, 32'h0);
+        apb_write_register(REG_READ_MISSES, 32'h0);
+        reads_base = env.model.line_reads;
+        ids[0] = env.issue(1, CMD_READ, x);
+        wait_accepted(ids[0]);
+        cycles(gap);
+        ids[1] = env.issue(2, CMD_WRITE, x, 64'h4444_0000_0000_0000 + rounds, 8'hFF);
+        ids[2] = env.issue(3, CMD_READ, x);
+        foreach (ids[i])
+          wait_answer(ids[i]);
+        drain();
+        apb_read(REG_READ_HITS, hits);
+        apb_read(REG_READ_MISSES, misses);
+        if (hits != 1 || misses != 1)
+          env.fail($sformatf("%s: gap %0d, memory delay %0d: READ_HITS %0d and READ_MISSES %0d, expected 1 and 1", what,
+                             gap, delay, hits, misses));
+        if (!env.line_fetches.exists(line) || env.line_fetches[line] != 1)
+          env.fail($sformatf("%s: gap %0d, memory delay %0d: line %h read %0d times from external memory", what, gap,
+                             delay, line, env.line_fetches.exists(line) ? env.line_fetches[line] : 0));
+        rounds++;
+      end
+    env.external.delay_min = delay_min;
+    env.external.delay_spread = delay_spread;
+    $display("%s refill bypass: exercised, %0d rounds with the write 0 to 3 cycles behind the miss and memory answering 0 to 2 cycles after the line read",
+             what, rounds);
+  endtask
+
+  // 4.5: nine misses to one empty set in a row, memory slow. The wait
+  // buffer of the bank bounds how many of them are live at once.
+  task automatic model_shared_way();
+    string     what = "model case 4.5";
+    int        delay_min = env.external.delay_min;
+    int        delay_spread = env.external.delay_spread;
+    int        live;
+    int        fewest = 9;
+    bit [39:0] written[$];
+    bit [39:0] shared[$];
+    bit [39:0] fresh;
+    int        victims;
+    int        ids[$];
+    int        id;
+
+    for (int round = 0; round < 3; round++) begin
+      bit [39:0] lines[9];
+      int        fetched = 0;
+      env.external.delay_min = 300;
+      env.external.delay_spread = 80;
+      ids.delete();
+      for (int t = 0; t < 9; t++) begin
+        lines[t] = env.address(1760 + 10 * round + t, 47, round, t % 8);
+        if (t % 2 == 0)
+          id = env.issue(t % 8, CMD_READ, lines[t]);
+        else
+          id = env.issue((t + 3) % 8, CMD_WRITE, lines[t], {32'h4545_0000 + 32'(round), 32'(t)}, 8'hFF);
+        if (id == 0)
+          env.fail($sformatf("%s: bench: no free tid", what));
+        else
+          ids.push_back(id);
+      end
+      cycles(120);
+      live_entries(live);
+      foreach (lines[t])
+        if (env.line_fetches.exists(lines[t][39:6]))
+          fetched += env.line_fetches[lines[t][39:6]];
+      if (fetched < 2 || fetched > 8 || live < fetched)
+        env.fail($sformatf("%s round %0d: %0d line reads and %0d live entries before the first refill", what, round,
+                           fetched, live));
+      if (fetched < fewest)
+        fewest = fetched;
+      env.external.delay_min = 1;
+      env.external.delay_spread = 40;
+      foreach (ids[i])
+        wait_answer(ids[i], 8000);
+      drain();
+
+      // every line keeps its own data and its sharers
+      for (int t = 0; t < 9; t++)
+        write_word((t + 5) % 8, lines[t] | 40'h38, {32'h4545_1000 + 32'(round), 32'(t)}, 8'hF0);
+      for (int t = 0; t < 9; t++)
+        read_line((t + 6) % 8, lines[t]);
+      drain();
+    end
+    env.external.delay_min = delay_min;
+    env.external.delay_spread = delay_spread;
+
+    // Four ways are named by writes that wait for acknowledgments, and the
+    // other four lines have more sharers. A miss must take one of those.
+    // Four writes and the miss are what one bank can hold while the idle
+    // banks keep their tokens.
+    env.message_log.delete();
+    for (int t = 0; t < 8; t++) begin
+      bit [39:0] line = env.address(1790 + t, 48, 0);
+      if (t < 4) begin
+        written.push_back(line);
+        read_line(5, line);
+      end
+      else begin
+        shared.push_back(line);
+        read_line(6, line);
+        read_line(7, line);
+      end
+    end
+    fresh = env.address(1798, 48, 0, 1);
+    drain();
+    ids.delete();
+    env.l1[5].hold_acks = 1;
+    foreach (written[t]) begin
+      post(t, CMD_WRITE, written[t] | 40'h10, 64'h4545_2000_0000_0000 + t, 8'hFF, id);
+      ids.push_back(id);
+    end
+    cycles(60);
+    post(0, CMD_READ, fresh, 0, 8'hFF, id);
+    wait_answer(id);
+    foreach (written[t])
+      if (logged(written[t][39:6], KIND_INVALIDATE) > 0 || env.answered(ids[t]))
+        env.fail($sformatf("%s: line %h was invalidated or its write answered while the write waited for acknowledgments",
+                           what, written[t][39:6]));
+    victims = 0;
+    foreach (shared[t])
+      if (logged(shared[t][39:6], KIND_INVALIDATE) == 2)
+        victims++;
+    if (victims != 1 || env.message_log.size() != 6)
+      env.fail($sformatf("%s: the miss to %h invalidated %0d lines with two sharers (expected one), %0d messages",
+                         what, fresh[39:6], victims, env.message_log.size()));
+    env.l1[5].hold_acks = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+    $display("%s two misses on one way: exercised, 3 rounds of nine misses to one empty set with at least %0d live at once, and a miss that found four ways named by waiting writes",
+             what, fewest);
+  endtask
+
+  task automatic test_model_cases();
+    env.log_messages = 1;
+    model_late_broadcast();
+    model_stray_cleanup();
+    model_parked_cleanup();
+    model_refill_bypass();
+    model_shared_way();
+    env.log_messages = 0;
+    env.message_log.delete();
   endtask
 
   // ==========================================================================

@@ -38,6 +38,9 @@ package memcache_tb_pkg;
     bit [7:0]  dest = '0;
     bit [33:0] line = '0;
     bit [3:0]  tid = '0;
+    bit [2:0]  word = '0;
+    bit [63:0] data = '0;
+    bit [7:0]  be = '0;
     int        acks_expected = 0;
     int        acks_received = 0;
     longint    cycle = 0;
@@ -75,6 +78,7 @@ package memcache_tb_pkg;
     bit [3:0]    tid = '0;
     longint      accept_cycle = 0;
     longint      first_beat_cycle = 0;
+    longint      answer_cycle = 0;
     bit          accepted = 0;
     bit          answered = 0;
     answer_t     answer;
@@ -116,6 +120,21 @@ package memcache_tb_pkg;
     bit [31:0]  keys    [bit [33:0]];
     bit         tid_busy[16] = '{default: 0};
     ack_item    network[$];
+
+    // messages and line answers that the networks hold back for a test
+    bit         hold_messages = 0;
+    bit [33:0]  hold_messages_line = '0;
+    coh_record  held_messages[$];
+    bit         hold_answers = 0;
+    bit [33:0]  hold_answers_line = '0;
+    bit [33:0]  held_lines[$];
+    bit [511:0] held_data[$];
+    bit         hold_acks = 0;
+
+    // coh_ack_ transfers of this L1
+    longint     ack_cycle = 0;
+    longint     cleanup_cycle = 0;
+    int         cleanups_taken = 0;
 
     function new(int index);
       this.index = index;
@@ -326,6 +345,9 @@ package memcache_tb_pkg;
     int           message_id = 0;
     int           accepted_in_window = 0;
     bit           count_window = 0;
+    int           line_fetches [bit [33:0]];
+    bit           log_messages = 0;
+    coh_record    message_log[$];
 
     function new(bit [5:0] segment);
       this.segment = segment;
@@ -465,7 +487,14 @@ package memcache_tb_pkg;
 
     function bit idle();
       return queue.size() == 0 && presenting == null && open_requests() == 0 &&
-             network_items() == 0 && external.idle() && !drive_ext_rsp_valid;
+             network_items() == 0 && held_items() == 0 && external.idle() && !drive_ext_rsp_valid;
+    endfunction
+
+    function int held_items();
+      int count = 0;
+      for (int i = 0; i < L1S; i++)
+        count += l1[i].held_messages.size() + l1[i].held_lines.size();
+      return count;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -489,6 +518,12 @@ package memcache_tb_pkg;
         l1[i].copies.delete();
         l1[i].reading.delete();
         l1[i].keys.delete();
+        l1[i].hold_messages = 0;
+        l1[i].held_messages.delete();
+        l1[i].hold_answers = 0;
+        l1[i].held_lines.delete();
+        l1[i].held_data.delete();
+        l1[i].hold_acks = 0;
         for (int t = 0; t < 16; t++)
           l1[i].tid_busy[t] = 0;
         // acknowledgments of other clusters still arrive after the sweep
@@ -903,7 +938,12 @@ package memcache_tb_pkg;
       message.dest  = coh_dest;
       message.line  = line;
       message.tid   = coh_tid;
+      message.word  = coh_addr[5:3];
+      message.data  = coh_data;
+      message.be    = coh_be;
       message.cycle = cycle;
+      if (log_messages)
+        message_log.push_back(message);
       note($sformatf("coh kind %0d dest %h line %h tid %h", coh_kind, coh_dest, line, coh_tid));
 
       if (coh_kind > KIND_BROADCAST) begin
@@ -936,10 +976,20 @@ package memcache_tb_pkg;
       // delivery and acknowledgments
       if (coh_kind == KIND_BROADCAST) begin
         for (int i = 0; i < L1S; i++)
-          deliver(i, message);
+          route(i, message);
       end
       else
-        deliver(dest_l1, message);
+        route(dest_l1, message);
+    endfunction
+
+    function void route(int index, coh_record message);
+      l1_agent agent = l1[index];
+      if (agent.hold_messages && agent.hold_messages_line == message.line) begin
+        note($sformatf("message kind %0d for line %h held before l1 %0d", message.kind, message.line, index));
+        agent.held_messages.push_back(message);
+      end
+      else
+        deliver(index, message);
     endfunction
 
     function bit update_fits(write_record write);
@@ -1089,8 +1139,8 @@ package memcache_tb_pkg;
       else if (message.kind == KIND_UPDATE && agent.copies.exists(line)) begin
         bit [511:0] copy = agent.copies[line];
         for (int i = 0; i < 8; i++)
-          if (coh_be[i])
-            copy[64*coh_addr[5:3] + 8*i +: 8] = coh_data[8*i +: 8];
+          if (message.be[i])
+            copy[64*message.word + 8*i +: 8] = message.data[8*i +: 8];
         agent.copies[line] = copy;
       end
       else if (message.kind != KIND_UPDATE && agent.copies.exists(line)) begin
@@ -1131,6 +1181,36 @@ package memcache_tb_pkg;
       shadow_cleanup(line, index);
     endfunction
 
+    // Holds in the networks. A held message or line answer has left the
+    // slice and reaches its L1 only at the release.
+    function void hold_messages_to(int index, bit [33:0] line);
+      l1[index].hold_messages = 1;
+      l1[index].hold_messages_line = line;
+    endfunction
+
+    function void release_messages(int index);
+      coh_record held[$] = l1[index].held_messages;
+      l1[index].hold_messages = 0;
+      l1[index].held_messages.delete();
+      foreach (held[i])
+        deliver(index, held[i]);
+    endfunction
+
+    function void hold_answers_to(int index, bit [33:0] line);
+      l1[index].hold_answers = 1;
+      l1[index].hold_answers_line = line;
+    endfunction
+
+    function void release_answers(int index);
+      bit [33:0]  lines[$] = l1[index].held_lines;
+      bit [511:0] data[$] = l1[index].held_data;
+      l1[index].hold_answers = 0;
+      l1[index].held_lines.delete();
+      l1[index].held_data.delete();
+      foreach (lines[i])
+        read_arrived(index, lines[i], data[i]);
+    endfunction
+
     function void evict(int index, bit [33:0] line);
       if (!l1[index].copies.exists(line))
         return;
@@ -1166,6 +1246,12 @@ package memcache_tb_pkg;
                      item.line, item.tid));
       if (item.message != null)
         item.message.acks_received++;
+      if (item.cleanup) begin
+        l1[ack_presenting_l1].cleanup_cycle = cycle;
+        l1[ack_presenting_l1].cleanups_taken++;
+      end
+      else
+        l1[ack_presenting_l1].ack_cycle = cycle;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1217,7 +1303,13 @@ package memcache_tb_pkg;
       rsp_in_line = 0;
       note($sformatf("line answer to l1 %0d tid %0d line %h", request.l1, tid, request.address[39:6]));
       finish(request);
-      if (!request.answer.error)
+      if (request.answer.error)
+        return;
+      if (l1[request.l1].hold_answers && l1[request.l1].hold_answers_line == request.address[39:6]) begin
+        l1[request.l1].held_lines.push_back(request.address[39:6]);
+        l1[request.l1].held_data.push_back(request.answer.line);
+      end
+      else
         read_arrived(request.l1, request.address[39:6], request.answer.line);
     endfunction
 
@@ -1237,6 +1329,7 @@ package memcache_tb_pkg;
     function void finish(request_record request);
       bit [7:0] srcid = srcid_of(request.l1);
       request.answered = 1;
+      request.answer_cycle = cycle;
       outstanding.delete(key_of(srcid, request.tid));
       l1[request.l1].tid_busy[request.tid] = 0;
     endfunction
@@ -1371,6 +1464,10 @@ package memcache_tb_pkg;
         read.due = cycle + external.delay_min + $urandom_range(external.delay_spread);
         external.reads.push_back(read);
         external.read_count++;
+        if (line_fetches.exists(line))
+          line_fetches[line]++;
+        else
+          line_fetches[line] = 1;
       end
     endfunction
 
@@ -1480,7 +1577,7 @@ package memcache_tb_pkg;
       if (ack_presenting == null) begin
         int ready[$];
         for (int i = 0; i < L1S; i++)
-          if (l1[i].network.size() > 0 && l1[i].network[0].due <= cycle)
+          if (l1[i].network.size() > 0 && l1[i].network[0].due <= cycle && !l1[i].hold_acks)
             ready.push_back(i);
         if (ready.size() > 0) begin
           ack_presenting_l1 = ready[$urandom_range(ready.size() - 1)];
@@ -1539,6 +1636,10 @@ package memcache_tb_pkg;
       if (ack_presenting != null)
         $display("  coh_ack_ holds a %s from L1 %h for line %h tid %h", ack_presenting.cleanup ? "cleanup" : "acknowledgment",
                  srcid_of(ack_presenting_l1), ack_presenting.line, ack_presenting.tid);
+      for (int i = 0; i < L1S; i++)
+        if (l1[i].held_messages.size() > 0 || l1[i].held_lines.size() > 0 || l1[i].hold_acks)
+          $display("  L1 %h: %0d coherence messages and %0d line answers held, acknowledgments %s", l1[i].srcid,
+                   l1[i].held_messages.size(), l1[i].held_lines.size(), l1[i].hold_acks ? "held" : "flowing");
       for (int i = 0; i < L1S; i++)
         foreach (l1[i].network[k])
           if (k < 3)
