@@ -108,12 +108,17 @@ module bank
     return op inside {OP_WRITE, OP_LL, OP_SC, OP_SC_FAIL, OP_ERROR_ACK};
   endfunction
 
+  // Pointer slots are written by constant index under a compare. A variable
+  // offset here becomes a part-select starting below bit 0 in the netlist as
+  // written out, and the simulator reads that one from bit 0 instead.
   function automatic directory_t add_sharer(input directory_t entry, input logic [7:0] srcid,
                                             input logic code);
     directory_t result;
     result = entry;
-    if (entry.count < 9'd4) begin
-      result.pointers[entry.count[1:0]*8 +: 8] = srcid;
+    for (int i = 0; i < 4; i++) begin
+      if (entry.count == 9'(i)) begin
+        result.pointers[i*8 +: 8] = srcid;
+      end
     end
     if (entry.count != 9'h1ff) begin
       result.count = entry.count + 9'd1;
@@ -131,9 +136,11 @@ module bank
     directory_t result;
     logic [1:0] last;
     logic [1:0] index;
+    logic [7:0] moved;
     logic       named;
     result = entry;
     last   = entry.count[1:0] - 2'd1;
+    moved  = entry.pointers[last*8 +: 8];
     index  = last;
     named  = 1'b0;
     for (int i = 3; i >= 0; i--) begin
@@ -144,8 +151,16 @@ module bank
     end
     if (entry.count != 9'd0 && (named || entry.code)) begin
       if (!entry.code) begin
-        result.pointers[index*8 +: 8] = entry.pointers[last*8 +: 8];
-        result.pointers[last*8 +: 8]  = 8'd0;
+        for (int i = 0; i < 4; i++) begin
+          if (index == 2'(i)) begin
+            result.pointers[i*8 +: 8] = moved;
+          end
+        end
+        for (int i = 0; i < 4; i++) begin
+          if (last == 2'(i)) begin
+            result.pointers[i*8 +: 8] = 8'd0;
+          end
+        end
       end
       result.count = entry.count - 9'd1;
       if (entry.count == 9'd1) begin
