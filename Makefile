@@ -30,7 +30,7 @@ help:
 test ci: tools-present ci-function ci-flow ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state
 
