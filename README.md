@@ -1,0 +1,82 @@
+# memcache
+
+`memcache` is the 128 KB directory memory-cache slice of a 256-core server
+processor: one slice per four-core cluster, home of one segment of the 40-bit
+physical address space. It keeps the write-through L1 caches coherent
+(multicast updates to data-line sharers, broadcast invalidates for instruction
+and overflowed lines), serves LL/SC, and is write-back towards external
+memory. It is 8-way with 64-byte lines in four set-interleaved banks, built
+from 16 data SRAM macros (256 x 256) and 8 tag-and-directory macros
+(64 x 256), and is implemented flat in ASAP7 for 820 MHz, to be raised to
+850 MHz by a timing ECO.
+
+![Placed memcache](doc/memcache_placed.png)
+
+## Targets and results
+
+Layout figures come from run C (RTL of commit `9aad4a4`, placed with ideal
+clocks), bench figures from commit `3f1983e`; the run records are in
+`runs/`. Timing figures rest on the SRAM macros' typical-only views and are
+estimates until sign-off.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner | 820 MHz (1219.5 ps) | placed WNS +42.5 ps, TNS 0 ps, ideal clocks | runs/runs.rst, run C |
+| Core clock after ECO | 850 MHz | not started | |
+| Sustained requests per cycle | at least 0.99 | 1.000 | bench `test=workload` |
+| Read-hit latency | at most 9 cycles | 7 cycles | bench `test=workload` |
+| Cells as placed | about 52,000 (ceiling 104,000) | 101,873 without taps (84,162 synthesized) | runs/runs.rst, run C; runs/002_bank_count.rst |
+| Utilization at floorplan | 52% | 51.6% (54.3% placed) | runs/runs.rst, run C |
+| Outline | 3:2, long side south | 454.5 x 304.6 um core | runs/001_first_placement.rst |
+| SLVT share | at most 32% of cells | 0% (19.5% LVT, rest RVT) | runs/runs.rst, run C |
+| Static IR drop | 3% per rail | not run | |
+| Hold, fast corner | no violation | not run | |
+| Sign-off | SIGNOFF PASS | not signed off | `signoff/pending` |
+
+## Status
+
+Closed: the specification and the port contract (`doc/`), the two protocol
+models (`make model`), the RTL, the reference model and the self-checking
+testbench (ten runs, all passing), the constraints by mode, synthesis, the
+floorplan, pins, power grid, scan swap and stitching, placement, the
+floorplan and scan check, the four-state reset check, and the equivalence of
+the placed netlist with the RTL.
+
+Open: the mutant catch (20 of 30 in the general draw, limit 26), clock tree,
+routing, GDS, hand-off views and the full sign-off run, and the 850 MHz ECO.
+Every known miss is listed in `signoff/pending`. The design is not signed
+off.
+
+## Running
+
+    make test        # what CI runs (.ci/run)
+    make bench       # every testbench run in the simulator
+    make place       # synthesis through placement, results in build/memcache
+    make model       # the protocol models, outside CI (needs rumur)
+    make signoff     # the whole sign-off run
+
+`build/` may be a link to a folder elsewhere; every result is rebuilt from
+the committed files.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only
+SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
+tools, their versions and the step each one runs are listed in
+`tools/README.rst`; every file that names them is kept in `tools/`. Verilator,
+Yosys, OpenROAD and KLayout are also used.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `model/` | testbench, macro and cell models, reference model |
+| `models/` | Murphi models of the protocol and the bank pipeline |
+| `constraints/` | SDC by mode |
+| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, review, integration notes |
+| `runs/` | table of runs and their records |
+| `tests/` | the project's own checks and their bad inputs |
+| `tools/` | tool-specific make includes, scripts and log excerpts |
