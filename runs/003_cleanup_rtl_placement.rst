@@ -46,6 +46,14 @@ their maximum delays alone, with no port budget. That is as intended: the
 first three are asynchronous or static, and scan_out[0] leaves a chain whose
 tail runs on pclk.
 
+Run D repeated the same targets through .ci/run on commit 3f1983e, whose
+bank writes directory pointers at constant indices. Synthesis gave 84,741
+cells and placement 101,757, with WNS +0.2 ps. Its worst path starts at
+scan_en, which the layout times as an input with half a core cycle so that
+shift paths get hold repair. Sign-off holds scan_en at 0 in the functional
+mode and times it at 10 ns in shift mode, so this path does not bind there.
+The whole of .ci/run took 20 minutes 36 seconds at 8 threads.
+
 3 Not run
 =========
 

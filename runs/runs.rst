@@ -23,6 +23,7 @@ A0    0c810b5  placement    -61.6    -95.5    n/a      n/a       n/a   100,192  
 A     0c810b5  placement    -13.2    -36.1    +13.8    n/a       n/a   100,192  `001 <001_first_placement.rst>`_
 B     work     placement    +31.6    0.0      +22.7    n/a       n/a   101,255  `001 <001_first_placement.rst>`_
 C     9aad4a4  placement    +42.5    0.0      +13.7    n/a       n/a   101,873  `003 <003_cleanup_rtl_placement.rst>`_
+D     3f1983e  placement    +0.2     0.0      +14.0    n/a       n/a   101,757  `003 <003_cleanup_rtl_placement.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 Cells are placed standard cells without the 11,626 taps and end caps. Hold
