@@ -341,7 +341,9 @@ requests to one line in the order in which it accepts them, to answer each
 line read with two consecutive beats, beat 0 first, and to send no answer to
 a write-back. Answers to different reads may return in any order. The
 ``tid`` of both ports is ``{epoch, entry}``, where ``entry`` is the index of
-the transaction-table entry (0 to 7).
+the transaction-table entry (0 to 7). Up to eight misses, dirty write-backs
+and writes waiting for acknowledgments are in flight at once, one for each
+entry.
 
 6 Resets
 ========
@@ -363,6 +365,10 @@ and sweep complete at once with ``apb_slverr``.
 When ``presetn`` is still low at the release of ``rst_n``, as at power-up,
 the epoch bit is set to 0 instead of flipping. At power-up ``rst_n`` must
 therefore be released before ``presetn``.
+
+With ``test_mode`` at 1 the reset synchronizers are transparent, so the
+release of ``rst_n`` reaches the logic at once and ``req_ready`` rises
+exactly two cycles earlier than with ``test_mode`` at 0.
 
 6.2 APB reset
 -------------
@@ -406,4 +412,6 @@ Offset  Name             Access Contents
 ======= ================ ====== ===============================================
 
 Counters count up by one for each event and wrap. A write sets a counter to
-the written value. All registers are cleared by a core reset.
+the written value and wins over the events of its cycle. Clearing the log
+sets every field of ERROR_ADDR_LO and ERROR_ADDR_HI to 0. All registers are
+cleared by a core reset.

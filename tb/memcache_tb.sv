@@ -38,6 +38,7 @@ module memcache_tb;
   logic         rst_n;
   logic         pclk;
   logic         presetn;
+  logic         test_mode;
 
   logic         req_valid;
   logic         req_ready;
@@ -135,7 +136,7 @@ module memcache_tb;
     .pclk           (pclk),
     .presetn        (presetn),
     .segment        (SEGMENT),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
@@ -201,6 +202,7 @@ module memcache_tb;
   // ==========================================================================
 
   initial begin
+    test_mode     = 1'b0;
     req_valid     = 1'b0;
     req_addr      = '0;
     req_data      = '0;
@@ -629,6 +631,8 @@ module memcache_tb;
     int        id;
     bit [31:0] key;
     bit [31:0] value;
+    int        reads_before;
+    int        writes_before;
 
     env.ack_delay_max = 6;
     check_registers_basic();
@@ -701,6 +705,41 @@ module memcache_tb;
       env.fail("no dirty victim was written back");
     drain();
 
+    // eight dirty lines fill one set of each bank and stay resident
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 8; w++)
+        write_word(w, env.address(800 + w, 50, b, w), {32'hA11C_0000 + 32'(8 * b + w), 32'(w)});
+    drain();
+    reads_before  = env.external.read_count;
+    writes_before = env.external.write_back_count;
+    apb_write_register(REG_READ_HITS, 32'h0);
+    apb_write_register(REG_READ_MISSES, 32'h0);
+    reads_base = env.model.line_reads;
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 8; w++)
+        read_line((w + 1) % 8, env.address(800 + w, 50, b));
+    if (env.external.read_count != reads_before || env.external.write_back_count != writes_before)
+      env.fail($sformatf("eight lines of one set: %0d line reads and %0d write-backs on the external port",
+                         env.external.read_count - reads_before, env.external.write_back_count - writes_before));
+    apb_expect(REG_READ_HITS, 32'd32, "READ_HITS after reading four full sets");
+    apb_expect(REG_READ_MISSES, 32'd0, "READ_MISSES after reading four full sets");
+    drain();
+
+    // eight more lines per set evict them, then all sixteen are read back
+    for (int t = 0; t < L1S; t++)
+      env.evict_all(t);
+    drain();
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 8; w++)
+        write_word(w, env.address(810 + w, 50, b, 7 - w), {32'hB22C_0000 + 32'(8 * b + w), 32'(w)});
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 16; w++)
+        read_line((w + 2) % 8, env.address(800 + (w < 8 ? w : w + 2), 50, b));
+    if (env.external.write_back_count - writes_before < 32)
+      env.fail($sformatf("sixteen dirty lines in one set of each bank gave only %0d write-backs",
+                         env.external.write_back_count - writes_before));
+    drain();
+
     // victims with sharers: pointers get invalidates, code lines a broadcast
     for (int t = 0; t < 3; t++)
       do_request(t, CMD_READ_INS, env.address(400, 10, 3));
@@ -747,6 +786,20 @@ module memcache_tb;
     do_request(7, CMD_LL, {SEGMENT ^ 6'h10, 34'h0_0000_0040});
     apb_expect(REG_ERROR_ADDR_LO, a[31:0], "ERROR_ADDR_LO");
     apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, CMD_READ, srcid_of(2), a[39:32]}, "ERROR_ADDR_HI");
+
+    // a cleared log reads zero in every field, also after a command with bit 2 set
+    apb_write_register(REG_ERROR_ADDR_HI, 32'h8000_0000);
+    a = env.address(701, 1, 2, 6);
+    do_request(6, 3'd7, a);
+    apb_expect(REG_ERROR_ADDR_LO, a[31:0], "ERROR_ADDR_LO of a reserved command");
+    apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, 3'd7, srcid_of(6), a[39:32]}, "ERROR_ADDR_HI of a reserved command");
+    apb_write_register(REG_ERROR_ADDR_HI, 32'h8000_0000);
+    apb_expect(REG_ERROR_ADDR_HI, 32'h0, "ERROR_ADDR_HI after the log was cleared");
+    a = {SEGMENT ^ 6'h21, 34'h3_0000_0100};
+    do_request(7, CMD_SC, a, {32'd1, 32'h0});
+    apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, CMD_SC, srcid_of(7), a[39:32]}, "ERROR_ADDR_HI of an SC outside the segment");
+    apb_write_register(REG_ERROR_ADDR_HI, 32'h8000_0000);
+    apb_expect(REG_ERROR_ADDR_HI, 32'h0, "ERROR_ADDR_HI after the log was cleared");
     drain();
     check_counters();
   endtask
@@ -811,6 +864,8 @@ module memcache_tb;
     int        ids[$];
     int        id;
     bit [39:0] x;
+    int        reads_before;
+    bit [31:0] status;
 
     // back-to-back writes and reads to one line behind a miss
     x = env.address(800, 30, 1, 4);
@@ -877,6 +932,29 @@ module memcache_tb;
     end
     cycles(200);
     show_live_entries("sixteen misses held");
+    env.hold_ext_rsp = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+
+    // eight misses, two in each bank and one at a time, hold all eight entries
+    env.hold_ext_rsp = 1;
+    reads_before = env.external.read_count;
+    for (int t = 0; t < 8; t++) begin
+      int waited = 0;
+      post(t, CMD_READ, env.address(1150 + t, 44 + t / 4, t % 4), 0, 8'hFF, id);
+      ids.push_back(id);
+      while (env.external.read_count < reads_before + t + 1 && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (env.external.read_count < reads_before + t + 1)
+        env.fail($sformatf("miss %0d of eight sent no line read while %0d were outstanding", t + 1, t));
+    end
+    apb_read(REG_STATUS, status);
+    if (status[11:8] !== 4'd8)
+      env.fail($sformatf("STATUS shows %0d live transactions with eight misses held", status[11:8]));
     env.hold_ext_rsp = 0;
     foreach (ids[i])
       wait_answer(ids[i]);
@@ -1571,7 +1649,56 @@ module memcache_tb;
       expect_count("write racing cleanups", count_before, env.coh_counts[KIND_BROADCAST], 1, 1);
       drain();
     end
+    many_copies();
     check_counters();
+  endtask
+
+  // Counts above 127 in every entry: eight lines, two in each bank, are read
+  // sixteen times by every L1 while the cleanups wait in the network. The
+  // eight writes then hold all eight entries, each waiting for 128 cleanups.
+  task automatic many_copies();
+    bit [39:0] lines[8];
+    int        ids[$];
+    int        id;
+    int        count_before;
+
+    for (int k = 0; k < 8; k++)
+      lines[k] = env.address(1700 + k, 56 + k / 4, k % 4);
+    for (int i = 0; i < L1S; i++)
+      env.l1[i].hold_acks = 1;
+    for (int round = 0; round < 16; round++) begin
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < L1S; i++) begin
+          post(i, CMD_READ, lines[k], 0, 8'hFF, id);
+          ids.push_back(id);
+        end
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+    end
+
+    count_before = env.coh_counts[KIND_BROADCAST];
+    for (int k = 0; k < 8; k++) begin
+      int waited = 0;
+      post(k, CMD_WRITE, lines[k] | 40'h8, 64'hC0FF_EE00 + k, 8'hFF, id);
+      ids.push_back(id);
+      while (env.coh_counts[KIND_BROADCAST] < count_before + k + 1 && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (env.coh_counts[KIND_BROADCAST] < count_before + k + 1)
+        env.fail($sformatf("write %0d to a line with 128 copies sent no broadcast", k));
+    end
+    cycles(100);
+    foreach (ids[i])
+      if (env.answered(ids[i]))
+        env.fail($sformatf("write to %h answered before the cleanups of its 128 copies", lines[i]));
+    for (int i = 0; i < L1S; i++)
+      env.l1[i].hold_acks = 0;
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
   endtask
 
   // ==========================================================================
@@ -1582,6 +1709,8 @@ module memcache_tb;
     bit [31:0] value;
     bit        slverr;
     int        wait_cycles;
+    int        sweep_synchronized;
+    int        sweep_transparent;
 
     fill_pool(32, 8, 3, 4);
     set_pressure(70);
@@ -1632,6 +1761,26 @@ module memcache_tb;
     end
     if (env.stale_acks_sent == 0 || env.stale_responses_sent == 0)
       env.fail("the core reset test sent no old-epoch acknowledgment or read answer");
+
+    // test_mode bypasses the two synchronizer stages, so the ports open two
+    // cycles earlier after the same release
+    core_reset(20, 1, env.address(1020, 21, 1));
+    sweep_synchronized = env.sweep_cycles;
+    test_mode = 1'b1;
+    cycles(4);
+    core_reset(20, 2, env.address(1021, 21, 2));
+    sweep_transparent = env.sweep_cycles;
+    cycles(4);
+    test_mode = 1'b0;
+    $display("req_ready rose %0d cycles after the release with test_mode 0, %0d with test_mode 1",
+             sweep_synchronized, sweep_transparent);
+    if (sweep_synchronized - sweep_transparent != 2)
+      env.fail($sformatf("test_mode moved the opening of the ports by %0d cycles, expected 2",
+                         sweep_synchronized - sweep_transparent));
+    env.traffic = 1;
+    cycles(500);
+    drain();
+    check_counters();
   endtask
 
   task automatic test_apb_reset();
