@@ -24,8 +24,15 @@ A     0c810b5  placement    -13.2    -36.1    +13.8    n/a       n/a   100,192  
 B     work     placement    +31.6    0.0      +22.7    n/a       n/a   101,255  `001 <001_first_placement.rst>`_
 C     9aad4a4  placement    +42.5    0.0      +13.7    n/a       n/a   101,873  `003 <003_cleanup_rtl_placement.rst>`_
 D     3f1983e  placement    +0.2     0.0      +14.0    n/a       n/a   101,757  `003 <003_cleanup_rtl_placement.rst>`_
+E1    3f1983e  clock tree   -359.5   -117,944 +6.7     n/a       n/a   n/a      `004 <004_clock_tree_and_routing.rst>`_
+E2    3f1983e  global route +88.5    0.0      +8.2     none      n/a   n/a      `004 <004_clock_tree_and_routing.rst>`_
+E3    3f1983e  routed       +57.2    0.0      -0.9     none      164   n/a      `004 <004_clock_tree_and_routing.rst>`_
+E4    3f1983e  routed       +109.4   0.0      -5.3     none      164   121,987  `004 <004_clock_tree_and_routing.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
-Cells are placed standard cells without the 11,626 taps and end caps. Hold
-before the clock tree is with ideal clocks. Overflow and DRC count are
-figures of routing, which these runs did not reach.
+Cells are placed standard cells without the 11,626 taps and end caps, and
+without fill. Hold before the clock tree is with ideal clocks, and after it at
+the worse of the slow and fast corners. Routed figures are on extracted
+wires. Overflow counts gcell edges over their real capacity after global
+routing, and DRC the router's markers after detailed routing. The cell area
+of E4 is 20,081 um2 (55.8% of the core with the macros).

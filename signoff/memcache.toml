@@ -8,11 +8,14 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 #  Files
 # ------------------------------------------------------------------------------
-# The layout runs through placement so far; def moves to the routed database
-# once routing is in the flow.
+# The early check reads the placed design, the whole run the routed one.
+[vars]
+placed_def = "build/memcache/3_3_place.def"
+
 [files]
 synth = "build/memcache/1_synth.v"
-def   = "build/memcache/3_3_place.def"
+def   = "build/memcache/5_2_route.def"
+gds   = "build/memcache/6_final.gds"
 
 # ------------------------------------------------------------------------------
 #  Modes
