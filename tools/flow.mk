@@ -1,5 +1,5 @@
 # ==============================================================================
-#  flow.mk    synthesis and layout stages through placement
+#  flow.mk    synthesis and layout stages
 # ==============================================================================
 # Included by the top Makefile, or run alone: make -f tools/flow.mk place
 # A stage runs again only when the content of one of its inputs changes: its
@@ -43,7 +43,7 @@ endef
 # A layout stage: FLOW_INPUT and FLOW_OUTPUT name its databases.
 flow_laypnr = FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_OUTPUT=$(FLOW_BUILD)/$(2) $(3) $(LAYPNR) -exit $(4)
 
-.PHONY: synth floorplan place flow_report flow_picture flow_check flow_check_bad eqcheck FORCE
+.PHONY: synth floorplan place cts global_route route gds flow_report flow_picture flow_check flow_check_bad eqcheck FORCE
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -98,6 +98,54 @@ flow_report: $(FLOW_BUILD)/3_4_report.stamp
 $(FLOW_BUILD)/3_4_report.stamp: $(FLOW_BUILD)/3_3_place.stamp FORCE
 	$(call flow_stage,3_4_report,$(FLOW_BUILD)/3_3_place.odb flow/report_timing.tcl $(FLOW_COMMON),\
 	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,3_3_place,3_3_place,,flow/report_timing.tcl))
+
+# ------------------------------------------------------------------------------
+#  Clock trees and repair at both corners
+# ------------------------------------------------------------------------------
+FLOW_CORNERS := flow/corners.tcl flow/settings.tcl flow/macro_clock.tcl $(FLOW_SDC)
+
+cts: $(FLOW_BUILD)/4_1_cts.stamp $(FLOW_BUILD)/4_2_report.stamp
+
+$(FLOW_BUILD)/4_1_cts.stamp: $(FLOW_BUILD)/3_3_place.stamp FORCE
+	$(call flow_stage,4_1_cts,$(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_CORNERS),\
+	  $(call flow_laypnr,3_3_place,4_1_cts,,flow/cts.tcl))
+
+$(FLOW_BUILD)/4_2_report.stamp: $(FLOW_BUILD)/4_1_cts.stamp FORCE
+	$(call flow_stage,4_2_report,$(FLOW_BUILD)/4_1_cts.odb flow/report_clock.tcl $(FLOW_CORNERS),\
+	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,4_1_cts,4_1_cts,,flow/report_clock.tcl))
+
+# ------------------------------------------------------------------------------
+#  Routing: global route and repair, then detailed route, antennas and fill
+# ------------------------------------------------------------------------------
+global_route: $(FLOW_BUILD)/5_1_global_route.stamp
+
+$(FLOW_BUILD)/5_1_global_route.stamp: $(FLOW_BUILD)/4_1_cts.stamp FORCE
+	$(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_1_cts.odb flow/route.tcl $(FLOW_CORNERS),\
+	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,4_1_cts,5_1_global_route,ROUTE_STEP=global,flow/route.tcl))
+
+route: $(FLOW_BUILD)/5_2_route.stamp $(FLOW_BUILD)/5_3_report.stamp
+
+$(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_global_route.stamp FORCE
+	$(call flow_stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl $(FLOW_CORNERS),\
+	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,5_1_global_route,5_2_route,ROUTE_STEP=detail,flow/route.tcl))
+
+$(FLOW_BUILD)/5_3_report.stamp: $(FLOW_BUILD)/5_2_route.stamp FORCE
+	$(call flow_stage,5_3_report,$(FLOW_BUILD)/5_2_route.odb flow/report_clock.tcl $(FLOW_CORNERS),\
+	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,5_2_route,5_2_route,,flow/report_clock.tcl))
+
+# ------------------------------------------------------------------------------
+#  GDS: cells and macros merged under the routed design
+# ------------------------------------------------------------------------------
+# KLayout streams the routed DEF with the platform's layer map.
+KLAYOUT      ?= klayout
+GDS_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+
+gds: $(FLOW_BUILD)/6_gds.stamp
+
+$(FLOW_BUILD)/6_gds.stamp: $(FLOW_BUILD)/5_2_route.stamp FORCE
+	$(call flow_stage,6_gds,$(FLOW_BUILD)/5_2_route.def flow/gds.py,\
+	  $(KLAYOUT) -zz -rd design_def=$(FLOW_BUILD)/5_2_route.def -rd platform=$(GDS_PLATFORM) \
+	    -rd macros="fakeram7_256x256 fakeram7_64x256" -rd output=$(FLOW_BUILD)/6_final.gds -r flow/gds.py)
 
 # ------------------------------------------------------------------------------
 #  Picture of the placed design
