@@ -11,6 +11,7 @@ include tools/four_state.mk
 include tools/flow.mk
 include models/model.mk
 include tools/ci.mk
+include tools/scan.mk
 
 .DEFAULT_GOAL := help
 
@@ -21,7 +22,8 @@ help:
 	@echo "make bench      every testbench run in the simulator"
 	@echo "make place      synthesis, floorplan, pins, grid, scan and placement"
 	@echo "make model      the protocol models (outside CI)"
-	@echo "make signoff    the whole sign-off run"
+	@echo "make scan       the scan shift test on the stitched netlist"
+	@echo "make signoff    every stage to GDS, the project's own checks and the whole sign-off run"
 
 # ----------------------------------------------------------------------------
 # CI
@@ -41,5 +43,5 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
+signoff: gds four-state scan
 	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full
