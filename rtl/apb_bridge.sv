@@ -5,6 +5,7 @@
 module apb_bridge (
   input  logic        pclk,
   input  logic        prst,
+  input  logic        presetn,
 
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -128,10 +129,9 @@ module apb_bridge (
     end
   end
 
-  // prst asserts asynchronously, ahead of the pclk edge that clears the
-  // completion flop, so the flop is masked to keep an access from completing
-  // at that edge.
-  assign apb_ready = complete & ~prst;
+  // The raw APB reset closes the port at once, two edges before prst
+  // reaches the bridge.
+  assign apb_ready = complete & presetn;
 
   // Read data is held by the registers while their acknowledge is high.
   always_ff @(posedge pclk) begin

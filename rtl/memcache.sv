@@ -105,11 +105,13 @@ module memcache
     .rst       (prst)
   );
 
+  // The epoch rule reads the raw APB reset, which is low from power-up on,
+  // because prst needs two pclk edges before it asserts.
   sync_2ff #(
     .WIDTH (1)
   ) u_apb_reset_sync (
     .clk (clk),
-    .d   (prst),
+    .d   (~presetn),
     .q   (apb_reset_core)
   );
 
@@ -128,16 +130,16 @@ module memcache
   logic ext_req_valid_q;
   logic ext_rsp_ready_q;
 
-  // The registered valid and ready outputs are gated with the core reset,
-  // which asserts without a clock edge, so that no port completes a transfer
-  // at the edge where the logic behind it resets.
-  assign req_ready     = req_ready_q && !rst;
-  assign rsp_valid     = rsp_valid_q && !rst;
-  assign rsp_ack_valid = rsp_ack_valid_q && !rst;
-  assign coh_valid     = coh_valid_q && !rst;
-  assign coh_ack_ready = coh_ack_ready_q && !rst;
-  assign ext_req_valid = ext_req_valid_q && !rst;
-  assign ext_rsp_ready = ext_rsp_ready_q && !rst;
+  // The registered valid and ready outputs are gated with the raw core
+  // reset, so that they close as soon as rst_n falls, two edges before the
+  // synchronized reset reaches the logic behind them.
+  assign req_ready     = req_ready_q && rst_n;
+  assign rsp_valid     = rsp_valid_q && rst_n;
+  assign rsp_ack_valid = rsp_ack_valid_q && rst_n;
+  assign coh_valid     = coh_valid_q && rst_n;
+  assign coh_ack_ready = coh_ack_ready_q && rst_n;
+  assign ext_req_valid = ext_req_valid_q && rst_n;
+  assign ext_rsp_ready = ext_rsp_ready_q && rst_n;
 
   // --------------------------------------------------------------------------
   // Unit connections
@@ -504,6 +506,7 @@ module memcache
   apb_bridge u_apb_bridge (
     .pclk         (pclk),
     .prst         (prst),
+    .presetn      (presetn),
     .apb_sel      (apb_sel),
     .apb_enable   (apb_enable),
     .apb_write    (apb_write),

@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_sync.sv : reset synchronizer, asynchronous assert
+// reset_sync.sv : reset synchronizer, two stages
 // ============================================================================
 
 module reset_sync (
@@ -11,13 +11,11 @@ module reset_sync (
 
   logic [1:0] stages;
 
-  // Release chain
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stages <= 2'b11;
-    end else begin
-      stages <= {stages[0], 1'b0};
-    end
+  // Reset level chain
+  // The stages carry no asynchronous reset, so the raw reset reaches only
+  // this chain. The ports close at once on the raw reset at the top instead.
+  always_ff @(posedge clk) begin
+    stages <= {stages[0], ~arst_n};
   end
 
   // Scan control of the reset
