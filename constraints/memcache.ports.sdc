@@ -75,16 +75,24 @@ set_output_delay {*}$core -min 0   $external_out
 # ------------------------------------------------------------------------------
 #  clk: scan
 # ------------------------------------------------------------------------------
-# The tester drives scan_en and the chain ends on the core clock. They get half
-# a core cycle outside, which leaves the other half for the scan_en tree across
-# the block (in shift mode half of the 10 ns shift cycle).
-set scan_in  [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# The tester drives scan_en, and every chain but chain 0 ends on the core
+# clock. They get half a core cycle outside, which leaves the other half for
+# the scan_en tree across the block (in shift mode half of the 10 ns shift
+# cycle). Chain 0 ends on the pclk flops, so scan_out[0] is timed to pclk with
+# the same budget.
+set scan_in      [get_ports {scan_en scan_in[*]}]
+set scan_out_apb [get_ports {scan_out[0]}]
+set scan_out     {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend scan_out [get_ports "scan_out\[$chain\]"]
+}
 
 set_input_delay  {*}$core -max [expr {$core_period / 2}] $scan_in
 set_input_delay  {*}$core -min 0                         $scan_in
 set_output_delay {*}$core -max [expr {$core_period / 2}] $scan_out
 set_output_delay {*}$core -min 0                         $scan_out
+set_output_delay {*}$apb  -max [expr {$core_period / 2}] $scan_out_apb
+set_output_delay {*}$apb  -min 0                         $scan_out_apb
 
 # ------------------------------------------------------------------------------
 #  pclk: APB

@@ -93,24 +93,27 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
 
 # ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words, and the interface ignores the byte bits of apb_addr"
+
+# ------------------------------------------------------------------------------
 #  Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
+reason = "each raw reset reaches only two-stage reset_sync chains, and presetn also a sync_2ff into clk for the epoch rule"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode makes both reset synchronizers transparent, so the tester drives the resets directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_reset.stages[1]*"]
-reason = "the APB reset reaches the core domain through sync_2ff for the epoch bit"
 
 [[crossing]]
 scheme = "synchroniser"
