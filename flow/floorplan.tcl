@@ -78,7 +78,9 @@ set macro_width [expr {[[[ord::get_db] findMaster $data_master] getWidth] / doub
 foreach bank [lsort -integer [dict keys $macro_columns]] {
     set slots [dict get $macro_columns $bank]
     set bank_left [expr {$core_left + $bank * $bank_width}]
-    set east_left [expr {floor(($bank_left + $bank_width - $macro_width) / $grid_x) * $grid_x}]
+    # The east column stands at least one step back from the bank edge, since
+    # the mirrored column of the next bank would otherwise come 14 nm from it.
+    set east_left [expr {floor(($bank_left + $bank_width - $macro_width - $grid_x) / $grid_x) * $grid_x}]
 
     foreach column [list $west_column $east_column] \
             left [list $bank_left $east_left] \
@@ -93,6 +95,7 @@ foreach bank [lsort -integer [dict keys $macro_columns]] {
             set top [expr {$top - $height}]
             place_macro -macro_name $name -location [list $left $top] -orientation $orient -exact
             [$block findInst $name] setPlacementStatus FIRM
+            set top [expr {$top - $macro_stack_gap}]
         }
     }
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  picture.tcl    small picture of the placed design
+#  picture.tcl    small picture of the layout
 # ==============================================================================
 # openroad -exit flow/picture.tcl, with FLOW_INPUT a DEF and FLOW_PICTURE the
 # PNG to write (QT_QPA_PLATFORM=offscreen).
@@ -14,9 +14,12 @@ read_lef $platform_dir/lef/$data_master.lef
 read_lef $platform_dir/lef/$tag_master.lef
 read_def $::env(FLOW_INPUT)
 
-# The supply mesh would hide the cells.
+# The supply mesh, fill and signal wires would hide the cells, which are too
+# small to draw at this size and show as their density; the clock wires stay.
 save_image -width 640 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {{Heat Maps/Placement Density} true} \
     $::env(FLOW_PICTURE)

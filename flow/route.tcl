@@ -86,31 +86,84 @@ if {$step eq "global"} {
 # ------------------------------------------------------------------------------
 #  Detailed route
 # ------------------------------------------------------------------------------
-if {$step eq "detail"} {
-    # The pins at the top of each lower macro of a column lie 0.17 um from the
-    # macro above, so a few spacing markers there cannot be routed away; the
-    # iteration limit ends the route once the rest is clean.
-    detailed_route -output_drc $reports/$stage.drc.rpt \
-        -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 20 -verbose 1
+set route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 20 -verbose 1}
+set fillers    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set rc_rules   $platform_dir/rcx_patterns.rules
 
+# Fill every row gap with fill of both flavours, as a gap next to an LVT cell
+# takes LVT fill. Decaps stay out, since added after routing they can break
+# spacing to the wires.
+proc finish_detail {} {
     # ASAP7's technology has no antenna rules, so this finds nothing; it stays
     # for the record of the check.
-    set antenna_faults [check_antennas -report_file $reports/$stage.antenna.rpt]
+    set antenna_faults [check_antennas -report_file $::reports/$::stage.antenna.rpt]
     if {$antenna_faults} {
-        error "route: $antenna_faults antenna violations, see $reports/$stage.antenna.rpt"
+        error "route: $antenna_faults antenna violations, see $::reports/$::stage.antenna.rpt"
     }
-
-    # Fill every row gap with fill of both flavours, as a gap next to an LVT
-    # cell takes LVT fill. Decaps stay out, since added after routing they can
-    # break spacing to the wires.
-    filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    filler_placement $::fillers
     global_connect
     check_placement -verbose
-
-    detailed_route -check_only -output_drc $reports/$stage.drc_final.rpt
+    detailed_route -check_only -output_drc $::reports/$::stage.drc_final.rpt
+    write_stage
 }
 
-write_stage
+proc worst_hold {} {
+    expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}
+}
+
+if {$step eq "detail"} {
+    detailed_route -output_drc $reports/$stage.drc.rpt {*}$route_args
+    finish_detail
+
+    # ------------------------------------------------------------------------------
+    #  Hold on extracted wires
+    # ------------------------------------------------------------------------------
+    # Extraction takes up to 17 ps of hold from the global-route estimate on
+    # port paths, more than the margin there covers. Misses are buffered on the
+    # routed design, and only the nets of new or moved cells are routed again.
+    # The margin stays small, as a wider one padded thousands of paths.
+    set hold_margin_routed 2
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+    report_stage_timing ${stage}_before_hold
+    if {[worst_hold] < 0} {
+        remove_fillers
+        set cells_before {}
+        foreach inst [$block getInsts] {
+            dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
+
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin_routed
+        detailed_placement
+
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $cells_before $name] &&
+                [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $touched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "route: hold repair touched [dict size $touched] nets"
+        global_route -end_incremental
+
+        detailed_route -output_drc $reports/$stage.drc_hold.rpt {*}$route_args
+        finish_detail
+    }
+}
+
+if {$step eq "global"} {
+    write_stage
+}
 
 # ------------------------------------------------------------------------------
 #  Final checks and timing of the routed wires
@@ -120,6 +173,6 @@ if {$step eq "detail"} {
     check_power_grid -net VDD
     check_power_grid -net VSS
 
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $rc_rules -for_timing
     report_stage_timing $stage
 }

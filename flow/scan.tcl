@@ -67,8 +67,42 @@ if {$step eq "swap"} {
         [pin_of $inst SE] connect $scan_enable
         incr swapped
     }
+
+    # Synthesis ties the test enable of the clock gates it adds low, so their
+    # registers would hold in shift. Every gate takes scan_en, and tie cells
+    # left without a load go.
+    set gates 0
+    set tie_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [pin_of $inst SE]
+        set old_net [$enable getNet]
+        if {$old_net ne $scan_enable} {
+            if {$old_net ne "NULL"} {
+                $enable disconnect
+                dict set tie_nets [$old_net getName] $old_net
+            }
+            $enable connect $scan_enable
+            incr gates
+        }
+    }
+    dict for {name net} $tie_nets {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} continue
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+    }
+
     global_connect
     puts "scan: $swapped flops swapped, kept without scan: $kept"
+    puts "scan: $gates clock gates joined to scan_en"
 }
 
 # ------------------------------------------------------------------------------

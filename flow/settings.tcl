@@ -36,8 +36,11 @@ set tap_distance         25
 set short_row_width      14.0
 
 # Macro columns from north to south; the west column of a bank is mirrored.
+# Stacked macros stand one halo apart, since the pins at the top of the lower
+# macro lie within spacing of the one above when they abut.
 set west_column          {data0 data1 tag0}
 set east_column          {data2 data3 tag1}
+set macro_stack_gap      2.16
 set data_master          fakeram7_256x256
 set tag_master           fakeram7_64x256
 

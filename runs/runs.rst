@@ -28,6 +28,8 @@ E1    3f1983e  clock tree   -359.5   -117,944 +6.7     n/a       n/a   n/a      
 E2    3f1983e  global route +88.5    0.0      +8.2     none      n/a   n/a      `004 <004_clock_tree_and_routing.rst>`_
 E3    3f1983e  routed       +57.2    0.0      -0.9     none      164   n/a      `004 <004_clock_tree_and_routing.rst>`_
 E4    3f1983e  routed       +109.4   0.0      -5.3     none      164   121,987  `004 <004_clock_tree_and_routing.rst>`_
+F0    3f1983e  routed       +95.3    0.0      +0.7     none      39    n/a      `005 <005_macro_gaps_scan_enable_hold.rst>`_
+F1    3f1983e  routed       +112.4   0.0      +10.8    none      3     125,344  `005 <005_macro_gaps_scan_enable_hold.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 Cells are placed standard cells without the 11,626 taps and end caps, and
@@ -35,4 +37,6 @@ without fill. Hold before the clock tree is with ideal clocks, and after it at
 the worse of the slow and fast corners. Routed figures are on extracted
 wires. Overflow counts gcell edges over their real capacity after global
 routing, and DRC the router's markers after detailed routing. The cell area
-of E4 is 20,081 um2 (55.8% of the core with the macros).
+of E4 is 20,081 um2 (55.8% of the core with the macros), and that of F1
+20,092 um2 (56.2%). F0 stopped in its hold repair after detailed routing, so
+its figures are those before the repair.
