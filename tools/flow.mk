@@ -43,7 +43,7 @@ endef
 # A layout stage: FLOW_INPUT and FLOW_OUTPUT name its databases.
 flow_laypnr = FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_OUTPUT=$(FLOW_BUILD)/$(2) $(3) $(LAYPNR) -exit $(4)
 
-.PHONY: synth floorplan place cts global_route route gds flow_report flow_picture flow_check flow_check_bad eqcheck FORCE
+.PHONY: synth floorplan place cts global_route route gds flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -148,13 +148,18 @@ $(FLOW_BUILD)/6_gds.stamp: $(FLOW_BUILD)/5_2_route.stamp FORCE
 	    -rd macros="fakeram7_256x256 fakeram7_64x256" -rd output=$(FLOW_BUILD)/6_final.gds -r flow/gds.py)
 
 # ------------------------------------------------------------------------------
-#  Picture of the placed design
+#  Pictures of the placed and routed design
 # ------------------------------------------------------------------------------
 OPENROAD ?= openroad
 
-flow_picture: $(FLOW_BUILD)/3_3_place.stamp
+# The pictures read what the stages left, and never start a stage.
+flow_picture:
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FLOW_BUILD)/3_3_place.def FLOW_PICTURE=doc/memcache_placed.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+flow_layout_picture:
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FLOW_BUILD)/5_2_route.def FLOW_PICTURE=doc/memcache_layout.png \
+	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
