@@ -12,9 +12,10 @@ Run 005: Macro Gaps, Clock Gate Test Enable, Hold after Routing
 
 The RTL of commit 3f1983e was taken from the floorplan to GDS in the default
 build folder, with the synthesized netlist of run E4 unchanged. Each layout
-stage ran with 8 threads, one at a time. Run F0 carried the first two fixes
-below and was stopped in its hold repair after detailed routing, once its
-markers had shown the third fault of the floorplan. Run F1 carries all
+stage ran with 8 threads, one at a time. Run F0 carried the gap between
+stacked macros, the scan fix and the hold repair, and was stopped in its
+hold repair after detailed routing, once its markers had shown a second
+fault of the floorplan. Run F1 carries all
 fixes and is the database that sign-off read. Slack is given as in run 004,
 and every figure that rests on the macros' typical-only views is an
 estimate.
@@ -115,7 +116,9 @@ Floorplan check, placed design               passes               passes
 ============================================ ==================== ====================
 
 All 16 chains shift (1,701 to 1,702 flops, 27,225 in all). The equivalence
-check compared the 24 macros at their pins and ended with exit code 0.
+check compared the 24 macros at their pins and ended with exit code 0. The
+scan test and the floorplan check ran on the placement of F0, whose scan
+steps are those of F1, and the equivalence check on that of F1.
 
 The clocks after detailed routing, on extracted wires, are given in the
 following table (times in ps).
@@ -132,7 +135,71 @@ pclk   fast   82.4    83.2    84.9    2.5    1.8
 4 Sign-off
 ==========
 
-SIGNOFF_SECTION
+One whole sign-off run read F1 (``signoff run signoff/memcache.toml -j 8``,
+output in ``build/signoff/full``). Its verdict lines are given below, with
+the first line of each failure.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 2 unread inputs not listed under [[allow]]
+           what = "unread_input": apb_addr[0], apb_addr[1]
+   PASS  bench        14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  gatesim      20 of 20 items passed
+   FAIL  crossings    6 of 8 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry:
+           u_apb_bridge.apb_slverr (pclk) to scan_out[0] (clk)
+           fail reset/rst_n: presetn to u_apb_bridge.apb_slverr: stage 1 of 2
+           (u_apb_bridge.apb_slverr) must feed one flip-flop of its own clock
+           and nothing else, and feeds apb_slverr, scan_out[0], ...
+   OPEN  mutants      1 of 2 items passed (25 of 30 caught, on the pending list)
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  drc          3 of 6 items passed
+           fail rule/M4.S.2: 724 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M6.W.2: 63 of 'Max. vertical width of M6 : 640nm'
+           fail rule/V1.S.3: 42 of 'Min. corner-to-corner spacing between two
+           V1 instances'
+
+The run was stopped after 61 minutes, in its timing of the shift mode at
+the slow corner, so that nothing ran past the end of the session. No verdict
+line was printed for routing, macros, power, ir, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, levels, goals, faults or
+record, and the run ended without a final verdict. The timing reports that
+it had written show setup +240.2 ps and hold +22.2 ps in the functional mode
+at the slow corner, and setup +4,860 ps and hold +11.0 ps in shift mode at
+the fast corner; the functional mode at the fast corner was not reached.
+These are partial figures, not verdicts. The router check had written one
+tile report with 79 markers before the run was stopped, which it had not
+yet judged.
+
+The failures are read as follows.
+
+* ``structure`` and the reset item of ``crossings`` concern the RTL and the
+  sign-off configuration, which this run did not change. Commit 2317cfa
+  lists the two APB address bits and changes the reset crossing.
+* The unlisted crossing comes from the chain stitching. Chain 0 ends on the
+  pclk flops, so ``scan_out[0]``, which the constraints time on ``clk``, is
+  driven by ``u_apb_bridge.apb_slverr``. Ending chain 0 on a core clock flop
+  (pclk flops inside the chain) would remove it. Commit 2317cfa times
+  ``scan_out[0]`` to pclk instead.
+* All 724 M4.S.2 markers lie on the pin edges of the
+  macros (x = 35.4, 82.3, 149.0, 196.0, 262.6, 376.2 and 423.2 um), where
+  the router reaches the macros' M4 pins. The router's own rules do not
+  see them. The M6.W.2 markers lie at x = 198.6, 261.8 and 370 to 375 um,
+  near the macro columns, and the V1.S.3 markers in the standard cell
+  area. Their cause was not found in the time, and the same checks were
+  never run on E4, so it is not known whether the macro gaps changed them.
 
 5 Open items
 ============
@@ -161,10 +228,37 @@ buffers after the tree drove a scan input, since the chains are stitched by
 location and not by clock-tree leaf; F1 was not counted that way. Stitching
 after the tree was too large a change for this run.
 
+5.1 Run G on the next RTL
+-------------------------
+
+While the sign-off run went on, the layout picture target still depended on
+the stage stamps. The RTL had meanwhile moved to commit 2317cfa (resets
+synchronized without asynchronous flops), so the target ran every stage
+from synthesis to detailed routing again in the same folder, beside the
+sign-off run. The picture targets now read the DEF alone.
+That run, G, is given in the following table, and its database is the one
+that ``build/memcache`` now holds; the GDS there is still that of F1.
+
+================= ========= ========= ==========
+Stage             WNS (ps)  Hold (ps) Cells
+================= ========= ========= ==========
+placement         -22.4     n/a       n/a
+global route      +102.5    +9.0      n/a
+detailed route    +115.9    +6.7      120,759
+================= ========= ========= ==========
+
+G routed with no marker, met hold on extracted wires without the repair
+after routing, and ended global routing with 283 tracks over the adjusted
+capacity on 279 gcell edges, none short of real tracks. Its GDS was
+streamed after the sign-off run was stopped. The layout picture
+(``doc/memcache_layout.png``) shows G. No sign-off and no scan or
+equivalence check was run on G.
+
 6 Not run
 =========
 
-The stamps of ``flow_report`` (placement report) were not refreshed. IR drop
-and power are judged only by the sign-off run above. No repeat of the flow
-with other seeds was made, so the placement miss of F1 against E4 (-41.0
-against +0.2 ps) is from one draw.
+The sign-off run did not finish (section 4), so routing, IR drop, power and
+every timing verdict of F1 are open, and no group was run again after a
+fix. The placement report target (``flow_report``) was not run on F1 or G.
+No repeat of the flow with other seeds was made, so the placement miss of
+F1 against E4 (-41.0 against +0.2 ps) is from one draw.
