@@ -114,11 +114,20 @@ set_output_delay {*}$apb -min 0    $apb_out
 set static_in [get_ports {rst_n presetn segment[*]}]
 set_max_delay $core_period -ignore_clock_latency -from $static_in
 
+# The first stage of each reset synchronizer reads its reset pin alone. A
+# zero input delay on the clock of that synchronizer gives the stage a
+# clocked path, so that it is not left as an unconstrained endpoint; the
+# maximum delay above still binds every path from the pin.
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb  -max 0 [get_ports presetn]
+set_input_delay {*}$apb  -min 0 [get_ports presetn]
+
 # No hold check on inputs that do not follow a clock.
 set_false_path -hold -from $static_in
 
-# presetn also clears apb_ready at once through the bridge's reset, so that
-# path keeps the APB budget at the port.
+# presetn also closes apb_ready at once, so that path keeps the APB budget at
+# the port.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_ready]
 
 # ------------------------------------------------------------------------------
