@@ -73,7 +73,9 @@ arrival. The clocks need no phase relation to each other.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB bridge. Both are
 active low, asserted asynchronously and released inside the block through
-synchronizers, so they need no timing at the pin. Either may be asserted
+two-stage synchronizers, so they need no timing at the pin. The clocks must
+run while a reset is held, because the logic enters reset two edges after
+the pin falls. Either may be asserted
 alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 

@@ -636,10 +636,14 @@ taken into ``pclk`` and in the APB reset taken into ``clk``, each through a
 ----------
 
 The resets are ``rst_n`` for the core and ``presetn`` for APB. Each is
-asserted asynchronously and released through a ``reset_sync`` in its
-domain, two edges after it rises. All other registers have a synchronous
-reset or none, because the ASAP7 scan flops have no asynchronous reset. The
-effect of each reset alone is given in the following table.
+asserted asynchronously at the pins: the port handshakes of its domain close
+at once on the raw reset. Inside, each passes a ``reset_sync`` of two plain
+flops on its own clock, so the logic enters reset two edges after the pin
+falls and leaves it two edges after the pin rises. The raw resets reach no
+other register, which the crossing check of sign-off requires, and every
+register has a synchronous reset or none, because the ASAP7 scan flops have
+no asynchronous reset. The clocks must therefore run while a reset is held.
+The effect of each reset alone is given in the following table.
 
 ============== ===============================================================
 Reset alone    Effect
@@ -667,9 +671,9 @@ Specification gives in section 6.1.
 The epoch bit is the top bit of the ``tid`` on ``coh_`` and ``ext_``. It flips
 in the cycle in which the synchronized core reset is released.
 Acknowledgments and read data sent for the old epoch by clusters that were
-not reset are accepted after the sweep and dropped. If the APB reset, as
-taken into ``clk``, is still asserted in that cycle, as at power-up, the
-epoch is set to 0 instead. ``rst_n`` must therefore be released before
+not reset are accepted after the sweep and dropped. If the raw APB reset,
+taken into ``clk`` by its own ``sync_2ff``, is still asserted in that cycle,
+as at power-up, the epoch is set to 0 instead. ``rst_n`` must therefore be released before
 ``presetn`` at power-up. Cleanups carry no ``tid`` (section 5.3).
 
 9.3 Modes
@@ -690,9 +694,10 @@ mode. The macros are enabled by their chip-enable pins and have ungated
 clocks. ``test_mode`` makes both reset synchronizers transparent, so the
 resets are driven straight from their pins during test. The 16 chains are
 stitched by location after a first placement and balanced in length, at
-1,699 to 1,700 flops each in the first placement. The four flops of the two
-reset synchronizers have an asynchronous reset, for which ASAP7 has no scan
-flop, and stay off the chains.
+1,701 to 1,702 flops each in the routed design. Every flop is on a chain,
+the reset synchronizers' too, and no chain ends on a synchronizer's first
+stage. The test enable of every clock gate, those that synthesis adds
+included, is joined to ``scan_en`` in the scan step.
 
 10 Floorplan
 ============
@@ -904,9 +909,9 @@ view and are estimates.
 ----------
 
 Inputs land in a register or skid buffer, and outputs leave from registers.
-The valid and ready outputs of the core ports pass one gate with the core
-reset after their register (section 9.2), and ``apb_ready`` is cleared by the
-APB reset. These reset paths are asynchronous and are the only paths from
+The valid and ready outputs of the core ports pass one gate with the raw
+core reset after their register (section 9.2), and ``apb_ready`` one gate
+with the raw APB reset. These reset paths are asynchronous and are the only paths from
 port to port. The external delays of the specification's limits, and the
 share of the cycle left inside the block after the 35 ps of uncertainty, are
 given in the following table.
