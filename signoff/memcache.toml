@@ -110,12 +110,6 @@ modes  = ["func"]
 reason = "each raw reset reaches only two-stage reset_sync chains, and presetn also a sync_2ff into clk for the epoch rule"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode makes both reset synchronizers transparent, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_bridge.bridge_req*", "u_registers.bridge_ack*", "u_registers.core_busy*"]
 reason = "four-phase APB handshake: request into clk, acknowledgment and busy into pclk, each through sync_2ff"
