@@ -31,6 +31,7 @@ E4    3f1983e  routed       +109.4   0.0      -5.3     none      164   121,987  
 F0    3f1983e  routed       +95.3    0.0      +0.7     none      39    n/a      `005 <005_macro_gaps_scan_enable_hold.rst>`_
 F1    3f1983e  routed       +112.4   0.0      +10.8    none      3     125,344  `005 <005_macro_gaps_scan_enable_hold.rst>`_
 G     2317cfa  routed       +115.9   0.0      +6.7     none      0     120,759  `005 <005_macro_gaps_scan_enable_hold.rst>`_
+H     add4494  placement    -22.4    -22.4    +14.8    n/a       n/a   100,736  `006 <006_reset_synchronizers.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 Cells are placed standard cells without the 11,626 taps and end caps, and
