@@ -65,8 +65,9 @@ hand-off views and the 850 MHz ECO. Every known miss is listed in
     make model       # the protocol models, outside CI (needs rumur)
     make signoff     # the whole sign-off run
 
-`build/` may be a link to a folder elsewhere; every result is rebuilt from
-the committed files.
+`make test` took 19 minutes at 8 threads on commit `add4494`. `build/` may
+be a link to a folder elsewhere; every result is rebuilt from the committed
+files.
 
 ## Tools
 
