@@ -63,8 +63,13 @@ set mesh_pitch           21.6
 set mesh_offset          5.4
 set macro_strap_width    0.12
 set macro_strap_pitch    5.4
+set macro_m6_width       0.288
+set macro_m6_pitch       5.4
+set macro_m7_width       0.544
+set macro_m7_pitch       10.8
 set stack_cut_pitch      0.078
 set upper_cut_pitch      0.114
+set rail_pad_extension   0.024
 
 # ------------------------------------------------------------------------------
 #  Scan
