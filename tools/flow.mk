@@ -181,6 +181,15 @@ flow_check_bad: $(FLOW_BUILD)/3_3_place.stamp
 	else \
 	    grep -E '^FAIL|CHECK FAILED' $(FLOW_LOGS)/check_bad.log; \
 	fi
+	@grep -q '^FAIL SLVT' $(FLOW_LOGS)/check_bad.log || { echo "floorplan check missed the SLVT share"; exit 1; }
+	@if CHECK_CASE=tests/cases/floorplan_bad_utilization.tcl CHECK_STAGE=floorplan \
+	    FLOW_INPUT=$(FLOW_BUILD)/2_1_floorplan.odb \
+	    $(LAYPNR) -exit flow/check_floorplan.tcl > $(FLOW_LOGS)/check_bad_utilization.log 2>&1; then \
+	    echo "floorplan check passed an overfull floorplan"; exit 1; \
+	else \
+	    grep -E '^FAIL|CHECK FAILED' $(FLOW_LOGS)/check_bad_utilization.log; \
+	fi
+	@grep -q '^FAIL utilization' $(FLOW_LOGS)/check_bad_utilization.log || { echo "floorplan check missed the utilization"; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Equivalence of the placed netlist with the RTL
