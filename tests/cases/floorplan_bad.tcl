@@ -2,7 +2,8 @@
 #  floorplan_bad.tcl    floorplan faults the check must find
 # ==============================================================================
 # Sourced into the placed design by the floorplan check, which must then fail
-# on the orientation of one macro, the order of two south pins and a chain.
+# on the orientation of one macro, the order of two south pins, a chain and
+# the share of SLVT cells.
 
 set block [ord::get_db_block]
 
@@ -38,5 +39,19 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         [$inst findITerm SI] disconnect
         break
+    }
+}
+
+# Two cells in five swapped to their SLVT twins, over the 32% limit
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set db [ord::get_db]
+set seen 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin_name]} continue
+    if {[incr seen] % 5 >= 2} continue
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+        $inst swapMaster $twin
     }
 }
