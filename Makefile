@@ -44,4 +44,31 @@ ci-early: place
 # ----------------------------------------------------------------------------
 
 signoff: gds four-state scan
-	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full; \
+	status=$$?; $(MAKE) --no-print-directory macro-markers macro-markers-bad || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Stand-in for the pending DRC item M4.S.2 (signoff/pending)
+# ----------------------------------------------------------------------------
+# Every M4.S.2 marker of the whole run must lie inside an SRAM, between a pin
+# and that macro's own supply bar; the case with a marker in the cell area
+# must fail.
+
+MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+DRC_MARKERS   := $(SIGNOFF_OUT)/full/drc/violations.txt
+
+.PHONY: macro-markers macro-markers-bad
+
+macro-markers:
+	python3 tests/drc/macro_markers.py $(DRC_MARKERS) $(FLOW_BUILD)/5_2_route.def $(MACRO_LEFS)
+
+macro-markers-bad:
+	@mkdir -p $(SIGNOFF_OUT)/cases
+	@cat $(DRC_MARKERS) tests/cases/drc_marker_in_cells.txt > $(SIGNOFF_OUT)/cases/violations_bad.txt
+	@if python3 tests/drc/macro_markers.py $(SIGNOFF_OUT)/cases/violations_bad.txt \
+	    $(FLOW_BUILD)/5_2_route.def $(MACRO_LEFS); then \
+	    echo "macro-markers: passed a marker in the cell area"; exit 1; \
+	else \
+	    echo "macro-markers: the case with a marker in the cell area fails, as it must"; \
+	fi
