@@ -117,11 +117,16 @@ set_max_delay $core_period -ignore_clock_latency -from $static_in
 # The first stage of each reset synchronizer reads its reset pin alone. A
 # zero input delay on the clock of that synchronizer gives the stage a
 # clocked path, so that it is not left as an unconstrained endpoint; the
-# maximum delay above still binds every path from the pin.
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb  -max 0 [get_ports presetn]
-set_input_delay {*}$apb  -min 0 [get_ports presetn]
+# maximum delay above still binds every path from the pin. The delay counts
+# from the clock's source edge, not from the mean arrival at the registers:
+# the pins follow no clock, and the bound is one period from pin to port for
+# the raw reset that closes the port handshakes. Counted from the mean
+# arrival, the bound lost 656 ps of the tree's insertion delay and failed by
+# 225 ps from rst_n to ext_rsp_ready (run I1).
+set_input_delay -clock clk  -max 0 [get_ports rst_n]
+set_input_delay -clock clk  -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 0 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 
 # No hold check on inputs that do not follow a clock.
 set_false_path -hold -from $static_in
