@@ -43,7 +43,7 @@ endef
 # A layout stage: FLOW_INPUT and FLOW_OUTPUT name its databases.
 flow_laypnr = FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_OUTPUT=$(FLOW_BUILD)/$(2) $(3) $(LAYPNR) -exit $(4)
 
-.PHONY: synth floorplan place cts global_route route gds flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
+.PHONY: synth floorplan place cts global_route route gds views flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -160,6 +160,23 @@ flow_picture:
 flow_layout_picture:
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FLOW_BUILD)/5_2_route.def FLOW_PICTURE=doc/memcache_layout.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+#  Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# ------------------------------------------------------------------------------
+# Each corner's timing model comes from a session of its own.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+
+views: $(FLOW_BUILD)/7_views.stamp
+
+$(FLOW_BUILD)/7_views.stamp: $(FLOW_BUILD)/6_gds.stamp FORCE
+	$(call flow_stage,7_views,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON),\
+	  mkdir -p $(FLOW_VIEWS) && \
+	  for corner in slow fast; do \
+	      VIEW_CORNER=$$corner FLOW_VIEWS=$(FLOW_VIEWS) FLOW_INPUT=$(FLOW_BUILD)/5_2_route.odb \
+	          $(LAYPNR) -exit flow/views.tcl || exit 1; \
+	  done && \
+	  cp $(FLOW_BUILD)/6_final.gds $(FLOW_VIEWS)/memcache.gds)
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
