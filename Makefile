@@ -23,7 +23,8 @@ help:
 	@echo "make place      synthesis, floorplan, pins, grid, scan and placement"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
-	@echo "make signoff    every stage to GDS, the project's own checks and the whole sign-off run"
+	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)"
+	@echo "make signoff    every stage to GDS, the views, the project's own checks and the whole sign-off run"
 
 # ----------------------------------------------------------------------------
 # CI
@@ -43,7 +44,7 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: gds four-state scan
+signoff: gds views four-state scan
 	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full; \
 	status=$$?; $(MAKE) --no-print-directory macro-markers macro-markers-bad || status=1; exit $$status
 
