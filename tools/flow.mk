@@ -142,7 +142,7 @@ GDS_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 
 gds: $(FLOW_BUILD)/6_gds.stamp
 
-$(FLOW_BUILD)/6_gds.stamp: $(FLOW_BUILD)/5_2_route.stamp FORCE
+$(FLOW_BUILD)/6_gds.stamp: $(FLOW_BUILD)/5_2_route.stamp $(FLOW_BUILD)/5_3_report.stamp FORCE
 	$(call flow_stage,6_gds,$(FLOW_BUILD)/5_2_route.def flow/gds.py,\
 	  $(KLAYOUT) -zz -rd design_def=$(FLOW_BUILD)/5_2_route.def -rd platform=$(GDS_PLATFORM) \
 	    -rd macros="fakeram7_256x256 fakeram7_64x256" -rd output=$(FLOW_BUILD)/6_final.gds -r flow/gds.py)
