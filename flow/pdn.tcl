@@ -16,14 +16,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 #  Core grid
 # ------------------------------------------------------------------------------
-# M8 runs parallel to the rails, so the rails reach the mesh through M7 straps
-# by stacked vias. The upper cuts are spread to the deck's via spacing.
+# The 18 nm rails are too resistive to carry a row's current far: fed only
+# from M7 every 21.6 um, a rail dropped 16% beside the clock root. The rails
+# are taken up every 2.7 um, alternating nets, by M5 straps, which M6 straps
+# join to the M7 straps and the M8 and M9 mesh. M2 stays free for pin access.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $rail_strap_width -pitch $mesh_pitch -offset $rail_strap_offset
+add_pdn_stripe -grid core -layer M5 -width $rail_m5_width -pitch $rail_m5_pitch -offset $rail_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $rail_m6_width -pitch $rail_m6_pitch -offset $rail_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $rail_strap_width -pitch $rail_strap_pitch -offset $rail_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
@@ -54,7 +60,7 @@ pdngen
 # ------------------------------------------------------------------------------
 #  Rail via end caps
 # ------------------------------------------------------------------------------
-# The stacks from the M1 rails to the M7 straps leave M2 pads that end 5 nm
+# The stacks from the M1 rails to the M5 straps leave M2 pads that end 5 nm
 # past their outer cuts. The kit's rules count such a cut as having no M2 end
 # cap, and then ask 30 nm from corner to corner to the next V1 (rule V1.S.3),
 # which the router, reading only the technology LEF, does not keep. Each M2

@@ -56,9 +56,16 @@ set west_pins            {clk pclk rst_n presetn segment* test_mode scan_en scan
 #  Power grid
 # ------------------------------------------------------------------------------
 set rail_width           0.018
+set rail_m5_width        0.12
+set rail_m5_pitch        5.4
+set rail_m5_offset       1.35
+set rail_m6_width        0.288
+set rail_m6_pitch        5.4
+set rail_m6_offset       2.7
 set rail_strap_width     0.544
-set rail_strap_offset    10.8
-set mesh_width           1.2
+set rail_strap_pitch     10.8
+set rail_strap_offset    2.7
+set mesh_width           2.0
 set mesh_pitch           21.6
 set mesh_offset          5.4
 set macro_strap_width    0.12
