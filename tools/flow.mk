@@ -43,7 +43,7 @@ endef
 # A layout stage: FLOW_INPUT and FLOW_OUTPUT name its databases.
 flow_laypnr = FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_OUTPUT=$(FLOW_BUILD)/$(2) $(3) $(LAYPNR) -exit $(4)
 
-.PHONY: synth floorplan place cts global_route route gds views flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
+.PHONY: synth floorplan place cts global_route route gds views ir_estimate flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -160,6 +160,17 @@ flow_picture:
 flow_layout_picture:
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FLOW_BUILD)/5_2_route.def FLOW_PICTURE=doc/memcache_layout.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+#  Static drop estimate with a sign-off run's instance powers
+# ------------------------------------------------------------------------------
+IR_POWERS ?= build/signoff/full/power/instances.tsv
+
+ir_estimate: $(FLOW_BUILD)/5_2_route.stamp
+	python3 flow/ir_inputs.py signoff/memcache.toml $(IR_POWERS) $(FLOW_BUILD)/ir_inputs
+	FLOW_INPUT=$(FLOW_BUILD)/5_2_route.odb IR_INPUTS=$(FLOW_BUILD)/ir_inputs FLOW_REPORTS=$(FLOW_REPORTS) \
+	  $(LAYPNR) -exit flow/report_ir.tcl > $(FLOW_LOGS)/report_ir.log 2>&1 || { tail -20 $(FLOW_LOGS)/report_ir.log; exit 1; }
+	@grep -E 'Worstcase IR drop' $(FLOW_LOGS)/report_ir.log
 
 # ------------------------------------------------------------------------------
 #  Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
