@@ -77,6 +77,7 @@ set macro_m7_pitch       10.8
 set stack_cut_pitch      0.078
 set upper_cut_pitch      0.114
 set rail_pad_extension   0.024
+set mesh_resistance      0.035
 
 # ------------------------------------------------------------------------------
 #  Scan
