@@ -5,6 +5,10 @@
 include = "signoff/memcache.limits.toml"
 design  = "design.json"
 
+# The timing audit of one mode ran past its 60 minutes at the default
+# patience on run I2, with 1,330 ports timed one at a time.
+patience = 9
+
 # ------------------------------------------------------------------------------
 #  Files
 # ------------------------------------------------------------------------------
