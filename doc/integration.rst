@@ -12,11 +12,11 @@ Memory-Cache Slice Integration Notes
 
 ``memcache`` is the memory-cache slice of one cluster, placed once in each
 cluster beside the cluster network interface. It is a flat hard block in
-the ASAP7 PDK with 24 SRAM macros and, at its first placement, about 88,600
-standard cells besides taps and end caps, before the clock tree. The core is
-a 3:2 rectangle of 454.464 x 304.560 um with its long side to the south, and
-the die adds 2.16 um on each side. These are figures of the first synthesis
-and placement, and the hand-off views give the final ones.
+the ASAP7 PDK with 24 SRAM macros and about 120,900 standard cells besides
+taps, end caps and fill, clock tree and hold buffers included. The die is
+459.648 x 308.880 um, a 3:2 rectangle with its long side to the south, and
+the core inside it 455.328 x 304.560 um. The outline is fixed at the RTL
+freeze (Memory-Cache Slice Specification, section 14).
 
 Two databases are handed over, the base for 820 MHz and the ECO database for
 850 MHz, and both revisions ship. The ports, transfers and

@@ -727,7 +727,9 @@ core                   138,412           51.6% filled at the floorplan
 ====================== ================= =====================================
 
 Placement adds scan flops, taps, end caps and buffers. The first placement
-held about 17,900 um2 of cells, 54.2% of the core.
+held about 17,900 um2 of cells, 54.2% of the core. The frozen RTL synthesizes
+to 14,464 um2 of cells, so the bank columns are 113.832 um wide and the core
+is 455.328 x 304.560 um (section 14).
 
 10.2 Bank columns and channels
 ------------------------------
@@ -794,10 +796,30 @@ um over the 87.6 um of the band below the lowest macro's halo.
 --------------------------
 
 Signals route on M1 to M7. M8 (horizontal) and M9 (vertical) carry the VDD
-and VSS mesh over the whole block, with stacked vias down to the M1
-follow-pin rails of the rows. Over the macros, M5 straps join their M4
-supply stripes to the mesh. The block's supply pins are on M9. The pitch and
-width of the mesh are set by the IR-drop budget of section 12.5.
+and VSS mesh over the whole block, and the block's supply pins are on M9.
+The 18 nm M1 rails are too resistive to carry a row's current more than a
+few microns, so straps take them up every 2.7 um, alternating between the
+nets. Over the macros, M5 straps take up the M4 supply stripes, and M6 and
+M7 straps join them to the mesh one layer pair at a time, since a stack from
+M5 to M8 leaves an M6 pad wider than M6 allows. The layers of the grid are
+given in the following table.
+
+====== =========== ========= ============= ===================================
+Layer  Direction   Width     Pitch per net Joins
+====== =========== ========= ============= ===================================
+M1     rails       0.018 um  0.54 um       cell rows
+M5     vertical    0.12 um   5.4 um        M1 rails (cells), M4 stripes
+                                           (macros)
+M6     horizontal  0.288 um  5.4 um        M5 to M7
+M7     vertical    0.544 um  10.8 um       M6 to M8
+M8     horizontal  2.0 um    21.6 um       M7 to M9
+M9     vertical    2.0 um    21.6 um       supply pins
+====== =========== ========= ============= ===================================
+
+The M2 pads of the stacks on the rails are lengthened to 24 nm past their
+cuts at both ends, because the kit's rules count a 5 nm end as no end cap and
+then ask 30 nm between V1 corners, which the router does not keep. The
+pitches are set by the IR-drop budget of section 12.5.
 
 11 Clocking
 ===========
@@ -939,6 +961,10 @@ the typical 0.70 V, measured from the block's M9 pins. The analysis takes
 the testbench. In the chip this budget adds to the drop above the block's
 pins (Memory-Cache Slice Integration Notes, section 6).
 
+Sign-off measured 1.91% on VDD and 1.12% on VSS on the grid of section 10.5,
+with the feed points of a bump map whose columns of each rail stand 43.2 um
+apart and whose rows stand 44 um apart (run I3).
+
 12.6 Threshold voltages
 -----------------------
 
@@ -1007,3 +1033,25 @@ stays within its cap. The frozen RTL and scripts are not edited, and the base
 rebuilds unchanged. An RTL or test change that an ECO needs is a patch
 applied to a copy. The ECO database has a separate sign-off configuration
 with the same limits, a list of what is frozen and the 850 MHz clock target.
+
+14 RTL Freeze
+=============
+
+The RTL is frozen as it stands at commit ``426f941``, its last change, which
+made the reset synchronizers plain two-stage flops and closed the ports on
+the raw resets. The first whole sign-off run (run I2 in the run records) read
+this RTL, and its bench, coverage, equivalence and gate-level checks pass. A
+later change to ``rtl/`` needs a reason from a sign-off report, a review
+finding or a failing test, and its run record names that reason.
+
+The outline measured at the freeze is given in the following table, from run
+I2 and the floorplan check.
+
+============================ =====================================
+Figure                       Value
+============================ =====================================
+Die                          459.648 x 308.88 um
+Core                         455.328 x 304.56 um (aspect 1.50)
+Macro area                   57,137 um2 (16 data and 8 tag macros)
+Utilization at the floorplan 51.6%
+============================ =====================================
