@@ -32,6 +32,10 @@ F0    3f1983e  routed       +95.3    0.0      +0.7     none      39    n/a      
 F1    3f1983e  routed       +112.4   0.0      +10.8    none      3     125,344  `005 <005_macro_gaps_scan_enable_hold.rst>`_
 G     2317cfa  routed       +115.9   0.0      +6.7     none      0     120,759  `005 <005_macro_gaps_scan_enable_hold.rst>`_
 H     add4494  placement    -22.4    -22.4    +14.8    n/a       n/a   100,736  `006 <006_reset_synchronizers.rst>`_
+I1    717f9dd  routed       -225.2   -791.2   +3.2     none      0     n/a      `007 <007_first_complete_signoff.rst>`_
+I2    d330a9e  routed       +111.1   0.0      +5.0     none      0     120,413  `007 <007_first_complete_signoff.rst>`_
+I3a   work     routed       +31.5    0.0      +8.9     none      6,981 n/a      `007 <007_first_complete_signoff.rst>`_
+I3    f8d4571  routed       +88.7    0.0      +6.9     none      0     120,921  `007 <007_first_complete_signoff.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 Cells are placed standard cells without the 11,626 taps and end caps, and
