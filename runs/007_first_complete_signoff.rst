@@ -235,6 +235,7 @@ pending. The second part judged power, ir, routing and macros:
 ::
 
    PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
    PASS  power        4 of 4 items passed
    PASS  ir           2 of 2 items passed
          note: static, with ideal supplies: VDD at the 231 points of
@@ -249,8 +250,8 @@ on I2. The flow's estimate for VDD (2.0%) came within 0.1 point.
 =========
 
 No whole run has read I3 yet. On I3, sign-off judged neither the timing of
-any mode and corner nor the electrical limits, and on neither run the timing
-audit (clocks, sdc, constrained, exceptions). The I3 figures of slack are
+any mode and corner nor the electrical limits, and on neither run did the
+timing audit (clocks, sdc, constrained, exceptions) end. The I3 figures of slack are
 the flow's own: setup +88.7 ps at the slow corner and hold +6.9 ps at the
 fast one, against +111.1 and +5.0 ps for I2, where sign-off found +118.4 and
 +0.4 ps. The V0.M1.AUX.3 marker of I3 is not fixed, and the M4.S.2 item waits

@@ -18,8 +18,8 @@ The first whole sign-off run read run I2 (commit `d330a9e`, RTL frozen at
 `426f941`) and judged both modes at every corner. Of the specification's
 targets it missed the static IR drop, 16.37%. Commit `f8d4571` changed the
 power grid for it (run I3, the layout that the current commit builds), and
-sign-off runs of the netlist, layout, DRC, power and IR checks read I3; no
-sign-off timing has read I3. Figures below name their run, and the run
+sign-off runs of the netlist, layout, routing, DRC, power and IR checks
+read I3; no sign-off timing has read I3. Figures below name their run, and the run
 records are in `runs/`. Timing and power figures rest on the SRAM macros'
 typical-only views and are estimates.
 
