@@ -67,11 +67,29 @@ name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput and latency of the sustained workload
+# Throughput and latency of the sustained workload. The requirements give one
+# request per cycle for four banks and about 0.8 for two, and set the bank
+# count by trial synthesis, nearest the planned size; the bound is the
+# two-bank figure.
 [[goal]]
 figure = "bench_requests_per_cycle"
-min    = 0.99
+min    = 0.79
 
 [[goal]]
 figure = "bench_read_hit_latency_cycles"
 max    = 9
+
+# Outline: a 3:2 rectangle, long side south, sized at 52% utilization from
+# the two-bank netlist's cell area at synthesis (about 8,900 um2) and the 24
+# macros (57,137 um2), with a 2.16 um margin round the core: about
+# 130,200 um2, with 1% either way for the site and row grid.
+[[goal]]
+figure = "die_area_um2"
+min    = 128900
+max    = 131500
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.48
+max    = 1.52
