@@ -5,7 +5,7 @@
 module memcache
   import memcache_pkg::*;
 #(
-  parameter int BANKS = 4
+  parameter int BANKS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
