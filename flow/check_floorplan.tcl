@@ -77,19 +77,21 @@ if {[llength $macros] != 24} {
     fail "[llength $macros] macros, 24 expected"
 }
 
-set bank_width [expr {($core_right - $core_left) / $bank_count}]
+set column_pairs [expr {$bank_count * $bank_groups}]
+set pair_width   [expr {($core_right - $core_left) / $column_pairs}]
 foreach inst $macros {
     set name  [$inst getName]
     set box   [$inst getBBox]
     set left  [um [$box xMin]]
     set right [um [$box xMax]]
-    set bank  [expr {int(($left - $core_left + 1.0) / $bank_width)}]
-    set west  [expr {$left - $core_left - $bank * $bank_width < $bank_width / 2}]
+    set pair  [expr {int(($left - $core_left + 1.0) / $pair_width)}]
+    set bank  [expr {$pair / $bank_groups}]
+    set west  [expr {$left - $core_left - $pair * $pair_width < $pair_width / 2}]
     set want  [expr {$west ? "MY" : "R0"}]
     if {[$inst getOrient] ne $want} {
-        fail "$name is [$inst getOrient] in the [expr {$west ? "west" : "east"}] column of bank $bank, $want expected"
+        fail "$name is [$inst getOrient] in the [expr {$west ? "west" : "east"}] column of pair $pair, $want expected"
     }
-    if {![string match "*bank*$bank*" $name]} {
+    if {![regexp {bank[^0-9]*([0-9]+)} $name -> name_bank] || $name_bank != $bank} {
         fail "$name stands in the columns of bank $bank"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {

@@ -38,6 +38,11 @@ set clock_skew    20
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
 
+# ------------------------------------------------------------------------------
+#  Scan chains by leaf
+# ------------------------------------------------------------------------------
+source flow/scan_restitch.tcl
+
 read_constraints
 estimate_parasitics -placement
 

@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set bank_width  [expr {ceil(sqrt($core_area * $core_aspect) / $bank_count / $grid_x) * $grid_x}]
-set core_width  [expr {$bank_width * $bank_count}]
+set column_pairs [expr {$bank_count * $bank_groups}]
+set pair_width  [expr {ceil(sqrt($core_area * $core_aspect) / $column_pairs / $grid_x) * $grid_x}]
+set core_width  [expr {$pair_width * $column_pairs}]
 set core_height [expr {ceil($core_width / $core_aspect / $grid_y) * $grid_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% full" \
     $cell_area $macro_area $core_width $core_height \
@@ -48,47 +49,61 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ------------------------------------------------------------------------------
 #  Macro columns
 # ------------------------------------------------------------------------------
-# Each bank has a mirrored west column and a plain east column, so that both
-# face their channel with the pins. Neighbouring banks stand back to back.
-# Instances are found by master, and bank and slot come from the first number
-# after "bank" and the last number of the name.
-proc macro_slot {inst} {
+# Each tag group of a bank has a mirrored west column and a plain east column,
+# so that both face their channel with the pins: a column pair holds the four
+# data macros and two tag macros of one group, ways 0 to 3 in the west column
+# and 4 to 7 in the east one. Neighbouring pairs stand back to back, and the
+# pairs of bank 0 lie west of those of bank 1. Instances are found by master;
+# bank, group and slot come from the generate indices in the name.
+proc macro_slot {inst kind} {
+    global bank_groups
     set name [$inst getName]
     if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
         error "floorplan: no bank number in $name"
     }
-    regexp {([0-9]+)[^0-9]*$} $name -> index
-    return [list $bank $index]
+    if {$kind eq "data"} {
+        if {![regexp {g_data[^0-9]*([0-9]+)} $name -> index]} {
+            error "floorplan: no data macro index in $name"
+        }
+        set group [expr {$index / 4}]
+        set slot  data[expr {$index % 4}]
+    } else {
+        if {![regexp {g_tag_group[^0-9]*([0-9]+).*g_tag_half[^0-9]*([0-9]+)} $name -> group half]} {
+            error "floorplan: no tag group and half in $name"
+        }
+        set slot tag$half
+    }
+    return [list [expr {$bank * $bank_groups + $group}] $slot]
 }
 
 set macro_columns {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni [list $data_master $tag_master]} continue
-    lassign [macro_slot $inst] bank index
     set kind [expr {$master eq $data_master ? "data" : "tag"}]
-    dict lappend macro_columns $bank $kind$index [$inst getName]
+    lassign [macro_slot $inst $kind] pair slot
+    dict lappend macro_columns $pair $slot [$inst getName]
 }
 
-if {[dict size $macro_columns] != $bank_count} {
-    error "floorplan: macros found for [dict size $macro_columns] banks, not $bank_count"
+if {[dict size $macro_columns] != $column_pairs} {
+    error "floorplan: macros found for [dict size $macro_columns] column pairs, not $column_pairs"
 }
 
 set macro_width [expr {[[[ord::get_db] findMaster $data_master] getWidth] / double($dbu)}]
-foreach bank [lsort -integer [dict keys $macro_columns]] {
-    set slots [dict get $macro_columns $bank]
-    set bank_left [expr {$core_left + $bank * $bank_width}]
-    # The east column stands at least one step back from the bank edge, since
-    # the mirrored column of the next bank would otherwise come 14 nm from it.
-    set east_left [expr {floor(($bank_left + $bank_width - $macro_width - $grid_x) / $grid_x) * $grid_x}]
+foreach pair [lsort -integer [dict keys $macro_columns]] {
+    set slots [dict get $macro_columns $pair]
+    set pair_left [expr {$core_left + $pair * $pair_width}]
+    # The east column stands at least one step back from the pair's edge, since
+    # the mirrored column of the next pair would otherwise come 14 nm from it.
+    set east_left [expr {floor(($pair_left + $pair_width - $macro_width - $grid_x) / $grid_x) * $grid_x}]
 
     foreach column [list $west_column $east_column] \
-            left [list $bank_left $east_left] \
+            left [list $pair_left $east_left] \
             orient {MY R0} {
         set top $core_top
         foreach slot $column {
             if {![dict exists $slots $slot] || [llength [dict get $slots $slot]] != 1} {
-                error "floorplan: bank $bank has no single macro for $slot"
+                error "floorplan: column pair $pair has no single macro for $slot"
             }
             set name [dict get $slots $slot]
             set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]

@@ -159,6 +159,50 @@ foreach cell [get_cells -hierarchical *] {
     lappend worst_lead [lindex $leads 0]
 }
 emit "(times in ps; register: feeding registers counted)"
+emit ""
+
+# ------------------------------------------------------------------------------
+#  Hold buffers by path
+# ------------------------------------------------------------------------------
+# A hold buffer counts for the pin at the end of its string of hold buffers: a
+# scan input is a shift path, a macro pin a macro input, the rest functional.
+proc hold_buffer {inst} {
+    regexp {^hold[0-9]+$} [$inst getName]
+}
+
+set hold_kinds [dict create shift 0 macro 0 functional 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![hold_buffer $inst]} continue
+    set kind functional
+    set front [list $inst]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach buffer $front {
+            set net [[$buffer getFirstOutput] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[hold_buffer $load]} {
+                    if {![dict exists $seen [$load getName]]} {
+                        dict set seen [$load getName] 1
+                        lappend next $load
+                    }
+                } elseif {[[$load getMaster] isBlock]} {
+                    set kind macro
+                } elseif {[[$iterm getMTerm] getName] eq "SI" && $kind ne "macro"} {
+                    set kind shift
+                }
+            }
+        }
+        set front $next
+    }
+    dict incr hold_kinds $kind
+}
+emit [format "hold buffers: shift %d, macro input %d, functional %d, total %d" \
+    [dict get $hold_kinds shift] [dict get $hold_kinds macro] [dict get $hold_kinds functional] \
+    [expr {[dict get $hold_kinds shift] + [dict get $hold_kinds macro] + [dict get $hold_kinds functional]}]]
 close $out
 
 set least_lead [tcl::mathfunc::min {*}$worst_lead]

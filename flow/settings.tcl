@@ -23,19 +23,22 @@ set free_scan_enable     1
 # ------------------------------------------------------------------------------
 # Core from the synthesized cells and macros at 52% density, 3:2, long side
 # south. Sizes snap to 2.16 um in y (8 rows, 45 M4 tracks) so that macros flush
-# with the north edge sit on the M4 pin grid, and to 0.216 um in x per bank.
+# with the north edge sit on the M4 pin grid, and to 0.216 um in x per column
+# pair. Each bank has two tag groups, and each group a pair of macro columns.
 set core_utilization     0.52
 set utilization_margin   0.02
 set core_aspect          1.5
 set core_margin          2.16
 set grid_y               2.16
 set grid_x               0.216
-set bank_count           4
+set bank_count           2
+set bank_groups          2
 set macro_halo           2.16
 set tap_distance         25
 set short_row_width      14.0
 
-# Macro columns from north to south; the west column of a bank is mirrored.
+# Macro columns of a pair from north to south, by the macro's index within its
+# group; the west column of a pair is mirrored.
 # Stacked macros stand one halo apart, since the pins at the top of the lower
 # macro lie within spacing of the one above when they abut.
 set west_column          {data0 data1 tag0}
@@ -82,14 +85,19 @@ set mesh_resistance      0.035
 # ------------------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------------------
-set scan_chains          16
-set scan_band_height     5.4
-set scan_exclude_ends    {*sync*}
+set scan_chains           16
+set scan_band_height      5.4
+set scan_leaf_band_height 10.8
+set scan_exclude_ends     {*sync*}
 
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
-set place_density        0.62
+# Cells take about a seventh of the room beside the macros. At 0.62 they
+# crowded the middle of the south edge and the inner channels; at 0.40 they
+# spread over the whole south and the channels keep their tracks for the
+# macro buses.
+set place_density        0.40
 set place_seed           1
 set routing_adjustment   0.25
 

@@ -2,10 +2,30 @@
 #  floorplan_bad.tcl    floorplan faults the check must find
 # ==============================================================================
 # Sourced into the placed design by the floorplan check, which must then fail
-# on the orientation of one macro, the order of two south pins, a chain and
-# the share of SLVT cells.
+# on the orientation of one macro, a data macro in the other bank's columns,
+# the order of two south pins, a chain and the share of SLVT cells.
 
 set block [ord::get_db_block]
+
+# Data macro 0 of each bank change places
+set swap {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {g_data[^0-9]*0[^0-9]} [$inst getName]]} {
+        lappend swap $inst
+    }
+}
+if {[llength $swap] != 2} {
+    error "floorplan_bad: [llength $swap] data macros of index 0, 2 expected"
+}
+lassign $swap first second
+set first_place  [concat [$first getLocation] [$first getOrient]]
+set second_place [concat [$second getLocation] [$second getOrient]]
+foreach inst $swap place [list $second_place $first_place] {
+    $inst setPlacementStatus PLACED
+    $inst setOrient [lindex $place 2]
+    $inst setLocation [lindex $place 0] [lindex $place 1]
+    $inst setPlacementStatus FIRM
+}
 
 # West column macro turned to face west
 foreach inst [$block getInsts] {
