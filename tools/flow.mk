@@ -43,7 +43,7 @@ endef
 # A layout stage: FLOW_INPUT and FLOW_OUTPUT name its databases.
 flow_laypnr = FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_OUTPUT=$(FLOW_BUILD)/$(2) $(3) $(LAYPNR) -exit $(4)
 
-.PHONY: synth floorplan place cts global_route route gds views ir_estimate flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
+.PHONY: synth floorplan place cts global_route route gds views ir_estimate cell_counts flow_report flow_picture flow_layout_picture flow_check flow_check_bad eqcheck FORCE
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -102,7 +102,7 @@ $(FLOW_BUILD)/3_4_report.stamp: $(FLOW_BUILD)/3_3_place.stamp FORCE
 # ------------------------------------------------------------------------------
 #  Clock trees and repair at both corners
 # ------------------------------------------------------------------------------
-FLOW_CORNERS := flow/corners.tcl flow/settings.tcl flow/macro_clock.tcl $(FLOW_SDC)
+FLOW_CORNERS := flow/corners.tcl flow/settings.tcl flow/macro_clock.tcl flow/scan_restitch.tcl $(FLOW_SDC)
 
 cts: $(FLOW_BUILD)/4_1_cts.stamp $(FLOW_BUILD)/4_2_report.stamp
 
@@ -190,6 +190,20 @@ $(FLOW_BUILD)/7_views.stamp: $(FLOW_BUILD)/6_gds.stamp FORCE
 	  cp $(FLOW_BUILD)/6_final.gds $(FLOW_VIEWS)/memcache.gds)
 
 # ------------------------------------------------------------------------------
+#  Standard cells by kind at each stage
+# ------------------------------------------------------------------------------
+CELL_STAGES := 2_1_floorplan 3_3_place 4_1_cts 5_2_route
+
+cell_counts: $(FLOW_BUILD)/5_2_route.stamp
+	rm -f $(FLOW_REPORTS)/cell_counts.txt
+	for stage in $(CELL_STAGES); do \
+	    CELL_REPORT=$(FLOW_REPORTS)/cell_counts.txt FLOW_INPUT=$(FLOW_BUILD)/$$stage.odb \
+	        $(LAYPNR) -exit flow/report_cells.tcl > $(FLOW_LOGS)/cell_counts_$$stage.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/cell_counts_$$stage.log; exit 1; }; \
+	done
+	@cat $(FLOW_REPORTS)/cell_counts.txt
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 flow_check: $(FLOW_BUILD)/3_3_place.stamp
@@ -210,6 +224,7 @@ flow_check_bad: $(FLOW_BUILD)/3_3_place.stamp
 	    grep -E '^FAIL|CHECK FAILED' $(FLOW_LOGS)/check_bad.log; \
 	fi
 	@grep -q '^FAIL SLVT' $(FLOW_LOGS)/check_bad.log || { echo "floorplan check missed the SLVT share"; exit 1; }
+	@grep -q '^FAIL .*stands in the columns of bank' $(FLOW_LOGS)/check_bad.log || { echo "floorplan check missed a macro in the other bank"; exit 1; }
 	@if CHECK_CASE=tests/cases/floorplan_bad_utilization.tcl CHECK_STAGE=floorplan \
 	    FLOW_INPUT=$(FLOW_BUILD)/2_1_floorplan.odb \
 	    $(LAYPNR) -exit flow/check_floorplan.tcl > $(FLOW_LOGS)/check_bad_utilization.log 2>&1; then \
