@@ -2,7 +2,8 @@
 # scan.mk : scan shift simulation of the stitched netlist
 # ============================================================================
 
-# The netlist comes from a layout stage after stitching, placement by default.
+# The netlist comes from a layout stage after stitching, the routed one by
+# default, since the chains are stitched again by clock leaf after the tree.
 # The cells are the kit's Verilog models, read where they lie, with wrappers
 # for the LVT cells; the macros are the testbench's models.
 
@@ -10,7 +11,7 @@ FLOW_BUILD    ?= build/memcache
 FLOW_HOME     ?= /opt/orfs/flow
 LAYPNR        ?= laypnr
 SCAN_DIR      ?= build/scan
-SCAN_DB       ?= $(FLOW_BUILD)/3_3_place.odb
+SCAN_DB       ?= $(FLOW_BUILD)/5_2_route.odb
 SCAN_MODELS   := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_MACROS   := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
 SCAN_FLAGS    := --top scan_tb --timescale 1ns/1ps -nospecify --seed 1 --threads 4
