@@ -12,7 +12,7 @@ Memory-Cache Slice Design Review
 
 The plan of the slice was reviewed twice before design work, by working
 concrete cases through it and recomputing its budgets. The first review found
-R1 to R10, and a review of the corrected plan found C1 to C4. M1 and M2 are
+R1 to R10, and a review of the corrected plan found C1 to C6. M1 and M2 are
 flaws of the port contract that the protocol models found before the bank
 and table RTL was written. Their fix makes cleanups the only answer to an
 invalidate or a broadcast, which replaces the acknowledgments named in the
@@ -99,12 +99,12 @@ R9   moderate A segment register in the core The segment number comes from  Rese
               Before its first write the
               compare read X.
 
-R10  moderate A macro clock lead of 50 ps    The macro clock leads the      Clock-tree run reporting macro
-              built at the slow corner       registers that feed it by at   arrival against the feeding
-              shrinks to about 26 ps at the  least 45 ps at the fast        registers at the fast corner
-              fast one. From an SLVT         corner, about 85 ps at the     (``clock report, not yet run``). Sign-off hold
-              register the hold slack at a   slow one. Setup into the       at the fast corner
-              macro input is then about -12  macros keeps over 500 ps of    (``sign-off, not yet run``).
+R10  moderate A macro clock lead of 50 ps    The macro clock leads the      Clock report of every routed
+              built at the slow corner       registers that feed it by at   run (``flow/report_clock.tcl``):
+              shrinks to about 26 ps at the  least 45 ps at the fast        least lead 53.1 ps at the fast
+              fast one. From an SLVT         corner, about 85 ps at the     corner on the two-bank layout.
+              register the hold slack at a   slow one. Setup into the       Sign-off hold at the fast
+              macro input is then about -12  macros keeps over 500 ps of    corner (``sign-off, run J1``).
               ps, and some 6,400 macro       slack.
               inputs would need hold
               buffers.
@@ -143,6 +143,33 @@ C4   serious  With the table full, a write   Entries are granted through    Pipe
               retire, which never happens.   oldest first.
               Two banks can claim one free
               entry in the same cycle.
+
+C5   serious  Six L1s read line X, which     A cleanup never waits in the   Bench test in which one line
+              puts it in broadcast mode, and wait buffer. B0 issues it      is read by six L1s while
+              writes to X fill the bank's    ahead of the queue, also with  writes to it fill the wait
+              wait buffer behind a write     the buffer full, and B2        buffer and the readers'
+              that broadcasts. The readers'  settles it by the first rule   cleanups arrive
+              cleanups reach the bank while  of the cleanup table           (``test=order``). Random runs
+              the buffer is full. A cleanup  (specification, section 5.3)   with evictions
+              that had to park would wait in that applies.                  (``test=random``, seeds 2, 3
+              the cleanup register and hold                                 and 9) and the core reset in
+              ``coh_ack_`` behind it, so the                                mid-traffic
+              broadcast would never get its                                 (``test=core_reset``).
+              answers and the slice would
+              stop.
+
+C6   serious  Victim Y has sharers A and B.  An L1 answers an invalidate or Message model run over every
+              A evicts Y as the invalidate   a broadcast only when it holds order of an eviction, a read
+              to A is sent, or has a read of the line, with a cleanup, and  answer and an invalidate, with
+              Y outstanding. The slice       never with an acknowledgment.  the count of each invalidation
+              counts A's cleanup as its      Every cleanup of a line under  checked exactly
+              acknowledgment, and A also     invalidation counts as one     (``make model``). Directed
+              acknowledges the invalidate.   answer, so each L1 in the      bench test of the read order,
+              The invalidation ends on two   line's count answers exactly   in which the victim's sharer
+              answers from A while B still   once.                          answers once, with the cleanup
+              holds Y, and B keeps a copy                                   after its single use
+              that no pointer names, which a                                (``test=review``).
+              later write of Y leaves stale.
 
 M1   serious  L1 A reads X as instructions   An L1 answers an invalidate or Message model run
               and writes it. A evicts X      a broadcast only when it holds (``make model``). Directed

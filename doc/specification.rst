@@ -708,65 +708,104 @@ included, is joined to ``scan_en`` in the scan step.
 The outline is a 3:2 rectangle with its long side to the south, filled to 52%
 at the floorplan. The core follows from the cell area of the synthesized
 netlist, as given in the following table. The cell figure is that of the
-first synthesis at ``BANKS`` = 4, measured on the cells' layout views.
+synthesis at ``BANKS`` = 2 (commit ``19aaba3``), 58,222 cells, 19,087 of them
+registers, measured on the cells' layout views as the floorplan script reads
+them. The cells' Liberty areas give the same figure.
 
 ====================== ================= =====================================
 Quantity               Area (um2)        Derivation
 ====================== ================= =====================================
 data macros            44,688            16 x 33.25 x 84.0 um
 tag macros             12,449            8 x 33.25 x 46.8 um
-standard cells         14,223            first synthesis
-total                  71,360
-core at 52%            137,231           71,360 / 0.52
-core width             454.464 um        sqrt(1.5 x 137,231) = 453.7, raised
-                                         to four equal bank columns on the
-                                         0.216 um site grid
-core height            304.560 um        454.464 / 1.5 = 303.0, raised to the
+standard cells         9,875             synthesis at ``BANKS`` = 2
+total                  67,012
+core at 52%            128,869           67,012 / 0.52
+core width             439.776 um        sqrt(1.5 x 128,869) = 439.66, raised
+                                         to four equal column pairs of
+                                         109.944 um on a 0.216 um grid
+core height            293.760 um        439.776 / 1.5 = 293.18, raised to the
                                          2.16 um grid
-core                   138,412           51.6% filled at the floorplan
+core                   129,189           51.9% filled at the floorplan
+die                    132,376           444.096 x 298.080 um, a margin of
+                                         2.16 um on each side, aspect 1.490
 ====================== ================= =====================================
 
-Placement adds scan flops, taps, end caps and buffers. The first placement
-held about 17,900 um2 of cells, 54.2% of the core. The frozen RTL synthesizes
-to 14,464 um2 of cells, so the bank columns are 113.832 um wide and the core
-is 455.328 x 304.560 um (section 14).
+The total area that synthesis reports, 66,045 um2, counts the macros at their
+Liberty areas (2,751.883 and 1,517.411 um2 each, 56,169 um2 in all), which are
+smaller than their layout views, so that this total less the layout area of
+the macros understates the cells by about 970 um2. Placement adds scan flops,
+taps, end caps and buffers.
 
-10.2 Bank columns and channels
-------------------------------
+10.2 Macro columns and channels
+-------------------------------
 
-The four banks stand side by side as north-south columns of 454.464 / 4 =
-113.616 um. Each bank has two macro columns facing a channel between them.
-The west column is mirrored so that its pins face east, and the east column
-is unmirrored, with its pins facing west. Two macro columns take 2 x 33.25 =
-66.5 um, which leaves 47.1 um between the macro faces for rows and the macro
-halos. Neighbouring banks stand back to back, with no row between their
-macros.
+Each bank divides its 128 sets into two tag groups by address bit 13. A group
+has four data macros and two tag macros, which stand in a pair of macro
+columns facing a channel between them. The west column of a pair is mirrored,
+so that its pins face east, and holds data macros 0 and 1 of the group and
+the tag macro of ways 0 to 3. The east column is unmirrored, with its pins
+facing west, and holds data macros 2 and 3 and the tag macro of ways 4 to 7.
+Data macro m of a bank (0 to 7) serves group m / 4 and ways 2 (m mod 4) and
+2 (m mod 4) + 1.
 
-From the north edge down, each macro column holds a data macro, a data macro
-and a tag macro, 84.0 + 84.0 + 46.8 = 214.8 um in all. The bank logic stays in
-its channel, with B0 and B1 between the two tag macros, and the response FIFO
-at the foot of the channel. The far data macros return their 256 bits down
-the channel, over at most 214.8 um, into that FIFO.
+The four column pairs are 439.776 / 4 = 109.944 um wide and stand back to
+back, the two pairs of bank 0 west of those of bank 1. They are given in the
+following table, with the west edge of each column in core coordinates.
 
-The channels are sized by wiring, not by cell area. A bank's write data and
-address form one bus to its four data macros. At the foot of the channel,
-about 4 x 256 read-data wires, 256 write-data wires and the macro controls
-run north-south, about 1,300 in all. The vertical tracks are those of M3,
-M5 and M7 in the channel (1,308 + 981 + 736 = 3,025) and of M5 and M7 over the
-two macro columns, whose obstructions stop at M4 (2 x (692 + 519) = 2,422).
-The routes therefore use about a quarter of the 5,447 vertical tracks of a
-bank, before the power straps and vias.
+==== ==== ===== ================ ================ ============ ============
+Pair Bank Group West column      East column      West column  East column
+                data macros      data macros      x (um)       x (um)
+==== ==== ===== ================ ================ ============ ============
+0    0    0     0 and 1          2 and 3          0.000        76.464
+1    0    1     4 and 5          6 and 7          109.944      186.408
+2    1    0     0 and 1          2 and 3          219.888      296.352
+3    1    1     4 and 5          6 and 7          329.832      406.296
+==== ==== ===== ================ ================ ============ ============
+
+The east column stands one 0.216 um grid step back from the edge of its
+pair, because the mirrored column of the next pair would otherwise come
+within 14 nm of it. With the column snapped to that grid, the step leaves a
+sliver of 0.230 um, which holds no rows. Two macro columns take 2 x 33.25 =
+66.5 um, which leaves 109.944 - 66.5 - 0.230 = 43.214 um between the macro
+faces for rows and the macro halos.
+
+From the north edge down, each column holds a data macro, a data macro and a
+tag macro, 2.16 um apart, 84.0 + 2.16 + 84.0 + 2.16 + 46.8 = 219.12 um in
+all. The gap is one halo, because the pins at the top of the lower macro come
+within spacing of the macro above when the two abut. The data macros of a
+group return their 256 bits down their channel, over at most 219.12 um, to
+the bank's read mux at the foot of the channel and in the south band. The
+responses of the two banks meet there in the return mux.
+
+The channels are sized by wiring, not by cell area. A channel serves six
+macros, four data and two tag. The write data and address of a bank form one
+bus, which runs up both of its channels. At the foot of a channel, about
+4 x 256 read-data wires, 256 write-data wires and the macro controls run
+north-south, about 1,300 in all. The vertical tracks are those of M3, M5 and
+M7 in the channel (1,200 + 900 + 675 = 2,775) and of M5 and M7 over the two
+macro columns, whose obstructions stop at M4 (2 x (692 + 519) = 2,422). The
+data buses therefore use about a quarter of the 5,197 vertical tracks of a
+column pair, before the power straps and vias. Beside the tag macros, the
+tag buses (2 x 256 read-data and 2 x 256 write-data wires) bring the total
+to about 2,350, under half of the tracks.
 
 10.3 South band
 ---------------
 
-The band along the south edge is 304.56 - 214.8 = 89.76 um high and 454.464 um
-wide. It holds the ingress, the response return, the transaction and
-reservation tables, the coherence sender, the external port, the registers
-and bridge, and all port registers. The free area of the core is 138,412 -
-57,137 = 81,275 um2, of which 4 x 47.116 x 214.8 = 40,482 um2 is in the
-channels and 454.464 x 89.76 = 40,793 um2 in the band. The cells of the first
-placement fill about 22% of it.
+The band along the south edge is 293.76 - 219.12 = 74.64 um high and
+439.776 um wide. It holds the ingress, the response return, the transaction
+and reservation tables, the coherence sender, the external port, the
+registers and bridge, and all port registers. The free area of the core is
+129,189 - 57,137 = 72,052 um2, of which 4 x 43.214 x 219.12 = 37,876 um2 is
+in the channels and 439.776 x 74.64 = 32,825 um2 in the band. The remaining
+1,351 um2 lies in the 2.16 um gaps between stacked macros and in the
+slivers east of the east columns, where there are no rows.
+
+Global placement spreads the cells at a density of 0.40. In the placements
+of commit ``19aaba3``, the default of 0.62 crowded the cells into the middle
+of the band and the two inner channels. At 0.40 they spread over the whole
+band and the inner channels, and the two outer channels carry the macro
+buses.
 
 10.4 Pins
 ---------
@@ -789,8 +828,8 @@ east   0
 The network interface abuts the south edge and carries all three networks.
 Its pin order is kept in the design as a separate file. The 1,216 south pins
 are spread evenly over the core width at a step of 0.336 um, one on every
-seventh M5 track, in a single row. The 125 west pins average one every 0.70
-um over the 87.6 um of the band below the lowest macro's halo.
+seventh M5 track, in a single row. The 125 west pins average one every 0.58
+um over the 72.48 um of the band below the lowest macro's halo.
 
 10.5 Layers and power grid
 --------------------------
