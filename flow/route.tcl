@@ -119,13 +119,15 @@ if {$step eq "detail"} {
     #  Hold on extracted wires
     # ------------------------------------------------------------------------------
     # Extraction takes up to 17 ps of hold from the global-route estimate on
-    # port paths, more than the margin there covers. Misses are buffered on the
-    # routed design, and only the nets of new or moved cells are routed again.
-    # The margin stays small, as a wider one padded thousands of paths.
-    set hold_margin_routed 2
+    # port paths, more than the margin there covers, and sign-off's extraction
+    # read hold about 5 ps below this one at the fast corner (run I2). Paths
+    # under the margin are buffered on the routed design, and only the nets of
+    # new or moved cells are routed again. With the chains stitched by clock
+    # leaf, a 6 ps margin takes about 120 buffers.
+    set hold_margin_routed 6
     extract_parasitics -ext_model_file $rc_rules -for_timing
     report_stage_timing ${stage}_before_hold
-    if {[worst_hold] < 0} {
+    if {[worst_hold] < $hold_margin_routed} {
         remove_fillers
         set cells_before {}
         foreach inst [$block getInsts] {
