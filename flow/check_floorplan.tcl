@@ -310,8 +310,9 @@ if {$stage eq "placed"} {
     # ------------------------------------------------------------------------------
     #  Layers and Vt mix
     # ------------------------------------------------------------------------------
-    if {$signal_layers ne "M1-M7"} {
-        fail "signal layers are $signal_layers, M1-M7 expected"
+    # Signals stay within M1 to M7; the router may leave M1 to the cell pins.
+    if {![regexp {^M([12])-M7$} $signal_layers]} {
+        fail "signal layers are $signal_layers, within M1-M7 up to M7 expected"
     }
     if {[$block getMaxRoutingLayer] != 7} {
         fail "the database routes signals up to layer [$block getMaxRoutingLayer], not M7"

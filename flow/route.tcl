@@ -29,10 +29,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 #  Layer adjustments
 # ------------------------------------------------------------------------------
-# M1 holds the cell pins and the rails, so little of it is free for wires, and
 # M2 carries most pin access. M4 and M5 meet the macro pins and straps in the
 # channels. The upper layers keep the stock reserve.
-set layer_adjustments {M1 0.60 M2 0.35 M3 0.25 M4 0.30 M5 0.30 M6 0.20 M7 0.20}
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.30 M5 0.30 M6 0.20 M7 0.20}
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -86,7 +85,7 @@ if {$step eq "global"} {
 # ------------------------------------------------------------------------------
 #  Detailed route
 # ------------------------------------------------------------------------------
-set route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 20 -verbose 1}
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -verbose 1}
 set fillers    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set rc_rules   $platform_dir/rcx_patterns.rules
 

@@ -11,7 +11,9 @@ set flow_threads         8
 set sdc_file             constraints/memcache.func.sdc
 set site_name            asap7sc7p5t
 set vt_flavours          {L R}
-set signal_layers        M1-M7
+# M1 holds only the cell pins: a router patch on M1 between two vias on one
+# pin changed the M1 width at the cell's own V0 (kit rule V0.M1.AUX.3).
+set signal_layers        M2-M7
 set clock_layers         M4-M7
 
 # The constraints time scan_en as an input here, so that shift paths get
