@@ -20,6 +20,7 @@ include tools/scan.mk
 help:
 	@echo "make test       the checks that CI runs (function, flow to global placement, equivalence, early sign-off)"
 	@echo "make bench      every testbench run in the simulator"
+	@echo "make bench-banks4  one workload run of the testbench with four banks"
 	@echo "make place      synthesis, floorplan, pins, grid, scan and placement"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
@@ -32,7 +33,7 @@ help:
 
 test ci: tools-present ci-function ci-flow ci-early
 
-ci-function:
+ci-function: bench bench-banks4 bench-bad
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state

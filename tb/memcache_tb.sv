@@ -4,13 +4,20 @@
 
 `timescale 1ns/1ps
 
-module memcache_tb;
+module memcache_tb #(
+  parameter int BANKS = 2
+);
 
   import memcache_model_pkg::*;
   import memcache_tb_pkg::*;
 
   localparam bit [5:0] SEGMENT = 6'h2B;
   localparam real      PCLK_PERIOD_NS = 10.0;
+
+  // Sustained requests per cycle: four banks offer two lookups per cycle
+  // against the port's one, two banks offer one, which bank conflicts,
+  // replays and refills bring to about 0.8.
+  localparam real      RATE_MINIMUM = (BANKS == 4) ? 0.99 : 0.79;
 
   // register offsets
   localparam bit [11:0] REG_ID            = 12'h000;
@@ -110,7 +117,7 @@ module memcache_tb;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
       timeout_cycles = 150000;
     void'($urandom(seed));
-    env = new(SEGMENT);
+    env = new(SEGMENT, BANKS);
     env.verbose = $test$plusargs("verbose");
   end
 
@@ -130,7 +137,16 @@ module memcache_tb;
   // Design
   // ==========================================================================
 
+  // Sign-off builds the design with its own parameter values, so BANKS
+  // reaches it only in the four-bank build of the testbench, which defines
+  // PASS_BANKS_TO_DESIGN.
+`ifdef PASS_BANKS_TO_DESIGN
+  memcache #(
+    .BANKS (BANKS)
+  ) dut (
+`else
   memcache dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .pclk           (pclk),
@@ -598,7 +614,7 @@ module memcache_tb;
     env.core_reset();
     clear_offsets();
     repeat (12) @(negedge clk);
-    id = env.issue(0, CMD_READ, env.address(1, 0, 0));
+    id = env.issue(0, CMD_READ, env.interleaved(1, 0));
     #(period_ns * 0.25);
     rst_n = 1'b1;
     env.core_release(presetn !== 1'b1);
@@ -639,7 +655,7 @@ module memcache_tb;
 
     // read miss, hit, and a write that updates both sharers; each line read
     // counts once, as a hit or as a miss
-    a = env.address(100, 3, 1, 2);
+    a = env.interleaved(100, 13, 2);
     apb_write_register(REG_READ_HITS, 32'h0);
     apb_write_register(REG_READ_MISSES, 32'h0);
     read_line(1, a);
@@ -655,7 +671,7 @@ module memcache_tb;
     drain();
 
     // instruction line: a write broadcasts
-    c = env.address(101, 4, 2);
+    c = env.interleaved(101, 18);
     do_request(3, CMD_READ_INS, c);
     do_request(4, CMD_READ_INS, c);
     count_before = env.coh_counts[KIND_BROADCAST];
@@ -668,7 +684,7 @@ module memcache_tb;
     drain();
 
     // more than four sharers
-    o = env.address(102, 5, 3);
+    o = env.interleaved(102, 23);
     for (int i = 0; i < 6; i++)
       read_line(i, o);
     count_before = env.coh_counts[KIND_BROADCAST];
@@ -677,7 +693,7 @@ module memcache_tb;
     drain();
 
     // cleanup leaves no sharer, so a write sends nothing
-    d = env.address(103, 6, 0);
+    d = env.interleaved(103, 24);
     read_line(2, d);
     env.evict(2, d[39:6]);
     drain();
@@ -687,37 +703,37 @@ module memcache_tb;
                  env.coh_counts[KIND_UPDATE] + env.coh_counts[KIND_BROADCAST], 0, 0);
 
     // a write of no bytes is fetched and updates the sharers
-    read_line(0, env.address(104, 6, 1));
+    read_line(0, env.interleaved(104, 25));
     count_before = env.coh_counts[KIND_UPDATE];
-    write_word(1, env.address(104, 6, 1, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
+    write_word(1, env.interleaved(104, 25, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
     expect_count("write of no bytes", count_before, env.coh_counts[KIND_UPDATE], 1, 1);
-    write_word(1, env.address(105, 6, 1, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
+    write_word(1, env.interleaved(105, 25, 5), 64'hFFFF_FFFF_FFFF_FFFF, 8'h00);
     drain();
 
     // clean and dirty victims: one set, twelve lines
     for (int t = 0; t < 12; t++)
-      write_word(t % 8, env.address(200 + t, 9, 2, t % 8), {32'(t), 32'hD1D1_0000 + 32'(t)}, 8'hFF);
+      write_word(t % 8, env.interleaved(200 + t, 38, t % 8), {32'(t), 32'hD1D1_0000 + 32'(t)}, 8'hFF);
     for (int t = 0; t < 12; t++)
-      read_line((t + 1) % 8, env.address(200 + t, 9, 2));
+      read_line((t + 1) % 8, env.interleaved(200 + t, 38));
     for (int t = 0; t < 12; t++)
-      read_line((t + 3) % 8, env.address(300 + t, 9, 2));
+      read_line((t + 3) % 8, env.interleaved(300 + t, 38));
     if (env.external.write_back_count == 0)
       env.fail("no dirty victim was written back");
     drain();
 
-    // eight dirty lines fill one set of each bank and stay resident
-    for (int b = 0; b < 4; b++)
+    // eight dirty lines fill each of four sets and stay resident
+    for (int s = 0; s < 4; s++)
       for (int w = 0; w < 8; w++)
-        write_word(w, env.address(800 + w, 50, b, w), {32'hA11C_0000 + 32'(8 * b + w), 32'(w)});
+        write_word(w, env.interleaved(800 + w, 200 + s, w), {32'hA11C_0000 + 32'(8 * s + w), 32'(w)});
     drain();
     reads_before  = env.external.read_count;
     writes_before = env.external.write_back_count;
     apb_write_register(REG_READ_HITS, 32'h0);
     apb_write_register(REG_READ_MISSES, 32'h0);
     reads_base = env.model.line_reads;
-    for (int b = 0; b < 4; b++)
+    for (int s = 0; s < 4; s++)
       for (int w = 0; w < 8; w++)
-        read_line((w + 1) % 8, env.address(800 + w, 50, b));
+        read_line((w + 1) % 8, env.interleaved(800 + w, 200 + s));
     if (env.external.read_count != reads_before || env.external.write_back_count != writes_before)
       env.fail($sformatf("eight lines of one set: %0d line reads and %0d write-backs on the external port",
                          env.external.read_count - reads_before, env.external.write_back_count - writes_before));
@@ -729,28 +745,28 @@ module memcache_tb;
     for (int t = 0; t < L1S; t++)
       env.evict_all(t);
     drain();
-    for (int b = 0; b < 4; b++)
+    for (int s = 0; s < 4; s++)
       for (int w = 0; w < 8; w++)
-        write_word(w, env.address(810 + w, 50, b, 7 - w), {32'hB22C_0000 + 32'(8 * b + w), 32'(w)});
-    for (int b = 0; b < 4; b++)
+        write_word(w, env.interleaved(810 + w, 200 + s, 7 - w), {32'hB22C_0000 + 32'(8 * s + w), 32'(w)});
+    for (int s = 0; s < 4; s++)
       for (int w = 0; w < 16; w++)
-        read_line((w + 2) % 8, env.address(800 + (w < 8 ? w : w + 2), 50, b));
+        read_line((w + 2) % 8, env.interleaved(800 + (w < 8 ? w : w + 2), 200 + s));
     if (env.external.write_back_count - writes_before < 32)
-      env.fail($sformatf("sixteen dirty lines in one set of each bank gave only %0d write-backs",
+      env.fail($sformatf("sixteen dirty lines in each of four sets gave only %0d write-backs",
                          env.external.write_back_count - writes_before));
     drain();
 
     // victims with sharers: pointers get invalidates, code lines a broadcast
     for (int t = 0; t < 3; t++)
-      do_request(t, CMD_READ_INS, env.address(400, 10, 3));
+      do_request(t, CMD_READ_INS, env.interleaved(400, 43));
     for (int t = 0; t < 10; t++)
-      read_line(t % 8, env.address(401 + t, 10, 3));
+      read_line(t % 8, env.interleaved(401 + t, 43));
     drain();
     if (env.coh_counts[KIND_INVALIDATE] == 0)
       env.fail("no victim with sharers was invalidated");
 
     // LL and SC
-    a = env.address(500, 11, 0, 3);
+    a = env.interleaved(500, 44, 3);
     do_request(0, CMD_LL, a);
     key = env.l1[0].keys[a[39:6]];
     do_request(1, CMD_LL, a | 40'h4);
@@ -763,13 +779,13 @@ module memcache_tb;
     key = env.l1[2].keys[a[39:6]];
     write_word(3, a | 40'h20, 64'h7);
     do_request(2, CMD_SC, a, {key, 32'hC0DE_0004});
-    do_request(4, CMD_SC, env.address(501, 11, 0), {32'd1, 32'h5});
+    do_request(4, CMD_SC, env.interleaved(501, 44), {32'd1, 32'h5});
 
     // seventeen reservations: the oldest goes
     for (int t = 0; t < 17; t++)
-      do_request(t % 8, CMD_LL, env.address(600 + t, 12, t % 4));
-    do_request(0, CMD_SC, env.address(600, 12, 0), {env.l1[0].keys[env.address(600, 12, 0) >> 6], 32'h1});
-    do_request(1, CMD_SC, env.address(601, 12, 1), {env.l1[1].keys[env.address(601, 12, 1) >> 6], 32'h2});
+      do_request(t % 8, CMD_LL, env.interleaved(600 + t, 48 + t % 4));
+    do_request(0, CMD_SC, env.interleaved(600, 48), {env.l1[0].keys[env.interleaved(600, 48) >> 6], 32'h1});
+    do_request(1, CMD_SC, env.interleaved(601, 49), {env.l1[1].keys[env.interleaved(601, 49) >> 6], 32'h2});
     drain();
 
     // errors: outside the segment and reserved commands
@@ -780,16 +796,16 @@ module memcache_tb;
     a = {SEGMENT ^ 6'h05, 34'h1_2345_6789};
     do_request(2, CMD_READ, a);
     do_request(3, CMD_WRITE, a, 64'h1);
-    do_request(4, 3'd5, env.address(700, 1, 1));
-    do_request(5, 3'd6, env.address(700, 1, 1));
-    do_request(6, 3'd7, env.address(700, 1, 1));
+    do_request(4, 3'd5, env.interleaved(700, 5));
+    do_request(5, 3'd6, env.interleaved(700, 5));
+    do_request(6, 3'd7, env.interleaved(700, 5));
     do_request(7, CMD_LL, {SEGMENT ^ 6'h10, 34'h0_0000_0040});
     apb_expect(REG_ERROR_ADDR_LO, a[31:0], "ERROR_ADDR_LO");
     apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, CMD_READ, srcid_of(2), a[39:32]}, "ERROR_ADDR_HI");
 
     // a cleared log reads zero in every field, also after a command with bit 2 set
     apb_write_register(REG_ERROR_ADDR_HI, 32'h8000_0000);
-    a = env.address(701, 1, 2, 6);
+    a = env.interleaved(701, 6, 6);
     do_request(6, 3'd7, a);
     apb_expect(REG_ERROR_ADDR_LO, a[31:0], "ERROR_ADDR_LO of a reserved command");
     apb_expect(REG_ERROR_ADDR_HI, {1'b1, 12'h0, 3'd7, srcid_of(6), a[39:32]}, "ERROR_ADDR_HI of a reserved command");
@@ -813,11 +829,11 @@ module memcache_tb;
     env.code_pool.delete();
     env.lock_pool.delete();
     for (int i = 0; i < lines; i++)
-      env.pool.push_back(env.address(1000 + i, 20 + (i % sets) / 4, (i % sets) % 4));
+      env.pool.push_back(env.interleaved(1000 + i, 80 + i % sets));
     for (int i = 0; i < code_lines; i++)
-      env.code_pool.push_back(env.address(2000 + i, 20 + i % 3, i % 4));
+      env.code_pool.push_back(env.interleaved(2000 + i, 80 + 4 * (i % 3) + i % 4));
     for (int i = 0; i < locks; i++)
-      env.lock_pool.push_back(env.address(3000 + i, 40 + i % 2, i % 4));
+      env.lock_pool.push_back(env.interleaved(3000 + i, 160 + 4 * (i % 2) + i % 4));
   endtask
 
   task automatic random_phase(int length);
@@ -868,7 +884,7 @@ module memcache_tb;
     bit [31:0] status;
 
     // back-to-back writes and reads to one line behind a miss
-    x = env.address(800, 30, 1, 4);
+    x = env.interleaved(800, 121, 4);
     env.external.delay_min = 60;
     env.external.delay_spread = 10;
     for (int i = 0; i < 8; i++) begin
@@ -901,13 +917,13 @@ module memcache_tb;
 
     // nine concurrent misses to one set, the eight old lines dirty and shared
     for (int t = 0; t < 8; t++) begin
-      write_word(t, env.address(900 + t, 31, 2, t), {32'hBEEF_0000 + 32'(t), 32'(t)});
-      read_line((t + 1) % 8, env.address(900 + t, 31, 2));
+      write_word(t, env.interleaved(900 + t, 126, t), {32'hBEEF_0000 + 32'(t), 32'(t)});
+      read_line((t + 1) % 8, env.interleaved(900 + t, 126));
     end
     env.external.delay_min = 30;
     env.external.delay_spread = 60;
     for (int t = 0; t < 9; t++) begin
-      post(t % 8, t % 2 ? CMD_WRITE : CMD_READ, env.address(920 + t, 31, 2, t % 8), {32'hFACE_0000 + 32'(t), 32'(t)}, 8'hFF, id);
+      post(t % 8, t % 2 ? CMD_WRITE : CMD_READ, env.interleaved(920 + t, 126, t % 8), {32'hFACE_0000 + 32'(t), 32'(t)}, 8'hFF, id);
       ids.push_back(id);
     end
     foreach (ids[i])
@@ -915,19 +931,19 @@ module memcache_tb;
     ids.delete();
     drain();
     for (int t = 0; t < 9; t++)
-      read_line((t + 2) % 8, env.address(920 + t, 31, 2));
+      read_line((t + 2) % 8, env.interleaved(920 + t, 126));
     for (int t = 0; t < 8; t++)
-      read_line((t + 3) % 8, env.address(900 + t, 31, 2));
+      read_line((t + 3) % 8, env.interleaved(900 + t, 126));
     drain();
 
     // full transaction table: sixteen misses in flight, then full wait buffers
     env.hold_ext_rsp = 1;
     for (int t = 0; t < 16; t++) begin
-      post(t % 8, CMD_READ, env.address(1100 + t, 33 + t / 4, t % 4), 0, 8'hFF, id);
+      post(t % 8, CMD_READ, env.interleaved(1100 + t, 132 + t), 0, 8'hFF, id);
       ids.push_back(id);
     end
     for (int t = 0; t < 12; t++) begin
-      post(t % 8, CMD_WRITE, env.address(1100 + t % 4, 33, t % 4, t % 8), 64'h5A5A_0000 + t, 8'hFF, id);
+      post(t % 8, CMD_WRITE, env.interleaved(1100 + t % 4, 132 + t % 4, t % 8), 64'h5A5A_0000 + t, 8'hFF, id);
       ids.push_back(id);
     end
     cycles(200);
@@ -938,12 +954,13 @@ module memcache_tb;
     ids.delete();
     drain();
 
-    // eight misses, two in each bank and one at a time, hold all eight entries
+    // eight misses, spread over the banks and one at a time, hold all eight
+    // entries
     env.hold_ext_rsp = 1;
     reads_before = env.external.read_count;
     for (int t = 0; t < 8; t++) begin
       int waited = 0;
-      post(t, CMD_READ, env.address(1150 + t, 44 + t / 4, t % 4), 0, 8'hFF, id);
+      post(t, CMD_READ, env.interleaved(1150 + t, 176 + t), 0, 8'hFF, id);
       ids.push_back(id);
       while (env.external.read_count < reads_before + t + 1 && waited < 300) begin
         @(negedge clk);
@@ -961,13 +978,13 @@ module memcache_tb;
     ids.delete();
     drain();
 
-    // wait buffer: many requests to one busy line, with other banks busy too
+    // wait buffer: many requests to one busy line, with other lines busy too
     env.hold_ext_rsp = 1;
     for (int t = 0; t < 24; t++) begin
-      post((t % 4 == 0) ? t / 4 : t % 8, (t % 4 == 0) ? CMD_READ : CMD_WRITE, env.address(1200, 40, 0, t % 8),
+      post((t % 4 == 0) ? t / 4 : t % 8, (t % 4 == 0) ? CMD_READ : CMD_WRITE, env.interleaved(1200, 160, t % 8),
            64'h6B6B_0000 + t, 8'h0F, id);
       ids.push_back(id);
-      post((t + 3) % 8, CMD_WRITE, env.address(1201 + t % 3, 41, 1 + t % 3, t % 8), 64'h7C7C_0000 + t, 8'hF0, id);
+      post((t + 3) % 8, CMD_WRITE, env.interleaved(1201 + t % 3, 165 + t % 3, t % 8), 64'h7C7C_0000 + t, 8'hF0, id);
       ids.push_back(id);
     end
     cycles(150);
@@ -998,7 +1015,7 @@ module memcache_tb;
     int        ids[$];
 
     // 1: overflow, a cleanup, then a write: still a broadcast
-    x = env.address(1300, 50, 1);
+    x = env.interleaved(1300, 201);
     for (int i = 1; i <= 5; i++)
       read_line(i, x);
     env.evict(1, x[39:6]);
@@ -1012,7 +1029,7 @@ module memcache_tb;
 
     // 2: two sharers write one word at nearly the same time
     for (int round = 0; round < 6; round++) begin
-      x = env.address(1310 + round, 51, round % 4, 3);
+      x = env.interleaved(1310 + round, 204 + round % 4, 3);
       read_line(3, x);
       read_line(4, x);
       read_line(6, x);
@@ -1029,7 +1046,7 @@ module memcache_tb;
 
     // 3: a code read waits at rsp_ while another core's write broadcasts
     for (int round = 0; round < 3; round++) begin
-      x = env.address(1320 + round, 52, round, 1);
+      x = env.interleaved(1320 + round, 208 + round, 1);
       do_request(0, CMD_READ_INS, x);
       env.hold_rsp_ready_low = 1;
       post(2, CMD_READ_INS, x, 0, 8'hFF, id);
@@ -1049,14 +1066,14 @@ module memcache_tb;
         env.fail("L1 2 kept the data of a read that met a broadcast");
     end
 
-    // 4: ten misses fill the table; a write hits a shared line in another
-    // bank and a read misses
-    x = env.address(1330, 53, 3, 2);
+    // 4: ten misses fill the table; a write hits a shared line and a read
+    // misses
+    x = env.interleaved(1330, 215, 2);
     read_line(5, x);
     read_line(6, x);
     env.hold_ext_rsp = 1;
     for (int t = 0; t < 10; t++) begin
-      post(t % 8, CMD_READ, env.address(1340 + t, 54 + t / 3, t % 3), 0, 8'hFF, id);
+      post(t % 8, CMD_READ, env.interleaved(1340 + t, 216 + 4 * (t / 3) + t % 3), 0, 8'hFF, id);
       ids.push_back(id);
     end
     cycles(30);
@@ -1064,7 +1081,7 @@ module memcache_tb;
     count_before = env.coh_counts[KIND_UPDATE];
     post(7, CMD_WRITE, x, 64'h0404_0404_0404_0404, 8'hFF, id);
     ids.push_back(id);
-    post(4, CMD_READ, env.address(1350, 57, 2), 0, 8'hFF, id);
+    post(4, CMD_READ, env.interleaved(1350, 230), 0, 8'hFF, id);
     ids.push_back(id);
     cycles(100);
     env.hold_ext_rsp = 0;
@@ -1078,16 +1095,16 @@ module memcache_tb;
     // invalidate and refetched by another L1. The cleanup that follows the
     // waiting read answers the invalidate and must not remove the new sharer.
     for (int t = 0; t < 7; t++) begin
-      read_line(6, env.address(1360 + t, 58, 1));
-      read_line(7, env.address(1360 + t, 58, 1));
+      read_line(6, env.interleaved(1360 + t, 233));
+      read_line(7, env.interleaved(1360 + t, 233));
     end
-    x = env.address(1370, 58, 1);
+    x = env.interleaved(1370, 233);
     env.hold_rsp_ready_low = 1;
     post(0, CMD_READ, x, 0, 8'hFF, id);
     ids.push_back(id);
     cycles(120);
     count_before = env.coh_counts[KIND_INVALIDATE];
-    post(5, CMD_READ, env.address(1371, 58, 1), 0, 8'hFF, id);
+    post(5, CMD_READ, env.interleaved(1371, 233), 0, 8'hFF, id);
     ids.push_back(id);
     cycles(150);
     post(1, CMD_READ, x, 0, 8'hFF, id);
@@ -1164,10 +1181,10 @@ module memcache_tb;
 
   // Seven lines of the set with two sharers each, so that a line with one
   // sharer in the eighth way is the only choice of victim.
-  task automatic fill_set(int row, int bank, int first_tag, output bit [33:0] lines[$]);
+  task automatic fill_set(int place, int first_tag, output bit [33:0] lines[$]);
     lines.delete();
     for (int t = 0; t < 7; t++) begin
-      bit [39:0] z = env.address(first_tag + t, row, bank);
+      bit [39:0] z = env.interleaved(first_tag + t, place);
       read_line(6, z);
       read_line(7, z);
       lines.push_back(z[39:6]);
@@ -1184,7 +1201,7 @@ module memcache_tb;
   // 4.1: a broadcast reaches its L1 after the write that sent it retired
   // and after that L1 read the line again
   task automatic model_late_broadcast();
-    bit [39:0] x = env.address(1700, 42, 1);
+    bit [39:0] x = env.interleaved(1700, 169);
     bit [33:0] line = x[39:6];
     string     what = "model case 4.1";
     int        id;
@@ -1243,8 +1260,8 @@ module memcache_tb;
 
   // 4.2: the victim's only sharer has its line answer held in the network
   task automatic model_stray_cleanup();
-    bit [39:0] y = env.address(1717, 42, 2);
-    bit [39:0] x = env.address(1718, 42, 2);
+    bit [39:0] y = env.interleaved(1717, 170);
+    bit [39:0] x = env.interleaved(1718, 170);
     bit [33:0] others[$];
     string     what = "model case 4.2";
     int        id_y;
@@ -1252,7 +1269,7 @@ module memcache_tb;
     int        id_again;
     bit        invalidated;
 
-    fill_set(42, 2, 1710, others);
+    fill_set(170, 1710, others);
     env.message_log.delete();
     env.hold_answers_to(1, y[39:6]);
     post(1, CMD_READ, y, 0, 8'hFF, id_y);
@@ -1302,8 +1319,8 @@ module memcache_tb;
   // 4.3: a cleanup arrives after the last acknowledgment of a write and
   // before the write's entry retires, then the line becomes a victim
   task automatic model_parked_cleanup();
-    bit [39:0] y = env.address(1727, 42, 3);
-    bit [39:0] x = env.address(1728, 42, 3);
+    bit [39:0] y = env.interleaved(1727, 171);
+    bit [39:0] x = env.interleaved(1728, 171);
     bit [39:0] blockers[$];
     bit [33:0] others[$];
     string     what = "model case 4.3";
@@ -1320,9 +1337,9 @@ module memcache_tb;
     longint    cleanup_at;
     bit        in_window;
 
-    fill_set(42, 3, 1720, others);
+    fill_set(171, 1720, others);
     for (int t = 0; t < 6; t++) begin
-      blockers.push_back(env.address(1730 + t, 43, t % 3));
+      blockers.push_back(env.interleaved(1730 + t, 172 + t % 3));
       read_line(5, blockers[t]);
     end
     env.message_log.delete();
@@ -1407,7 +1424,7 @@ module memcache_tb;
 
     for (int delay = 0; delay < 3; delay++)
       for (int gap = 0; gap < 4; gap++) begin
-        bit [39:0] x = env.address(1740 + rounds, 44 + rounds / 4, rounds % 4, 2);
+        bit [39:0] x = env.interleaved(1740 + rounds, 176 + rounds, 2);
         bit [33:0] line = x[39:6];
         int        ids[3];
         env.external.delay_min = delay;
@@ -1461,7 +1478,7 @@ module memcache_tb;
       env.external.delay_spread = 80;
       ids.delete();
       for (int t = 0; t < 9; t++) begin
-        lines[t] = env.address(1760 + 10 * round + t, 47, round, t % 8);
+        lines[t] = env.interleaved(1760 + 10 * round + t, 188 + round, t % 8);
         if (t % 2 == 0)
           id = env.issue(t % 8, CMD_READ, lines[t]);
         else
@@ -1499,11 +1516,11 @@ module memcache_tb;
 
     // Four ways are named by writes that wait for acknowledgments, and the
     // other four lines have more sharers. A miss must take one of those.
-    // Four writes and the miss are what one bank can hold while the idle
-    // banks keep their tokens.
+    // Four writes and the miss fit in what one bank can hold while every
+    // idle bank keeps its token.
     env.message_log.delete();
     for (int t = 0; t < 8; t++) begin
-      bit [39:0] line = env.address(1790 + t, 48, 0);
+      bit [39:0] line = env.interleaved(1790 + t, 192);
       if (t < 4) begin
         written.push_back(line);
         read_line(5, line);
@@ -1514,7 +1531,7 @@ module memcache_tb;
         read_line(7, line);
       end
     end
-    fresh = env.address(1798, 48, 0, 1);
+    fresh = env.interleaved(1798, 192, 1);
     drain();
     ids.delete();
     env.l1[5].hold_acks = 1;
@@ -1559,6 +1576,12 @@ module memcache_tb;
   // Cases from the design review
   // ==========================================================================
 
+  // Lines of every bank but bank 0, 24 in all
+  function automatic bit [39:0] stream_line(int t);
+    int k = t % 24;
+    return env.address(1400 + k, 40 + (k / (BANKS - 1)) % 8, 1 + k % (BANKS - 1));
+  endfunction
+
   task automatic test_banks();
     bit [39:0] x;
     int        id;
@@ -1568,9 +1591,9 @@ module memcache_tb;
     real       throughput;
     int        count_before;
 
-    // warm lines in banks 1 to 3
+    // warm lines in every bank but bank 0
     for (int t = 0; t < 24; t++)
-      write_word(t % 8, env.address(1400 + t, 60 + t / 3, 1 + t % 3), 64'h1000 + t);
+      write_word(t % 8, stream_line(t), 64'h1000 + t);
 
     // line kept busy in bank 0 while the other banks stream
     x = env.address(1450, 61, 0);
@@ -1586,12 +1609,12 @@ module memcache_tb;
     first = env.cycle;
     for (int t = 0; t < 240; t++) begin
       if (t % 2 == 0)
-        id = env.issue(t % 8, CMD_WRITE, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3),
+        id = env.issue(t % 8, CMD_WRITE, stream_line(t),
                        64'h2000 + t, 8'hFF);
       else
-        id = env.issue(t % 8, CMD_READ, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3));
+        id = env.issue(t % 8, CMD_READ, stream_line(t));
       if (id == 0)
-        id = env.issue(t % 8, CMD_WRITE, env.address(1400 + t % 24, 60 + (t % 24) / 3, 1 + (t % 24) % 3),
+        id = env.issue(t % 8, CMD_WRITE, stream_line(t),
                        64'h3000 + t, 8'hFF);
       wait_queue(3);
       if (env.errors > 0)
@@ -1599,8 +1622,11 @@ module memcache_tb;
     end
     wait_queue(0);
     throughput = real'(env.accepted - start) / real'(env.cycle - first);
-    $display("banks 1 to 3 with a busy line in bank 0: %0.3f requests per cycle", throughput);
-    if (throughput < 0.5)
+    $display("%s with a busy line in bank 0: %0.3f requests per cycle",
+             BANKS == 2 ? "bank 1" : $sformatf("banks 1 to %0d", BANKS - 1), throughput);
+    // A lone bank sustains about a third of a request per cycle, and each
+    // streaming bank must keep at least half of that.
+    if (throughput < real'(BANKS - 1) / 6.0)
       env.fail("a busy line in one bank stalls the other banks");
     env.hold_ext_rsp = 0;
     foreach (ids[i])
@@ -1612,12 +1638,11 @@ module memcache_tb;
     for (int round = 0; round < 4; round++) begin
       env.hold_rsp_ready_low = 1;
       for (int t = 0; t < 12; t++) begin
-        post(t % 8, CMD_READ, env.address(1400 + (t + round * 5) % 24, 60 + ((t + round * 5) % 24) / 3,
-                                          1 + ((t + round * 5) % 24) % 3), 0, 8'hFF, id);
+        post(t % 8, CMD_READ, stream_line(t + round * 5), 0, 8'hFF, id);
         ids.push_back(id);
       end
       for (int t = 0; t < 4; t++) begin
-        post(t, CMD_READ, env.address(1460 + round, 62, t), 0, 8'hFF, id);
+        post(t, CMD_READ, env.interleaved(1460 + round, 248 + t), 0, 8'hFF, id);
         ids.push_back(id);
       end
       cycles(40 + 30 * round);
@@ -1633,7 +1658,7 @@ module memcache_tb;
     // broadcasts whose acknowledgments race cleanups
     env.ack_delay_max = 25;
     for (int round = 0; round < 10; round++) begin
-      x = env.address(1500 + round, 63, round % 4);
+      x = env.interleaved(1500 + round, 252 + round % 4);
       for (int i = 0; i < 4 + round % 3; i++)
         do_request(i, round % 2 ? CMD_READ_INS : CMD_READ, x);
       if (round % 2 == 0 && 4 + round % 3 <= 4)
@@ -1650,12 +1675,138 @@ module memcache_tb;
       drain();
     end
     many_copies();
+    parked_misses();
     check_counters();
   endtask
 
-  // Counts above 127 in every entry: eight lines, two in each bank, are read
-  // sixteen times by every L1 while the cleanups wait in the network. The
-  // eight writes then hold all eight entries, each waiting for 128 cleanups.
+  // A request parked for its own miss waits for the refill without taking
+  // lookups, so hits to its bank keep their rate. In each round two
+  // neighbouring banks hold two misses each and take hits at their full
+  // rate. Writes that wait for acknowledgments hold other entries first, so
+  // that the misses move over the entries and the wait-buffer slots.
+  task automatic parked_misses();
+    bit [39:0] read_lines[BANKS][8];
+    bit [39:0] write_lines[BANKS][4];
+    bit [39:0] shared_lines[4];
+    int        reads_done[BANKS];
+    int        writes_done[BANKS];
+    int        entries_held[BANKS][8];
+    real       free_rate;
+    real       rate;
+    real       lowest;
+    int        ids[$];
+    int        id;
+    int        start;
+    longint    first;
+    int        reads_before;
+    int        uncovered;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        read_lines[b][i] = env.address(1900 + 8 * b + i, 24 + i, b);
+        write_word(0, read_lines[b][i], 64'h1900 + 8 * b + i);
+      end
+      for (int i = 0; i < 4; i++) begin
+        write_lines[b][i] = env.address(1940 + 4 * b + i, 32 + i, b);
+        write_word(0, write_lines[b][i], 64'h1940 + 4 * b + i);
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      shared_lines[i] = env.address(1960 + i, 36 + i / BANKS, i % BANKS);
+    drain();
+
+    lowest = 1.0;
+    for (int round = 0; round <= 12; round++) begin
+      // The writes, the four misses and the tokens that the other banks
+      // keep fit in the eight entries.
+      int misses = (round == 0) ? 0 : 4;
+      int writes = (round == 0) ? 0 : round % (7 - BANKS);
+
+      // entries held by writes to a line of L1 7, whose acknowledgments wait
+      if (writes > 0) begin
+        foreach (shared_lines[i])
+          if (i < writes)
+            read_line(7, shared_lines[i]);
+        env.l1[7].hold_acks = 1;
+        foreach (shared_lines[i])
+          if (i < writes) begin
+            post(0, CMD_WRITE, shared_lines[i] | 40'h8, 64'h1960 + round, 8'hFF, id);
+            ids.push_back(id);
+          end
+        cycles(20);
+      end
+
+      // misses held in the two banks
+      env.hold_ext_rsp = 1;
+      reads_before = env.external.read_count;
+      for (int m = 0; m < misses; m++) begin
+        int bank = (round + m % 2) % BANKS;
+        post(0, CMD_READ, env.address(2000 + 16 * round + m, 16 + m / 2, bank), 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+      for (int waited = 0; waited < 300 && env.external.read_count < reads_before + misses; waited++)
+        @(negedge clk);
+      if (env.external.read_count < reads_before + misses)
+        env.fail($sformatf("parked misses round %0d: %0d of %0d misses sent their line reads", round,
+                           env.external.read_count - reads_before, misses));
+      foreach (env.external.reads[r])
+        entries_held[env.bank_of(env.external.reads[r].line)][env.external.reads[r].tid[2:0]]++;
+
+      // hits in the two banks in turn: reads of lines that the reader does
+      // not hold, and writes to lines without sharers
+      foreach (reads_done[b]) begin
+        reads_done[b] = 0;
+        writes_done[b] = 0;
+      end
+      cycles(10);
+      start = env.accepted;
+      first = env.cycle;
+      for (int t = 0; t < 96; t++) begin
+        int b = (round + t % 2) % BANKS;
+        if (((t + t / 4) % 2) == 0) begin
+          id = env.issue(1 + (reads_done[b] / 8) % 6, CMD_READ, read_lines[b][reads_done[b] % 8]);
+          reads_done[b]++;
+        end
+        else begin
+          id = env.issue(1 + t % 6, CMD_WRITE, write_lines[b][writes_done[b] % 4] | 40'(t % 8 << 3), 64'(t), 8'hFF);
+          writes_done[b]++;
+        end
+        if (id == 0)
+          env.fail($sformatf("bench: parked misses round %0d: request %0d not issued", round, t));
+        wait_queue(3);
+      end
+      wait_queue(0);
+      rate = real'(env.accepted - start) / real'(env.cycle - first);
+      if (round == 0)
+        free_rate = rate;
+      else if (rate < lowest)
+        lowest = rate;
+
+      env.hold_ext_rsp = 0;
+      env.l1[7].hold_acks = 0;
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      drain();
+      for (int t = 0; t < L1S; t++)
+        env.evict_all(t);
+      drain();
+    end
+
+    uncovered = 0;
+    foreach (entries_held[b, e])
+      uncovered += (entries_held[b][e] == 0);
+    $display("hits beside misses parked for their refills: %0.3f requests per cycle, %0.3f with no miss; %0d of %0d bank and entry pairs held no miss",
+             lowest, free_rate, uncovered, 8 * BANKS);
+    if (lowest < 0.9 * free_rate)
+      env.fail($sformatf("hits slow from %0.3f to %0.3f requests per cycle beside misses parked for their refills",
+                         free_rate, lowest));
+  endtask
+
+  // Counts above 127 in every entry: eight lines, spread over the banks, are
+  // read sixteen times by every L1 while the cleanups wait in the network.
+  // The eight writes then hold all eight entries, each waiting for 128
+  // cleanups.
   task automatic many_copies();
     bit [39:0] lines[8];
     int        ids[$];
@@ -1663,7 +1814,7 @@ module memcache_tb;
     int        count_before;
 
     for (int k = 0; k < 8; k++)
-      lines[k] = env.address(1700 + k, 56 + k / 4, k % 4);
+      lines[k] = env.interleaved(1700 + k, 224 + k);
     for (int i = 0; i < L1S; i++)
       env.l1[i].hold_acks = 1;
     for (int round = 0; round < 16; round++) begin
@@ -1725,12 +1876,12 @@ module memcache_tb;
       // reset with acknowledgments and external reads in flight
       env.hold_ext_rsp = 1;
       for (int t = 0; t < 3; t++)
-        void'(env.issue(5 + t, CMD_READ, env.address(1600 + 8 * round + t, 20 + t, t)));
+        void'(env.issue(5 + t, CMD_READ, env.interleaved(1600 + 8 * round + t, 80 + 5 * t)));
       for (int waited = 0; waited < 2000 && !(env.acks_in_network() > 0 && env.external.reads.size() > 0); waited++)
         @(negedge clk);
       env.traffic = 0;
       fork
-        core_reset(110 + 10 * round, round + 2, env.address(1000 + round, 20, round));
+        core_reset(110 + 10 * round, round + 2, env.interleaved(1000 + round, 80 + round));
         begin
           @(negedge rst_n);
           env.hold_ext_rsp = 0;
@@ -1764,11 +1915,11 @@ module memcache_tb;
 
     // test_mode bypasses the two synchronizer stages, so the ports open two
     // cycles earlier after the same release
-    core_reset(20, 1, env.address(1020, 21, 1));
+    core_reset(20, 1, env.interleaved(1020, 85));
     sweep_synchronized = env.sweep_cycles;
     test_mode = 1'b1;
     cycles(4);
-    core_reset(20, 2, env.address(1021, 21, 2));
+    core_reset(20, 2, env.interleaved(1021, 86));
     sweep_transparent = env.sweep_cycles;
     cycles(4);
     test_mode = 1'b0;
@@ -1826,12 +1977,16 @@ module memcache_tb;
   // Sustained workload
   // ==========================================================================
 
+  // The read lines are as many at either bank count, so that every reader
+  // L1 gets its turn before the first one comes round again.
+  localparam int READ_LINES = 160 / BANKS;
+
   task automatic test_workload();
-    bit [39:0] reads[4][40];
-    bit [39:0] writes[4][6];
-    int        read_next[4];
-    int        read_reader[4];
-    int        write_next[4];
+    bit [39:0] reads[BANKS][READ_LINES];
+    bit [39:0] writes[BANKS][6];
+    int        read_next[BANKS];
+    int        read_reader[BANKS];
+    int        write_next[BANKS];
     int        k;
     int        window = 1500;
     int        start;
@@ -1842,11 +1997,11 @@ module memcache_tb;
     bit [31:0] value;
     bit        stop_apb;
 
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 40; i++)
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < READ_LINES; i++)
         reads[b][i] = env.address(5000 + i, i, b);
       for (int i = 0; i < 6; i++)
-        writes[b][i] = env.address(6000 + i, 48 + i, b);
+        writes[b][i] = env.address(6000 + i, READ_LINES + 8 + i, b);
       read_next[b] = 0;
       read_reader[b] = 1;
       write_next[b] = 0;
@@ -1864,19 +2019,22 @@ module memcache_tb;
     // warm-up: L1 0 reads every read line, writes allocate the others
     env.external.delay_min = 10;
     env.external.delay_spread = 20;
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 40; i++)
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < READ_LINES; i++)
         post(0, CMD_READ, reads[b][i], 0, 8'hFF, id);
       for (int i = 0; i < 6; i++)
         post(0, CMD_WRITE, writes[b][i], 64'h1, 8'h01, id);
     end
     drain();
 
-    // steady window: banks in turn, reads and writes one to one
+    // Steady window: banks in turn, reads and writes one to one. The port
+    // sees the same order of reads and writes at either bank count, so that
+    // a bank alternates them with four banks and takes them in pairs with
+    // two. Two banks sustain less when each of them alternates.
     k = 0;
     env.count_window = 0;
     while (k < 400 + window + 200) begin
-      int b = k % 4;
+      int b = k % BANKS;
       bit is_read = ((k + k / 4) % 2) == 0;
       if (k == 400) begin
         @(negedge clk);
@@ -1889,7 +2047,7 @@ module memcache_tb;
         id = env.issue(reader, CMD_READ, reads[b][read_next[b]]);
         if (id != 0) begin
           read_next[b]++;
-          if (read_next[b] == 40) begin
+          if (read_next[b] == READ_LINES) begin
             read_next[b] = 0;
             read_reader[b]++;
             if (read_reader[b] == L1S)
@@ -1916,12 +2074,12 @@ module memcache_tb;
     end
     drain();
     $display("FIGURE requests_per_cycle %0.3f", rate);
-    if (rate < 0.99)
+    if (rate < RATE_MINIMUM)
       env.fail($sformatf("sustained workload accepted %0.3f requests per cycle", rate));
 
     // latency of an uncontended read hit, one per bank
     worst = 0;
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       post(1 + b, CMD_READ, writes[b][0], 0, 8'hFF, id);
       wait_answer(id);
       latency = int'(env.by_id[id].first_beat_cycle - env.by_id[id].accept_cycle);

@@ -212,6 +212,7 @@ package memcache_tb_pkg;
     request_record  by_id [int];
 
     bit [5:0]  segment = '0;
+    int        banks = 2;
     longint    cycle = 0;
     int        errors = 0;
     int        next_id = 0;
@@ -349,8 +350,9 @@ package memcache_tb_pkg;
     bit           log_messages = 0;
     coh_record    message_log[$];
 
-    function new(bit [5:0] segment);
+    function new(bit [5:0] segment, int banks);
       this.segment = segment;
+      this.banks = banks;
       model = new(segment);
       external = new();
       for (int i = 0; i < L1S; i++)
@@ -410,8 +412,22 @@ package memcache_tb_pkg;
     // Addresses
     // ------------------------------------------------------------------------
 
-    function bit [39:0] address(int tag, int row, int bank, int word = 0);
-      return {segment, 20'(tag), 6'(row), 2'(bank), 3'(word), 3'b000};
+    // Bits [13:6] interleave the lines over the banks: the bank is that
+    // field modulo the bank count, and the set within the bank its quotient.
+    function bit [39:0] address(int tag, int set, int bank, int word = 0);
+      if (bank < 0 || bank >= banks || set < 0 || set >= 256 / banks)
+        fail($sformatf("bench: there is no set %0d in bank %0d of %0d", set, bank, banks));
+      return interleaved(tag, set * banks + bank, word);
+    endfunction
+
+    function int bank_of(bit [33:0] line);
+      return int'(line[7:0]) % banks;
+    endfunction
+
+    // The line at a given place of the interleaved order, for tests that
+    // only spread lines over the sets and banks
+    function bit [39:0] interleaved(int tag, int place, int word = 0);
+      return {segment, 20'(tag), 8'(place), 3'(word), 3'b000};
     endfunction
 
     function int key_of(bit [7:0] srcid, bit [3:0] tid);

@@ -62,13 +62,14 @@ Open: a whole sign-off run on run I3, the current layout, with the timing
 audit at the raised patience (it timed out on I2) and the first record of
 `runs/signoff.csv`; the one V0.M1.AUX.3 marker of I3; the M4.S.2 markers
 inside the SRAM abstracts, a tool item that `make macro-markers` stands in
-for; one mutant short of the bar; and the 850 MHz ECO. Every known miss is
-listed in `signoff/pending`. The design is not signed off.
+for; and the 850 MHz ECO. Every known miss is listed in `signoff/pending`.
+The design is not signed off.
 
 ## Running
 
     make test        # what CI runs (.ci/run)
     make bench       # every testbench run in the simulator
+    make bench-banks4  # one workload run of the testbench with four banks
     make place       # synthesis through placement, results in build/memcache
     make views       # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the routed block
     make model       # the protocol models, outside CI (needs rumur)
