@@ -16,11 +16,20 @@ RUN_banks      := +test=banks +seed=6
 RUN_core_reset := +test=core_reset +seed=7
 RUN_apb_reset  := +test=apb_reset +seed=8
 
+# One run of the four-bank build, so that the other value of the bank count
+# keeps working
+RUN_banks4     := +test=workload +seed=1
+
+# The banks run on a design copy with a deliberate fault
+RUN_bad        := +test=banks +seed=6
+BAD_PATCH      := tests/cases/bank_early_replay.patch
+BAD_MESSAGE    := beside misses parked for their refills
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
-SIM            ?= verilator
+SIM            ?= poppy
 BENCH_THREADS  ?= 4
 CLK_PERIOD_NS  ?= 1.2195
 BENCH_DIR      ?= build/bench/$(SIM)
@@ -32,52 +41,84 @@ BENCH_SOURCES  := model/memcache_model.sv tb/memcache_tb_pkg.sv tb/memcache_tb.s
 # Macro and clock-gate models are the project's own, as sign-off reads them.
 MODEL_SOURCES  := $(wildcard tb/models/*.sv)
 
-$(BENCH_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
-	mkdir -p $(BENCH_DIR)
+# Each build has its own folder: the design as it is, the four-bank build,
+# and the copy with the fault.
+BANKS4_DIR     := $(BENCH_DIR)/banks4
+BAD_DIR        := $(BENCH_DIR)/bad
+
+$(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+	mkdir -p $(@D)
 	printf '%s\n' $(MODEL_SOURCES) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
+$(BAD_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES) $(BAD_PATCH)
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	cp -r rtl $(BAD_DIR)/rtl
+	patch --quiet --forward --batch -p1 -d $(BAD_DIR) < $(BAD_PATCH)
+	printf '%s\n' $(MODEL_SOURCES) $(addprefix $(BAD_DIR)/,$(RTL_SOURCES)) $(BENCH_SOURCES) > $@
+
 # ----------------------------------------------------------------------------
-# Verilator
+# Simulators
 # ----------------------------------------------------------------------------
+
+BANKS4_OPTIONS  := -GBANKS=4 +define+PASS_BANKS_TO_DESIGN
 
 VERILATOR_FLAGS := --binary --timing --top-module memcache_tb -Wno-fatal -Wno-lint -Wno-style \
                    --build-jobs $(BENCH_THREADS) --threads 1 --x-initial unique --x-assign unique
+VERILATOR_RUN   := +verilator+quiet +verilator+seed+1 +verilator+rand+reset+2
 
-$(BENCH_DIR)/obj/Vmemcache_tb: $(BENCH_DIR)/files.f
-	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -f $< > $(BENCH_DIR)/build.log 2>&1 \
-	  || { grep -A4 '%Error' $(BENCH_DIR)/build.log | head -40; false; }
+$(BANKS4_DIR)/obj/Vmemcache_tb: VERILATOR_EXTRA := $(BANKS4_OPTIONS)
 
+%/obj/Vmemcache_tb: %/files.f
+	verilator $(VERILATOR_FLAGS) $(VERILATOR_EXTRA) --Mdir $*/obj -f $< > $*/build.log 2>&1 \
+	  || { grep -A4 '%Error' $*/build.log | head -40; false; }
+
+# Verilator builds once into obj/ beside the file list; poppy compiles at
+# each run. The first argument is the build's folder.
 ifeq ($(SIM),verilator)
-BENCH_BUILD   := $(BENCH_DIR)/obj/Vmemcache_tb
-BENCH_COMMAND  = $(BENCH_DIR)/obj/Vmemcache_tb +verilator+quiet +verilator+seed+1 +verilator+rand+reset+2
+bench_build   = $(1)/obj/Vmemcache_tb
+bench_command = $(1)/obj/Vmemcache_tb $(VERILATOR_RUN)
 else
-BENCH_BUILD   := $(BENCH_DIR)/files.f
-BENCH_COMMAND  = poppy sim -f $(BENCH_DIR)/files.f --top memcache_tb --seed 1 --threads 1 \
-                 --build-threads $(BENCH_THREADS)
+bench_build   = $(1)/files.f
+bench_command = poppy sim -f $(1)/files.f --top memcache_tb --seed 1 --threads 1 \
+                --build-threads $(BENCH_THREADS) $(if $(filter $(BANKS4_DIR),$(1)),$(BANKS4_OPTIONS))
 endif
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-banks4 bench-bad $(addprefix bench-,$(BENCH_RUNS))
 
-# One run: its log, and a pass only when the bench's last line is BENCH PASS
-# (the simulator's own closing lines start with a dash)
+# One run in a build's folder: its log, and a pass only when the bench's last
+# line is BENCH PASS (the simulator's own closing lines start with a dash)
 define bench_run
-$(BENCH_COMMAND) $(RUN_$(1)) +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DIR)/$(1).log 2>&1; \
-grep -v '^- ' $(BENCH_DIR)/$(1).log | grep -v '^FIGURE ' | tail -n 1 | grep -qx 'BENCH PASS' \
-  && echo "$(1): pass" || { echo "$(1): FAIL ($(BENCH_DIR)/$(1).log)"; false; }
+$(call bench_command,$(2)) $(RUN_$(1)) +period_ns=$(CLK_PERIOD_NS) > $(2)/$(1).log 2>&1; \
+grep -v '^- ' $(2)/$(1).log | grep -v '^FIGURE ' | tail -n 1 | grep -qx 'BENCH PASS' \
+  && echo "$(1): pass" || { echo "$(1): FAIL ($(2)/$(1).log)"; false; }
 endef
 
 define bench_rule
-bench-$(1): $$(BENCH_BUILD)
-	@$$(call bench_run,$(1))
+bench-$(1): $$(call bench_build,$$(BENCH_DIR))
+	@$$(call bench_run,$(1),$$(BENCH_DIR))
 endef
 
 $(foreach run,$(BENCH_RUNS),$(eval $(call bench_rule,$(run))))
 
-bench: $(BENCH_BUILD)
+bench: $(call bench_build,$(BENCH_DIR))
 	@status=0; \
-	$(foreach run,$(BENCH_RUNS),{ $(call bench_run,$(run)); } || status=1;) \
+	$(foreach run,$(BENCH_RUNS),{ $(call bench_run,$(run),$(BENCH_DIR)); } || status=1;) \
 	exit $$status
+
+bench-banks4: $(call bench_build,$(BANKS4_DIR))
+	@$(call bench_run,banks4,$(BANKS4_DIR))
+
+# The copy with the fault must fail, and for the expected reason.
+bench-bad: $(call bench_build,$(BAD_DIR))
+	@if $(call bench_run,bad,$(BAD_DIR)) > /dev/null; then \
+	  echo "bad: FAIL, the banks run passed on $(BAD_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_MESSAGE)' $(BAD_DIR)/bad.log; then \
+	  echo "bad: caught, the banks run fails on $(BAD_PATCH)"; \
+	else \
+	  echo "bad: FAIL, the banks run failed for another reason ($(BAD_DIR)/bad.log)"; exit 1; \
+	fi
