@@ -255,10 +255,14 @@ changed in acceptance order.
 
 A read hit without contention has its first beat on ``rsp_`` in cycle 7,
 where cycle 0 is the cycle of its transfer on ``req_``. The limit is cycle 9.
-The slice accepts one request in every cycle while requests go to the four
-banks in turn (``addr[7:6]``), at most half of them are line reads, they hit,
-and the writes go to lines without sharers. It stops accepting only when the
-queue of the addressed bank is full.
+With its two banks the slice sustains about 0.8 requests per cycle (0.800 in
+the testbench's workload run) while requests go to the banks in turn
+(``addr[6]``), each bank takes its reads and writes in pairs, at most half of
+them are line reads, they hit, and the writes go to lines without sharers.
+Each write holds two beats of its bank's response FIFO in case it must write
+back a victim, so a bank that alternates single reads and writes sustains
+less (0.667 in the same run with that order). The slice stops accepting only
+when the queue of the addressed bank is full.
 
 4 Coherence
 ===========
@@ -354,7 +358,7 @@ entry.
 ``rst_n`` resets the core domain alone. While it is low, and during the sweep
 that follows it, ``req_ready``, ``coh_ack_ready`` and ``ext_rsp_ready`` are
 low and ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid`` and ``ext_req_valid``
-are low. The sweep writes every directory row invalid, 64 rows in each bank,
+are low. The sweep writes every directory row invalid, 64 rows in each tag macro,
 and ends within 80 cycles of the release. All transactions, reservations and
 dirty data are lost, the event counters are cleared and the epoch bit of
 ``tid`` flips. L1 copies of the slice's lines are dropped by the cluster's
