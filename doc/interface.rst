@@ -261,7 +261,7 @@ the testbench's workload run) while requests go to the banks in turn
 them are line reads, they hit, and the writes go to lines without sharers.
 Each write holds two beats of its bank's response FIFO in case it must write
 back a victim, so a bank that alternates single reads and writes sustains
-less (0.667 in the same run with that order). The slice stops accepting only
+less (0.667 in a workload run with that order). The slice stops accepting only
 when the queue of the addressed bank is full.
 
 4 Coherence
