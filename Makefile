@@ -9,6 +9,7 @@ SIGNOFF_OUT   := build/signoff
 include tools/sim.mk
 include tools/four_state.mk
 include tools/flow.mk
+include tools/eco.mk
 include models/model.mk
 include tools/ci.mk
 include tools/scan.mk
@@ -26,6 +27,8 @@ help:
 	@echo "make scan       the scan shift test on the stitched netlist"
 	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)"
 	@echo "make signoff    every stage to GDS, the views, the project's own checks and the whole sign-off run"
+	@echo "make eco        the 850 MHz ECO rounds on the routed base, in build/memcache_eco"
+	@echo "make signoff-eco  the ECO's GDS, equivalence, size check and its sign-off run"
 
 # ----------------------------------------------------------------------------
 # CI
