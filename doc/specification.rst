@@ -1054,8 +1054,8 @@ cycle or more (section 12.2). The frozen RTL synthesizes at ``BANKS`` = 2 to
 58,222 cells, 24 of them macros (section 14).
 
 The count stays above the estimate with ``BANKS`` set. The placement of the
-frozen RTL holds 71,219 standard cells without taps and end caps (82,254
-with them), 19,219 or 37% more than the estimate. The estimate fell short
+frozen RTL holds 73,228 standard cells without taps and end caps (84,263
+with them), 21,228 or 41% more than the estimate (run J3). The estimate fell short
 mainly in registers, because it did not count the register groups given in
 the following table. At ``BANKS`` = 2 they hold 9,416 of the 19,087
 registers. Their sizes follow from the RTL and match the flops of the
@@ -1073,14 +1073,14 @@ copies of the live entries   992        2 banks x 8 entries x 62 bits
 ============================ ========== ========================================
 
 The ASAP7 scan flops have only a QN output, so inverters follow many of them
-(7,449 at placement), and placement adds 6,356 repair buffers. The placed
-count is the sum of the kinds given in section 14: 37,799 logic cells,
-19,087 registers, 7,449 inverters, 528 clock gates and 6,356 repair buffers.
+(7,431 at placement), and placement adds 6,762 repair buffers. The placed
+count is the sum of the kinds given in section 14: 39,420 logic cells,
+19,087 registers, 7,431 inverters, 528 clock gates and 6,762 repair buffers.
 
-The planned size is therefore the measured count, 71,219 cells as placed
+The planned size is therefore the measured count, 73,228 cells as placed
 without taps and end caps. The design is neither padded nor cut to meet the
-estimate. The clock tree and hold repair bring the count to about 77,800 by
-the end of routing (section 14). The specification's limits set a ceiling of
+estimate. The clock tree and hold repair bring the count to 80,569 by the end
+of routing (section 14). The specification's limits set a ceiling of
 twice the estimate, 104,000 cells, and both counts stay within it.
 
 13 Clock-raise ECO
@@ -1097,8 +1097,8 @@ tree structure are frozen. Clock buffers may be resized. Each ECO round is a
 script on the routed base database that resizes, swaps the Vt of, inserts or
 moves standard cells, and each round is proved equivalent to the frozen RTL.
 The instances changed or added over all rounds stay within 4% of the base
-count, about 3,100 of the about 77,800 cells of the routed base without taps
-and end caps (section 14), and SLVT stays within its cap. The frozen RTL and
+count, 3,222 of the 80,569 cells of the routed base without taps and end
+caps (section 14), and SLVT stays within its cap. The frozen RTL and
 scripts are not edited, and the base rebuilds unchanged. An RTL or test
 change that an ECO needs is a patch applied to a copy. The ECO database has a
 separate sign-off configuration with the same limits, a list of what is
@@ -1113,10 +1113,10 @@ set ``BANKS`` to 2. This freeze replaces the one declared at commit
 from a sign-off report, a review finding or a failing test, and its run
 record names that reason.
 
-Run J2 in the run records synthesized the frozen RTL and laid it out with the
-scripts of commit ``19aaba3``. Synthesis gave 58,222 cells, 24 of them
+Run J3 in the run records synthesized the frozen RTL and laid it out with the
+scripts of commit ``980517b``. Synthesis gave 58,222 cells, 24 of them
 macros, with 19,087 registers and 9,875 um2 of standard-cell area. The
-outline measured at the freeze is given in the following table, from run J2.
+outline measured at the freeze is given in the following table, from run J3.
 
 ============================ ================================================
 Figure                       Value
@@ -1127,7 +1127,7 @@ Macro area                   57,137 um2 (16 data, 8 tag macros, layout views)
 Utilization at the floorplan 51.9%
 ============================ ================================================
 
-The cells of run J2 by kind at each stage are given in the following table,
+The cells of run J3 by kind at each stage are given in the following table,
 from the flow's cell report (``make cell_counts``). The inverters are those
 after a flop's QN output, and the totals leave out the taps and end caps.
 The synthesis column is counted on the floorplan, where the taps are
@@ -1136,24 +1136,22 @@ inserted.
 ========================= ========== ========== ========== ==========
 Kind                      Synthesis  Placement  Clock tree Routed
 ========================= ========== ========== ========== ==========
-logic                     30,951     37,799     37,521     37,594
+logic                     30,951     39,420     38,493     38,581
 registers                 19,087     19,087     19,087     19,087
-inverters after a QN      7,572      7,449      7,453      7,328
+inverters after a QN      7,572      7,431      7,438      7,352
 clock gates               528        528        528        528
-repair buffers            60         6,356      6,524      6,557
-clock-tree cells          0          0          2,378      2,383
-hold buffers              0          0          2,941      4,179
-total without taps        58,198     71,219     76,432     77,656
+repair buffers            60         6,762      6,780      6,793
+clock-tree cells          0          0          2,998      2,986
+hold buffers              0          0          3,264      5,242
+total without taps        58,198     73,228     78,588     80,569
 taps and end caps         11,035     11,035     11,035     11,035
-cell area with taps (um2) 10,197     12,736     13,322     13,495
+cell area with taps (um2) 10,197     12,893     13,452     13,701
 ========================= ========== ========== ========== ==========
 
-The routed column is counted before the last hold repair after detailed
-routing, which adds about 120 hold buffers, so the routed base holds about
-77,800 cells without taps. The placed count stays above the estimate of
+The placed count stays above the estimate of
 52,000 cells with ``BANKS`` set, and section 12.7 takes it as the planned
-size. The requests per cycle of the sustained workload on the frozen RTL are
-(to be filled from the recorded run).
+size. The sustained workload on the frozen RTL runs at 0.800 requests per
+cycle, with a read-hit latency of 7 cycles (testbench, ``test=workload``).
 
 The specification's die-area goal of 128,900 to 131,500 um2 was computed
 from a cell area of about 8,900 um2, the total of synthesis (66,045 um2) less
