@@ -36,11 +36,16 @@ I1    717f9dd  routed       -225.2   -791.2   +3.2     none      0     n/a      
 I2    d330a9e  routed       +111.1   0.0      +5.0     none      0     120,413  `007 <007_first_complete_signoff.rst>`_
 I3a   work     routed       +31.5    0.0      +8.9     none      6,981 n/a      `007 <007_first_complete_signoff.rst>`_
 I3    f8d4571  routed       +88.7    0.0      +6.9     none      0     120,921  `007 <007_first_complete_signoff.rst>`_
+J0    dd31a04  placement    +53.2    0.0      n/a      n/a       n/a   n/a      `008 <008_two_banks.rst>`_
+J1    dd31a04  routed       +81.3    0.0      +8.8     none      0     n/a      `008 <008_two_banks.rst>`_
+J2    dd31a04  routed       +85.0    0.0      +0.9     none      0     77,656   `008 <008_two_banks.rst>`_
+J3    dd31a04  routed       +83.3    0.0      +7.8     none      0     80,569   `008 <008_two_banks.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
-Cells are placed standard cells without the 11,626 taps and end caps, and
-without fill. Hold before the clock tree is with ideal clocks, and after it at
-the worse of the slow and fast corners. Routed figures are on extracted
+Cells are placed standard cells without the taps and end caps (11,626 with
+four banks, 11,035 with two), and without fill. Hold before the clock tree
+is with ideal clocks, and after it at the worse of the slow and fast
+corners. Routed figures are on extracted
 wires. Overflow counts gcell edges over their real capacity after global
 routing, and DRC the router's markers after detailed routing. The cell area
 of E4 is 20,081 um2 (55.8% of the core with the macros), and that of F1
