@@ -48,8 +48,11 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views four-state scan
-	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full; \
+	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory macro-markers macro-markers-bad || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
