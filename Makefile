@@ -25,10 +25,11 @@ help:
 	@echo "make place      synthesis, floorplan, pins, grid, scan and placement"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
-	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)"
+	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty and SPEF by corner, netlist, SDC)"
 	@echo "make signoff    every stage to GDS, the views, the project's own checks and the whole sign-off run"
 	@echo "make eco        the 850 MHz ECO rounds on the routed base, in build/memcache_eco"
-	@echo "make signoff-eco  the ECO's GDS, equivalence, size check and its sign-off run"
+	@echo "make eco-views  the hand-off views of the ECO database, in build/memcache_eco/views"
+	@echo "make signoff-eco  the ECO's GDS, views, equivalence, size check and its sign-off run"
 
 # ----------------------------------------------------------------------------
 # CI

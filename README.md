@@ -71,7 +71,7 @@ The design is not signed off.
     make bench       # every testbench run in the simulator
     make bench-banks4  # one workload run of the testbench with four banks
     make place       # synthesis through placement, results in build/memcache
-    make views       # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the routed block
+    make views       # GDS, LEF, Liberty and SPEF by corner, netlist and SDC of the routed block
     make model       # the protocol models, outside CI (needs rumur)
     make signoff     # every stage to GDS, the project's own checks and the whole sign-off run
 
@@ -98,7 +98,8 @@ Yosys, OpenROAD and KLayout are also used.
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, pins, power grid, scan and placement scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, review, integration notes |
+| `doc/` | specification, interface, review, integration and hand-off notes |
+| `views/` | LEF, Liberty by corner and SDC of the routed base, as `make views` writes them |
 | `runs/` | table of runs and their records |
 | `tests/` | the project's own checks and their bad inputs |
 | `tools/` | tool-specific make includes, scripts and log excerpts |
