@@ -27,7 +27,7 @@ $(ECO_BUILD)/%.stamp: private FLOW_BUILD   := $(ECO_BUILD)
 $(ECO_BUILD)/%.stamp: private FLOW_LOGS    := $(ECO_BUILD)/logs
 $(ECO_BUILD)/%.stamp: private FLOW_REPORTS := $(ECO_BUILD)/reports
 
-.PHONY: eco eco-gds eco-count eco-count-bad eco-eqcheck signoff-eco
+.PHONY: eco eco-gds eco-views eco-count eco-count-bad eco-eqcheck signoff-eco
 
 # ------------------------------------------------------------------------------
 #  Rounds
@@ -53,6 +53,25 @@ $(ECO_BUILD)/9_gds.stamp: $(ECO_LAST).stamp FORCE
 	$(call flow_stage,9_gds,$(ECO_LAST).def flow/gds.py flow/eco_gds.py,\
 	  $(KLAYOUT) -zz -rd design_def=$(ECO_LAST).def -rd platform=$(GDS_PLATFORM) \
 	    -rd macros="fakeram7_256x256 fakeram7_64x256" -rd output=$(ECO_BUILD)/9_final.gds -r flow/eco_gds.py)
+
+# ------------------------------------------------------------------------------
+#  Hand-off views at 850 MHz
+# ------------------------------------------------------------------------------
+# As the base's views, from the last round and the ECO's constraints. With -o
+# on the GDS stamp the rounds are not run, and the stage stops here when the
+# database or GDS is missing.
+ECO_VIEWS     := $(ECO_BUILD)/views
+ECO_VIEWS_SDC := constraints/memcache_eco.func.sdc
+
+eco-views: $(ECO_BUILD)/10_views.stamp
+
+$(ECO_BUILD)/10_views.stamp: $(ECO_BUILD)/9_gds.stamp FORCE
+	@for input in $(ECO_LAST).odb $(ECO_BUILD)/9_final.gds; do \
+	    [ -f $$input ] || { echo "eco-views: $$input is missing"; exit 1; }; \
+	done
+	$(call flow_stage,10_views,$(ECO_LAST).odb $(ECO_BUILD)/9_final.gds flow/views.tcl flow/settings.tcl \
+	    $(ECO_VIEWS_SDC) constraints/memcache.ports.sdc,\
+	  $(call flow_views,$(ECO_LAST).odb,$(ECO_BUILD)/9_final.gds,$(ECO_VIEWS_SDC),$(ECO_VIEWS)))
 
 # ------------------------------------------------------------------------------
 #  Size of the ECO and its Vt mix
@@ -100,5 +119,5 @@ eco-eqcheck: $(ECO_LAST).stamp
 # ------------------------------------------------------------------------------
 #  Sign-off at 850 MHz
 # ------------------------------------------------------------------------------
-signoff-eco: eco-gds eco-eqcheck eco-count eco-count-bad
+signoff-eco: eco-gds eco-views eco-eqcheck eco-count eco-count-bad
 	signoff run $(ECO_SIGNOFF_CFG) -j 8 --out $(ECO_SIGNOFF_OUT)

@@ -175,19 +175,27 @@ ir_estimate: $(FLOW_BUILD)/5_2_route.stamp
 # ------------------------------------------------------------------------------
 #  Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # ------------------------------------------------------------------------------
-# Each corner's timing model comes from a session of its own.
-FLOW_VIEWS := $(FLOW_BUILD)/views
+# Each corner's timing model comes from a session of its own. The layout
+# tool's own provenance lines are taken out of the text views, which name
+# their maker in their first line.
+FLOW_VIEWS     := $(FLOW_BUILD)/views
+FLOW_VIEWS_SDC := constraints/memcache.func.sdc
+VIEW_CORNERS   := slow typical fast
+
+# $(call flow_views,DATABASE,GDS,SDC,FOLDER)
+flow_views = mkdir -p $(4) && \
+  for corner in $(VIEW_CORNERS); do \
+      VIEW_CORNER=$$corner VIEW_SDC=$(3) FLOW_VIEWS=$(4) FLOW_INPUT=$(1) \
+          $(LAYPNR) -exit flow/views.tcl || exit 1; \
+  done && \
+  sed -i -e '/generated-by: $(LAYPNR)/d' $(4)/*.lef $(4)/*.lib $(4)/*.sdc && \
+  cp $(2) $(4)/memcache.gds
 
 views: $(FLOW_BUILD)/7_views.stamp
 
 $(FLOW_BUILD)/7_views.stamp: $(FLOW_BUILD)/6_gds.stamp FORCE
 	$(call flow_stage,7_views,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON),\
-	  mkdir -p $(FLOW_VIEWS) && \
-	  for corner in slow fast; do \
-	      VIEW_CORNER=$$corner FLOW_VIEWS=$(FLOW_VIEWS) FLOW_INPUT=$(FLOW_BUILD)/5_2_route.odb \
-	          $(LAYPNR) -exit flow/views.tcl || exit 1; \
-	  done && \
-	  cp $(FLOW_BUILD)/6_final.gds $(FLOW_VIEWS)/memcache.gds)
+	  $(call flow_views,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/6_final.gds,$(FLOW_VIEWS_SDC),$(FLOW_VIEWS)))
 
 # ------------------------------------------------------------------------------
 #  Standard cells by kind at each stage
