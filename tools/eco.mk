@@ -5,9 +5,12 @@
 # of their own on a copy of the base's routed database, which stays as the
 # base flow left it. Stages keep flow.mk's content stamps, in ECO_BUILD.
 
+# The base folder is taken now, as the ECO stamps below set FLOW_BUILD to
+# their own folder.
 ECO_BUILD       ?= build/memcache_eco
-ECO_BASE        ?= $(FLOW_BUILD)/5_2_route
-ECO_BASE_STAMP  ?= $(FLOW_BUILD)/5_2_route.stamp
+ECO_BASE_BUILD  := $(FLOW_BUILD)
+ECO_BASE        ?= $(ECO_BASE_BUILD)/5_2_route
+ECO_BASE_STAMP  ?= $(ECO_BASE_BUILD)/5_2_route.stamp
 ECO_SIGNOFF_CFG := signoff/memcache_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
@@ -120,4 +123,4 @@ eco-eqcheck: $(ECO_LAST).stamp
 #  Sign-off at 850 MHz
 # ------------------------------------------------------------------------------
 signoff-eco: eco-gds eco-views eco-eqcheck eco-count eco-count-bad
-	signoff run $(ECO_SIGNOFF_CFG) -j 8 --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CFG) -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
