@@ -12,10 +12,10 @@ Memory-Cache Slice Integration Notes
 
 ``memcache`` is the memory-cache slice of one cluster, placed once in each
 cluster beside the cluster network interface. It is a flat hard block in
-the ASAP7 PDK with 24 SRAM macros and about 120,900 standard cells besides
-taps, end caps and fill, clock tree and hold buffers included. The die is
-459.648 x 308.880 um, a 3:2 rectangle with its long side to the south, and
-the core inside it 455.328 x 304.560 um. The outline is fixed at the RTL
+the ASAP7 PDK with two banks, 24 SRAM macros and 80,569 standard cells
+besides taps, end caps and fill, clock tree and hold buffers included (run
+J3). The die is 444.096 x 298.080 um, a 3:2 rectangle with its long side to
+the south, and the core inside it 439.776 x 293.760 um. The outline is fixed at the RTL
 freeze (Memory-Cache Slice Specification, section 14).
 
 Two databases are handed over, the base for 820 MHz and the ECO database for
@@ -118,8 +118,9 @@ change while the slice is out of reset.
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. In scan shift both are
 1, both clocks run at 100 MHz, and the 16 chains shift from
-``scan_in[15:0]`` to ``scan_out[15:0]``. At the first placement the chains
-hold 1,699 to 1,700 flops each, and the netlist gives the final lengths.
+``scan_in[15:0]`` to ``scan_out[15:0]``. The chains hold 1,192 to 1,193
+flops each, stitched again by clock-tree leaf after the tree, and the
+routed netlist gives their order.
 
 6 Supply and IR drop
 ====================
@@ -224,11 +225,16 @@ one refill at a time      Misses are refilled one after the other, and
                           of external memory.
 ingress order             The ingress stalls at its head while the queue of
                           the addressed bank is full, which also stops
-                          requests to the other banks.
+                          requests to the other bank.
 one bank                  A stream of reads to one bank runs at about one
                           read in three cycles.
 entries held by tokens    Each bank holds one entry in advance, so an idle
-                          bank keeps that entry from the busy ones.
+                          bank keeps that entry from the busy one.
+write order               A bank sustains its rate when it takes its reads
+                          and writes in pairs. Each write holds two beats of
+                          the bank's response FIFO, so single reads and
+                          writes in turn run at about 0.67 requests per
+                          cycle (testbench workload run with that order).
 repeated misses           A line refilled for a parked request can be evicted
                           again before that request replays, which then
                           misses again. No livelock has been seen in
