@@ -37,7 +37,7 @@ help:
 
 test ci: tools-present ci-function ci-flow ci-early
 
-ci-function: bench bench-banks4 bench-bad
+ci-function: bench bench-banks4 bench-bad bench-bad-victim
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state

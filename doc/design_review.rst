@@ -169,7 +169,15 @@ C6   serious  Victim Y has sharers A and B.  An L1 answers an invalidate or Mess
               answers from A while B still   once.                          answers once, with the cleanup
               holds Y, and B keeps a copy                                   after its single use
               that no pointer names, which a                                (``test=review``).
-              later write of Y leaves stale.
+              later write of Y leaves stale.                                Directed bench test of the
+                                                                            eviction order, in which one
+                                                                            of two sharers evicts the
+                                                                            victim under its invalidate
+                                                                            and the miss waits for the
+                                                                            other (``test=review``), and
+                                                                            its run on a copy that counts
+                                                                            such a cleanup twice
+                                                                            (``make bench-bad-victim``).
 
 M1   serious  L1 A reads X as instructions   An L1 answers an invalidate or Message model run
               and writes it. A evicts X      a broadcast only when it holds (``make model``). Directed
@@ -242,8 +250,8 @@ L4   moderate 25 of 30 mutants caught, bar   A round of the banks run holds Sign
 L5   moderate Two cases of the second review Rows C5 and C6 above.          This table.
               had no row in this table.
 
-L6   moderate The testbench ran on an open   The team's simulator is the    ``make bench``, bench-banks4
-              simulator by default.          default of every testbench     and bench-bad in CI. The
-                                             target. It failed no run, so   simulator failed no run.
-                                             no stand-in is kept.
+L6   moderate The testbench ran on an open   The team's simulator is the    ``make bench``, bench-banks4,
+              simulator by default.          default of every testbench     bench-bad and bench-bad-victim
+                                             target. It failed no run, so   in CI. The simulator failed no
+                                             no stand-in is kept.           run.
 ==== ======== ============================== ============================== ==============================

@@ -1122,8 +1122,80 @@ module memcache_tb #(
     if (env.l1[1].copies.exists(x[39:6]) && env.l1[1].copies[x[39:6]] !== env.model.read_line(x[39:6]))
       env.fail("review case 5: the cleanup after an invalidated waiting read removed the refetching L1 as sharer");
 
+    victim_evicted_by_sharer();
     test_model_cases();
     check_counters();
+  endtask
+
+  // 6: one sharer of the victim evicts it while its invalidate is in the
+  // network. Its one cleanup answers the invalidation, the late invalidate
+  // finds no copy, and the miss must still wait for the other sharer.
+  task automatic victim_evicted_by_sharer();
+    bit [39:0] y = env.interleaved(1388, 236);
+    bit [39:0] x = env.interleaved(1389, 236);
+    bit [33:0] others[$];
+    string     what = "review case 6";
+    int        id_x;
+    int        cleanups;
+    bit        exercised;
+
+    // seven lines with three sharers, so that Y with two is the victim
+    for (int t = 0; t < 7; t++) begin
+      bit [39:0] z = env.interleaved(1380 + t, 236);
+      for (int l1 = 5; l1 < 8; l1++)
+        read_line(l1, z);
+      others.push_back(z[39:6]);
+    end
+    read_line(0, y);
+    read_line(1, y);
+    env.log_messages = 1;
+    env.message_log.delete();
+
+    // X takes Y, with the invalidate to L1 0 and the cleanup of L1 1 held
+    env.hold_messages_to(0, y[39:6]);
+    env.l1[1].hold_acks = 1;
+    post(2, CMD_READ, x, 0, 8'hFF, id_x);
+    wait_message(y[39:6], KIND_INVALIDATE, 0, what);
+    exercised = env.l1[0].held_messages.size() == 1 && env.l1[0].copies.exists(y[39:6]);
+    if (!exercised)
+      env.fail($sformatf("%s not exercised: %0d messages held for L1 %h, copy of %h %b", what,
+                         env.l1[0].held_messages.size(), srcid_of(0), y[39:6], env.l1[0].copies.exists(y[39:6])));
+
+    // L1 0 evicts Y before its invalidate arrives
+    cleanups = env.l1[0].cleanups_taken;
+    env.evict(0, y[39:6]);
+    wait_cleanup_taken(0, cleanups, what);
+
+    // the invalidate reaches an L1 without a copy, which stays silent
+    cleanups = env.l1[0].cleanups_taken;
+    env.release_messages(0);
+    wait_message(y[39:6], KIND_INVALIDATE, 1, what);
+    cycles(150);
+    if (env.l1[0].cleanups_taken != cleanups || env.l1[0].network.size() != 0)
+      env.fail($sformatf("%s: bench: L1 %h answered an invalidate of %h, which it no longer holds", what, srcid_of(0),
+                         y[39:6]));
+    if (env.answered(id_x))
+      env.fail($sformatf("%s: the miss to %h completed on the cleanup of L1 %h alone, before L1 %h answered for its victim %h",
+                         what, x[39:6], srcid_of(0), srcid_of(1), y[39:6]));
+
+    // the cleanup of L1 1 ends the invalidation
+    cleanups = env.l1[1].cleanups_taken;
+    env.l1[1].hold_acks = 0;
+    wait_cleanup_taken(1, cleanups, what);
+    wait_answer(id_x);
+    if (env.by_id[id_x].first_beat_cycle <= env.l1[1].cleanup_cycle)
+      env.fail($sformatf("%s: the miss to %h answered in cycle %0d, before the cleanup of L1 %h in cycle %0d", what,
+                         x[39:6], env.by_id[id_x].first_beat_cycle, srcid_of(1), env.l1[1].cleanup_cycle));
+    if (logged(y[39:6]) != 2 || logged(y[39:6], KIND_INVALIDATE, 0) != 1 || logged(y[39:6], KIND_INVALIDATE, 1) != 1)
+      env.fail($sformatf("%s: %0d coherence messages for victim %h, expected one invalidate to each sharer", what,
+                         logged(y[39:6]), y[39:6]));
+    drain();
+    expect_silent(others, what);
+    env.log_messages = 0;
+    env.message_log.delete();
+    if (exercised)
+      $display("%s victim evicted by a sharer: exercised, L1 %h evicted %h under its invalidate while the cleanup of L1 %h was held",
+               what, srcid_of(0), y[39:6], srcid_of(1));
   endtask
 
   // ==========================================================================
