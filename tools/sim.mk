@@ -25,6 +25,11 @@ RUN_bad        := +test=banks +seed=6
 BAD_PATCH      := tests/cases/bank_early_replay.patch
 BAD_MESSAGE    := beside misses parked for their refills
 
+# The review run on a copy that ends a victim's invalidation early
+RUN_bad_victim     := +test=review +seed=5
+BAD_VICTIM_PATCH   := tests/cases/c6_double_count.patch
+BAD_VICTIM_MESSAGE := completed on the cleanup of L1 01 alone
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -42,20 +47,23 @@ BENCH_SOURCES  := model/memcache_model.sv tb/memcache_tb_pkg.sv tb/memcache_tb.s
 MODEL_SOURCES  := $(wildcard tb/models/*.sv)
 
 # Each build has its own folder: the design as it is, the four-bank build,
-# and the copy with the fault.
+# and the copies with a fault.
 BANKS4_DIR     := $(BENCH_DIR)/banks4
 BAD_DIR        := $(BENCH_DIR)/bad
+BAD_VICTIM_DIR := $(BENCH_DIR)/bad_victim
 
 $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
 	printf '%s\n' $(MODEL_SOURCES) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
-$(BAD_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES) $(BAD_PATCH)
-	rm -rf $(BAD_DIR)
-	mkdir -p $(BAD_DIR)
-	cp -r rtl $(BAD_DIR)/rtl
-	patch --quiet --forward --batch -p1 -d $(BAD_DIR) < $(BAD_PATCH)
-	printf '%s\n' $(MODEL_SOURCES) $(addprefix $(BAD_DIR)/,$(RTL_SOURCES)) $(BENCH_SOURCES) > $@
+$(BAD_DIR)/files.f: $(BAD_PATCH)
+$(BAD_VICTIM_DIR)/files.f: $(BAD_VICTIM_PATCH)
+$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch --quiet --forward --batch -p1 -d $(@D) < $(filter %.patch,$^)
+	printf '%s\n' $(MODEL_SOURCES) $(addprefix $(@D)/,$(RTL_SOURCES)) $(BENCH_SOURCES) > $@
 
 # ----------------------------------------------------------------------------
 # Simulators
@@ -88,7 +96,7 @@ endif
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-banks4 bench-bad $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-banks4 bench-bad bench-bad-victim $(addprefix bench-,$(BENCH_RUNS))
 
 # One run in a build's folder: its log, and a pass only when the bench's last
 # line is BENCH PASS (the simulator's own closing lines start with a dash)
@@ -121,4 +129,13 @@ bench-bad: $(call bench_build,$(BAD_DIR))
 	  echo "bad: caught, the banks run fails on $(BAD_PATCH)"; \
 	else \
 	  echo "bad: FAIL, the banks run failed for another reason ($(BAD_DIR)/bad.log)"; exit 1; \
+	fi
+
+bench-bad-victim: $(call bench_build,$(BAD_VICTIM_DIR))
+	@if $(call bench_run,bad_victim,$(BAD_VICTIM_DIR)) > /dev/null; then \
+	  echo "bad_victim: FAIL, the review run passed on $(BAD_VICTIM_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_VICTIM_MESSAGE)' $(BAD_VICTIM_DIR)/bad_victim.log; then \
+	  echo "bad_victim: caught, the review run fails on $(BAD_VICTIM_PATCH)"; \
+	else \
+	  echo "bad_victim: FAIL, the review run failed for another reason ($(BAD_VICTIM_DIR)/bad_victim.log)"; exit 1; \
 	fi
