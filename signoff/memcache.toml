@@ -74,6 +74,22 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
+#  Committed views
+# ------------------------------------------------------------------------------
+# The text views in views/ must equal those that make views has just built.
+[[rebuilt]]
+committed = "views/memcache.lef"
+built     = "build/memcache/views/memcache.lef"
+
+[[rebuilt]]
+committed = "views/memcache_*.lib"
+built     = "build/memcache/views/memcache_*.lib"
+
+[[rebuilt]]
+committed = "views/memcache.func.sdc"
+built     = "build/memcache/views/memcache.func.sdc"
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 # The project's own model, so that the bench, gate simulation and the
