@@ -1,0 +1,433 @@
+..
+   ===========================================================================
+   handoff.rst : hand-off notes of the memcache databases
+   ===========================================================================
+
+=================================
+Memory-Cache Slice Hand-off Notes
+=================================
+
+1 Block
+=======
+
+``memcache`` is the 128 KB memory-cache slice of one cluster, a flat hard
+block in ASAP7 with two banks, 24 SRAM macros and 80,569 standard cells
+without taps, end caps and fill (run J3, routed). Its die is 444.096 x
+298.080 um, with the long side to the south, where the cluster network
+interface abuts it. Two databases are handed over: the base, closed at
+820 MHz, and the ECO database at 850 MHz, which is applied to a copy of the
+base (Memory-Cache Slice Specification, section 13). Both revisions ship.
+
+Every figure of the base in this document comes from run J3 in the run
+records, on the RTL of commit ``dd31a04``, unless another run is named. The
+ECO rounds changed no cell, so the ECO database equals the base (section 9). Figures
+on a path through an SRAM macro rest on the macros' typical-only timing views
+and are estimates.
+
+2 Views
+=======
+
+The views are written by ``flow/views.tcl`` through ``make views``, from the
+routed database ``build/memcache/5_2_route.odb`` and the GDS
+``build/memcache/6_final.gds``, into ``build/memcache/views``. Each timing
+model is written in a session of its own, with only that corner's libraries
+loaded. The slow session also writes the LEF, the netlist and the SDC. The
+first line of each text view names the script and the database.
+
+The text views that an integrating team needs are committed in ``views/``.
+Netlists, databases, GDS and SPEF are not committed, so their SHA-256 sums
+are given here. The views of the base, from run J4, are given in the
+following table (sizes in bytes, compressed with ``gzip -9``, the netlist,
+GDS and SPEF with ``gzip -6``).
+
+===================== =========== =========== ========= ==================================================================
+File                  Size        Compressed  Committed SHA-256
+===================== =========== =========== ========= ==================================================================
+memcache.lef          210,532     18,903      yes       ``4ab26275cc66984308c36d0e27711fdd25f2be01fd4e772c2aa232719a8505d4``
+memcache_slow.lib     3,392,000   767,689     yes       ``af5a6d2b4d962dc050e8ba924c448452d46f7a55275afb5f2858b6230e38dd1d``
+memcache_typical.lib  3,429,635   772,843     yes       ``b8c210f16d2795a251f95f403407c448e1e860603629bb62b824c0f637a44247``
+memcache_fast.lib     3,410,513   743,454     yes       ``425f958b4d851256063f75822a68b2c769d2f3b16ea6551a8bad56b8433faf30``
+memcache.func.sdc     579,121     13,307      yes       ``de81cc0d38b8e3d26ca684787b7d32d90e393f77c5bf9ccb12fb7efd974c9e77``
+memcache.v            84,119,931  6,747,984   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
+memcache.gds          284,899,694 36,457,702  no        ``48e7377c597971b7a63eff0f4868a7cba0df185b526c12fb8b44b4a534dc2fbf``
+memcache_slow.spef    105,573,148 28,149,167  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
+memcache_typical.spef 105,573,148 28,149,169  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
+memcache_fast.spef    105,573,147 28,149,169  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
+===================== =========== =========== ========= ==================================================================
+
+``memcache.gds`` is a copy of ``build/memcache/6_final.gds`` with the same
+sum. The GDS and the SPEF files would also exceed 25 MB compressed.
+
+The corners of the timing models are given in the following table. The SRAM
+macros have one typical view, which serves all three corners with a 10%
+derate on its arcs.
+
+========= ======= ======== =========== ==================
+Model     Process Voltage  Temperature Library name
+========= ======= ======== =========== ==================
+slow      SS      0.63 V   100 C       ``memcache_slow``
+typical   TT      0.70 V   25 C        ``memcache_typical``
+fast      FF      0.77 V   0 C         ``memcache_fast``
+========= ======= ======== =========== ==================
+
+The models are written from the functional constraints with ``scan_en`` and
+``test_mode`` held at 0, as sign-off times that mode, and without the input
+driver of the SDC, because the integrating level adds its own driver. The SDC
+view holds the drivers, loads, clocks, port delays, derates and exceptions of
+``constraints/memcache.func.sdc`` as the timer applies them to the routed
+netlist.
+
+The platform's extraction rules are one file, and the corner changes nothing
+else in the extraction, so each corner's session writes its own SPEF from the
+same rules. The three files are equal except for 8 to 12 resistance and
+capacitance values on four nets, which differ by at most 0.41% between
+corners. A second slow session gave a SPEF equal byte for byte to the
+first.
+
+3 Pins
+======
+
+The block has 1,341 signal pins and its supply pins VDD and VSS on M9. The
+edges are given in the following table.
+
+====== ====== ======== =============================================== =================
+Edge   Pins   Layers   Ports                                           Span (um)
+====== ====== ======== =============================================== =================
+south  1,216  M5       ``req_``, ``rsp_``, ``rsp_ack_``, ``coh_``,     x 17.916 to
+                       ``coh_ack_``, ``ext_req_``, ``ext_rsp_``        426.156
+west   125    M4, M6   ``clk``, ``pclk``, ``rst_n``, ``presetn``,      y 2.192 to 74.640
+                       ``segment``, ``apb_``, ``scan_``,
+                       ``test_mode``
+north  0
+east   0
+====== ====== ======== =============================================== =================
+
+The south pins follow the pin order of the network interface, which the
+design keeps in ``flow/pin_order.txt``, from west to east and each bus from
+bit 0 up. They stand 0.336 um apart in one row on M5. Their order and their
+x positions from the die's south-west corner are given in the following
+table.
+
+==================== ===== ========== ==========
+Port                 Bits  First x    Last x
+==================== ===== ========== ==========
+``req_valid``        1     17.916     17.916
+``req_ready``        1     18.252     18.252
+``req_cmd``          3     18.588     19.260
+``req_srcid``        8     19.596     21.948
+``req_tid``          4     22.284     23.292
+``req_be``           8     23.628     25.980
+``req_addr``         40    26.316     39.420
+``req_data``         64    39.756     60.924
+``rsp_valid``        1     61.260     61.260
+``rsp_ready``        1     61.596     61.596
+``rsp_last``         1     61.932     61.932
+``rsp_error``        1     62.268     62.268
+``rsp_srcid``        8     62.604     64.956
+``rsp_tid``          4     65.292     66.300
+``rsp_data``         256   66.636     152.316
+``rsp_ack_valid``    1     152.652    152.652
+``rsp_ack_ready``    1     152.988    152.988
+``rsp_ack_status``   2     153.324    153.660
+``rsp_ack_srcid``    8     153.996    156.348
+``rsp_ack_tid``      4     156.684    157.692
+``rsp_ack_data``     64    158.028    179.196
+``coh_valid``        1     179.532    179.532
+``coh_ready``        1     179.868    179.868
+``coh_kind``         2     180.204    180.540
+``coh_dest``         8     180.876    183.228
+``coh_tid``          4     183.564    184.572
+``coh_be``           8     184.908    187.260
+``coh_addr``         37    187.596    199.692
+``coh_data``         64    200.028    221.196
+``coh_ack_valid``    1     221.532    221.532
+``coh_ack_ready``    1     221.868    221.868
+``coh_ack_kind``     1     222.204    222.204
+``coh_ack_srcid``    8     222.540    224.892
+``coh_ack_tid``      4     225.228    226.236
+``coh_ack_addr``     34    226.572    237.660
+``ext_req_valid``    1     237.996    237.996
+``ext_req_ready``    1     238.332    238.332
+``ext_req_write``    1     238.668    238.668
+``ext_req_last``     1     239.004    239.004
+``ext_req_tid``      4     239.340    240.348
+``ext_req_addr``     34    240.684    251.772
+``ext_req_data``     256   252.108    337.788
+``ext_rsp_valid``    1     338.124    338.124
+``ext_rsp_ready``    1     338.460    338.460
+``ext_rsp_last``     1     338.796    338.796
+``ext_rsp_tid``      4     339.132    340.140
+``ext_rsp_data``     256   340.476    426.156
+==================== ===== ========== ==========
+
+The west pins lie in the south band, below the lowest macro's halo. The pin
+placer sets their order within that span, so the ports of one group are
+interleaved with others, and the LEF gives each pin's position. They are
+given in the following table, from south to north by their lowest pin.
+
+============== ===== ======== =================
+Port           Pins  Layers   y (um)
+============== ===== ======== =================
+``scan_in``    16    M4, M6   2.192 to 74.512
+``rst_n``      1     M4       18.924
+``segment``    6     M4, M6   28.620 to 30.060
+``apb_wdata``  32    M4, M6   33.324 to 42.636
+``apb_rdata``  32    M4, M6   35.856 to 41.744
+``test_mode``  1     M4       37.836
+``presetn``    1     M6       38.160
+``apb_ready``  1     M4       38.508
+``pclk``       1     M4       38.796
+``apb_enable`` 1     M4       38.892
+``apb_sel``    1     M6       38.928
+``apb_slverr`` 1     M4       39.756
+``apb_addr``   12    M4, M6   40.332 to 74.640
+``apb_write``  1     M6       40.976
+``scan_en``    1     M6       43.408
+``clk``        1     M4       55.116
+``scan_out``   16    M4, M6   72.396 to 74.316
+============== ===== ======== =================
+
+4 Clocks
+========
+
+The clocks are ``clk`` (1.2195 ns for the base, 1.1765 ns for the ECO
+database) and ``pclk`` (10 ns, asynchronous to ``clk``). Both are 10 ns in
+scan shift. The insertion delay and skew of each clock at its registers, from
+the flow's clock report of the routed base on extracted wires
+(``build/memcache/reports/5_2_route.clock.txt``, run J3), are given in the
+following table (times in ps).
+
+====== ====== ====== ======= ======= ======= ====== =========================
+Clock  Corner Sinks  Least   Mean    Most    Skew   Port registers from mean
+====== ====== ====== ======= ======= ======= ====== =========================
+clk    slow   19,001 621.5   637.0   653.6   32.1   16.6
+clk    fast   19,001 358.1   372.6   387.1   29.0   14.5
+pclk   slow   86     181.4   184.5   186.1   4.7    3.2
+pclk   fast   86     102.8   106.2   108.1   5.3    3.4
+====== ====== ====== ======= ======= ======= ====== =========================
+
+The port budgets count from the mean arrival at the registers, so the network
+interface's clock must be balanced against 637.0 ps at the slow corner and
+372.6 ps at the fast one. The timing models carry the insertion delay in
+their arcs. The SRAM macros are clocked ahead of the registers that feed
+them, by at least 55.8 ps at the fast corner and 93.7 ps at the slow one
+(run J3), against the 45 ps that the Memory-Cache Slice Specification,
+section 11, requires at the fast corner.
+
+5 Port timing
+=============
+
+The external delays of the specification, and the share of each cycle left
+inside the block after 35 ps of setup uncertainty, are given in the
+following table (Memory-Cache Slice Specification, section 12.4, and
+``constraints/memcache.ports.sdc``). The minimum external delay is 0 on every
+port. Each input is driven by a BUFx2 (RVT), and each output is loaded with
+4 fF.
+
+========================== ========= ================ ================
+Ports                      External  Inside, 820 MHz  Inside, 850 MHz
+========================== ========= ================ ================
+``req_``, ``rsp_``,        470 ps    714.5 ps         671.5 ps
+``rsp_ack_``
+``coh_``, ``coh_ack_``     530 ps    654.5 ps         611.5 ps
+``ext_req_``, ``ext_rsp_`` 590 ps    594.5 ps         551.5 ps
+``apb_`` (on ``pclk``)     5 ns      4,965 ps         4,965 ps
+``scan_`` (functional)     609.75 ps 574.75 ps        531.75 ps
+========================== ========= ================ ================
+
+``segment``, ``test_mode`` and the resets have no budget. The resets are
+bound to one core period from the pin, and ``rst_n`` and ``presetn`` reach
+the valid and ready outputs through one gate each without a clock
+(Memory-Cache Slice Specification, section 12.4).
+
+The port arcs of the base's timing models, from the ``clk`` pin with an ideal
+clock at the block's boundary, are given in the following table. The figures
+are the worst of each group, at a clock transition of 0 ps, a data transition
+of 0 ps and a load of 4 fF (times in ps, run J3).
+
+==================== ========== ========== ========== ==========
+Ports                Output,    Output,    Setup,     Hold,
+                     slow late  fast early slow       fast
+==================== ========== ========== ========== ==========
+``req_``             884.1      464.8      -157.3     311.2
+``rsp_``             1,118.5    426.5      -143.6     306.6
+``rsp_ack_``         945.9      427.0      -138.1     301.8
+``coh_``             932.3      429.4      -185.8     318.5
+``coh_ack_``         848.3      450.5      -185.3     314.7
+``ext_req_``         1,008.2    428.3      -190.1     319.3
+``ext_rsp_``         977.5      511.4      -249.7     352.8
+``apb_`` (``pclk``)  386.1      163.4      167.0      72.8
+==================== ========== ========== ========== ==========
+
+The output delay less the mean insertion delay of section 4 gives the time
+that a port takes after the mean arrival: at most 481.5 ps for ``rsp_`` at
+the slow corner, inside its 714.5 ps. The clock-to-output of every one of the
+789 output arcs is shorter at the fast corner than at the typical one, and
+shorter there than at the slow one.
+
+6 Power and IR drop
+===================
+
+The block has one supply pair, VDD and VSS, with its supply pins on the M9
+stripes of its mesh. The static drop from those pins is limited to 3% of the
+supply on each rail, 21 mV at 0.70 V (Memory-Cache Slice Specification,
+section 12.5), and the chip's drop above the pins adds to it. The power and
+drop of the base are given in the following table.
+
+=========================== ======================================
+Figure                      Value
+=========================== ======================================
+total power                 not judged on two banks yet
+macro power                 38.4 mW assumed (16 x 2.0 + 8 x 0.8)
+static IR drop, VDD         not judged on two banks yet
+static IR drop, VSS         not judged on two banks yet
+=========================== ======================================
+
+7 Sign-off state
+================
+
+The base is signed off when one whole run of sign-off gives SIGNOFF PASS at
+820 MHz. The slack of the routed base is given in the following table. The
+flow's own figures are on the router's extraction, and sign-off's come from
+its recorded run on J3 (both modes, the worse of the two), and for the hold
+of J4 from a run of its timing at the fast corner of the functional mode.
+
+=========================== ============== ======================================
+Figure                      Flow (run J3)  Sign-off
+=========================== ============== ======================================
+setup slack, slow corner    +83.3 ps       +90.5 ps (J3)
+hold slack, fast corner     +7.8 ps        -1.1 ps (J3), +7.0 ps (J4)
+setup slack, fast corner    n/a            +333.2 ps (J3)
+hold slack, slow corner     n/a            +15.0 ps (J3)
+=========================== ============== ======================================
+
+The layout checks are given in the following table. The router left no DRC
+marker after detailed routing, and global routing no overflow (run J3).
+
+=========================== ======================================
+Check                       State
+=========================== ======================================
+DRC                         M4.S.2 only, 526 markers inside
+                            the SRAM abstracts (J3)
+LVS                         pass (J3)
+antennas                    the kit has no antenna rules
+verdict                     not signed off (section 10)
+=========================== ======================================
+
+8 Threshold voltages
+====================
+
+SLVT cells may be at most 32% of the cells, and LVT cells are unrestricted
+(Memory-Cache Slice Specification, section 12.6). The mix of the routed base,
+counted on its netlist without taps, end caps and fill (run J3), is given in
+the following table.
+
+====== ======= =======
+Vt     Cells   Share
+====== ======= =======
+RVT    70,491  87.5%
+LVT    10,078  12.5%
+SLVT   0       0.0%
+total  80,569
+====== ======= =======
+
+9 Clock-raise ECO
+=================
+
+The ECO takes the routed base to 850 MHz in rounds, each a script
+(``flow/eco.tcl``) on the database of the round before, in
+``build/memcache_eco``. The instances changed or added over all rounds may be
+at most 4% of the base, 3,222 of its 80,569 cells (run J3). The ECO database
+has its own sign-off configuration (``signoff/memcache_eco.toml``).
+
+Round 1 timed the base at 1.1765 ns with the parasitics of the base's
+sign-off run (run J3) and found no failing path: setup +47.4 ps at the slow
+corner and hold +7.8 ps at the fast one, by the layout tool's timing. Round
+2, timed on the tool's own extraction, found none either (+40.3 ps). Neither
+round changed a cell, so the ECO database is the base database, byte for
+byte in its DEF. The figures of the rounds are given in the following table.
+
+=========================== ======================================
+Figure                      Value
+=========================== ======================================
+rounds applied              2, with no edit
+instances changed           0
+instances added             0
+share of the base           0.00% (``make eco-count``)
+SLVT share                  0.0%
+setup slack at 850 MHz      +47.4 ps at the slow corner (round 1)
+hold slack at 850 MHz       +7.8 ps at the fast corner (round 1)
+sign-off verdict            not run
+=========================== ======================================
+
+A sign-off run of the ECO configuration stopped its ``frozen`` check at
+once: the start database and the final one are the same layout, which the
+check refuses to compare. Its timing at 850 MHz had not ended when it was
+stopped, so that the base's recorded run could have the machine.
+
+10 Open items
+=============
+
+The items that stand open, and the reason for each, are given in the
+following table. The first two are listed in ``signoff/pending``.
+
+=============================== ===============================================
+Item                            Reason
+=============================== ===============================================
+DRC rule M4.S.2                 Sign-off's DRC reported 560 markers on run J2
+                                (792 on I3, 664 on I2), every one inside an
+                                SRAM macro, between a signal pin and that
+                                macro's own M4 supply bar, which the kit's LEF
+                                of both macros draws 24 nm apart. No wire or
+                                via of the design takes part. ``make
+                                macro-markers`` stands in for the rule.
+die area goal                   The specification's limit of 128,900 to
+                                131,500 um2 rests on a cell area taken from
+                                synthesis less the macros' layout area, which
+                                understates the cells. The 52% outline of the
+                                two-bank netlist is 132,376 um2
+                                (Memory-Cache Slice Specification, sections
+                                10.1 and 14).
+sign-off of the base            The recorded run read J3, whose hold at
+                                the fast corner failed by 1.1 ps on one
+                                input path. J4 fixes it and has no whole
+                                run yet. Power and IR drop of two banks are
+                                not judged yet.
+ECO sign-off                    The ECO database equals the base, and its own
+                                sign-off run has not been made. The
+                                ``frozen`` check refuses a start database
+                                equal to the final one.
+typical-only macro views        Every figure on a path through an SRAM is an
+                                estimate, at every corner of the models.
+exceptions in the models        The timing models leave out exceptions with
+                                ``-to`` or ``-through``. At the ports this
+                                drops only the 10 ns bound from ``presetn``
+                                to ``apb_ready``, which the integrating level
+                                must apply itself.
+=============================== ===============================================
+
+11 Rebuilding the views
+=======================
+
+Every view is rebuilt from a checkout and the installed tools. ``make views``
+reruns only when the routed database, the GDS, the view script, the settings
+or the constraints change. ``VIEWS_RUN`` in the ``Makefile`` names the run in
+the first line of the text views. The rebuilt view must equal the committed
+one, so a new run's views are committed with a new name there. The targets
+are given in the following table.
+
+=============================== ========================= ==================================
+View                            Target                    Built as
+=============================== ========================= ==================================
+routed database (base)          ``make route``            ``build/memcache/5_2_route.odb``
+GDS (base)                      ``make gds``              ``build/memcache/6_final.gds``
+LEF, Liberty, SDC, netlist,     ``make views``            ``build/memcache/views/``
+SPEF, GDS copy (base)
+ECO database                    ``make eco``              ``build/memcache_eco/8_2_eco.odb``
+GDS (ECO)                       ``make eco-gds``          ``build/memcache_eco/9_final.gds``
+views (ECO)                     ``make eco-views``        ``build/memcache_eco/views/``
+=============================== ========================= ==================================
+
+The ECO's views are written by the same script from the last round's
+database and ``constraints/memcache_eco.func.sdc``, under the same file
+names. The committed copies of the base are listed in ``views/README.rst``.
