@@ -40,6 +40,7 @@ J0    dd31a04  placement    +53.2    0.0      n/a      n/a       n/a   n/a      
 J1    dd31a04  routed       +81.3    0.0      +8.8     none      0     n/a      `008 <008_two_banks.rst>`_
 J2    dd31a04  routed       +85.0    0.0      +0.9     none      0     77,656   `008 <008_two_banks.rst>`_
 J3    dd31a04  routed       +83.3    0.0      +7.8     none      0     80,569   `008 <008_two_banks.rst>`_
+J4    dd31a04  routed       +83.3    0.0      +4.4     none      0     80,738   `008 <008_two_banks.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 Cells are placed standard cells without the taps and end caps (11,626 with

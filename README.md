@@ -5,7 +5,7 @@ processor: one slice per four-core cluster, home of one segment of the 40-bit
 physical address space. It keeps the write-through L1 caches coherent
 (multicast updates to data-line sharers, broadcast invalidates for instruction
 and overflowed lines), serves LL/SC, and is write-back towards external
-memory. It is 8-way with 64-byte lines in four set-interleaved banks, built
+memory. It is 8-way with 64-byte lines in two set-interleaved banks, built
 from 16 data SRAM macros (256 x 256) and 8 tag-and-directory macros
 (64 x 256), and is implemented flat in ASAP7 for 820 MHz, to be raised to
 850 MHz by a timing ECO.
@@ -14,56 +14,60 @@ from 16 data SRAM macros (256 x 256) and 8 tag-and-directory macros
 
 ## Targets and results
 
-The first whole sign-off run read run I2 (commit `d330a9e`, RTL frozen at
-`426f941`) and judged both modes at every corner. Of the specification's
-targets it missed the static IR drop, 16.37%. Commit `f8d4571` changed the
-power grid for it (run I3, the layout that the current commit builds), and
-sign-off runs of the netlist, layout, routing, DRC, power and IR checks
-read I3; no sign-off timing has read I3. Figures below name their run, and the run
-records are in `runs/`. Timing and power figures rest on the SRAM macros'
-typical-only views and are estimates.
+The design has two banks since commit `dd31a04`, the RTL freeze
+(doc/specification.rst, section 14). The recorded whole sign-off run read
+run J3 (layout of commit `980517b`, checked at commit `6ede800`). Before this
+commit it had judged every check but the timing audit, power and IR drop, and
+failed one hold path at the fast corner by 1.1 ps. Commit `0afaf49` fixes
+that at its cause: run J4 is the layout that the current commit builds, and
+sign-off's timing of J4 in the functional mode at the fast corner reads
++7.0 ps of hold. J4 has no whole run yet. Figures name their run, and the
+run records are in `runs/` (run 008 for J0 to J4). Timing and power figures
+rest on the SRAM macros' typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 820 MHz (1219.5 ps) | setup WNS +118.4 ps (I2) | sign-off, run I2 |
-| Hold, every corner | no violation | +0.4 ps at the fast corner (I2) | sign-off, run I2 |
-| Scan shift, 100 MHz | no violation | setup +4.59 ns, hold +0.4 ps (I2) | sign-off, run I2 |
-| Core clock after ECO | 850 MHz | not started | |
-| Sustained requests per cycle | at least 0.99 | 1.000 | bench `test=workload` |
+| Core clock, slow corner | 820 MHz (1219.5 ps) | setup WNS +90.5 ps | sign-off, run J3 |
+| Hold, every corner | no violation | -1.1 ps at the fast corner in both modes (J3, one input path); +7.0 ps (J4, functional mode, fast corner) | sign-off, runs J3 and J4 |
+| Scan shift, 100 MHz | no violation | setup +4.56 ns; hold as above | sign-off, run J3 |
+| Core clock after ECO | 850 MHz (1176.5 ps) | no cell changed: setup +47.4 ps and hold +7.8 ps by the layout tool with sign-off's parasitics of J3; no sign-off run | `make eco`, runs/008 |
+| Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | bench `test=workload`, sign-off bench of J3 |
 | Read-hit latency | at most 9 cycles | 7 cycles | bench `test=workload` |
-| Cells as placed | about 52,000 (ceiling 104,000) | 100,068 placed, 120,921 routed with tree and hold buffers | runs/runs.rst, run I3 |
-| Utilization at floorplan | 52% | 51.6% | floorplan check |
-| Outline | 3:2, long side south | 455.3 x 304.6 um core, 459.6 x 308.9 um die | doc/specification.rst, section 14 |
-| Macro clock lead, fast corner | at least 45 ps | 48.6 to 79.3 ps | runs/007_first_complete_signoff.rst, run I2 |
+| Cells as placed | about 52,000 (ceiling 104,000) | 58,222 synthesized; 73,228 placed and 80,569 routed without taps (J3) | runs/008 |
+| Utilization at floorplan | 52% | 51.9% | floorplan check |
+| Outline | 3:2, long side south; die 128,900 to 131,500 um2 | 439.8 x 293.8 um core, 444.1 x 298.1 um die, 132,376 um2, aspect 1.490 | doc/specification.rst, section 10; die area pending |
+| Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | clock report, run J3 |
+| Hold buffers | most of the shift-path ones gone | 5,242 (1,193 on shift paths) in J3, against 14,296 (11,068) without the restitch (J1) and 18,182 with four banks (I3); 5,411 in J4 | runs/008 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | floorplan check |
-| Static IR drop | 3% per rail | 16.37% on VDD and 7.77% on VSS (I2); 1.91% and 1.12% (I3) | sign-off, runs I2 and I3 |
-| Router markers | none | 0 | runs/runs.rst, runs I2 and I3 |
-| Kit DRC deck | no class beyond a stock block's | M4.S.2 inside the SRAM abstracts (664 markers on I2, 792 on I3); 1 V0.M1.AUX.3 on I3 | `signoff/pending` |
-| LVS, equivalence, gate simulation | pass | pass (I2, I3) | sign-off |
-| Mutants | 26 of 30 | 25 of 30 | sign-off, run I2 |
-| Coverage | 90% lines and branches | 98.8% and 97.7% | sign-off, run I2 |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on I2 (ir, drc, timing audit, record) | `signoff/pending` |
+| Static IR drop | 3% per rail | not judged on two banks yet; 1.91% and 1.12% on four (I3) | sign-off, run I3 |
+| Router markers | none | 0 | runs/runs.rst, run J3 |
+| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | sign-off, run J3; `make macro-markers` |
+| LVS, equivalence, gate simulation, crossings | pass | pass | sign-off, run J3 |
+| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | sign-off, run J3 |
+| Coverage | 90% lines and branches | 98.8% and 97.7% | sign-off function run before J3 |
+| Sign-off | SIGNOFF PASS | not signed off: hold at the fast corner failed on J3, audit, power and IR drop not judged at this commit | `signoff/pending`, runs/008 |
 
 ## Status
 
-The RTL is frozen at commit `426f941` (doc/specification.rst, section 14).
+The RTL is frozen at commit `dd31a04`, which set `BANKS` to 2
+(doc/specification.rst, section 14).
 
-Closed: the specification and the port contract (`doc/`), the two protocol
-models (`make model`), the RTL, the reference model and the self-checking
-testbench (ten runs, all passing), the constraints by mode, synthesis,
-floorplan, pins, power grid, scan swap and stitching, placement, clock tree,
-routing, GDS and the hand-off views (`make views`), the floorplan and scan
-check with its failing cases, the scan shift test, the four-state reset
-check, the equivalence of the placed netlist with the RTL, a whole sign-off
-run in both modes at every corner (run I2), and the static IR drop of the
-current grid (1.91%, run I3).
+Closed: two banks, as the sizing rule gives, with their floorplan of four
+macro column pairs; the specification, review table and integration and
+hand-off notes for two banks; scan chains stitched again by clock-tree leaf,
+which took the shift-path hold buffers from 11,068 to 1,193; routing from M2
+up, which cleared V0.M1.AUX.3; the testbench at two banks in the team's
+simulator, with a four-bank run and two faulty-copy runs in CI; 26 of 30
+mutants; and the committed views of the base (`views/`).
 
-Open: a whole sign-off run on run I3, the current layout, with the timing
-audit at the raised patience (it timed out on I2) and the first record of
-`runs/signoff.csv`; the one V0.M1.AUX.3 marker of I3; the M4.S.2 markers
-inside the SRAM abstracts, a tool item that `make macro-markers` stands in
-for; and the 850 MHz ECO. Every known miss is listed in `signoff/pending`.
-The design is not signed off.
+Open: a whole sign-off run with `--record` on J4, not yet run (the run on J3
+had judged every check but the timing audit, power and IR drop when this
+commit was made); the die-area goal, which the locked
+limit misstates (`signoff/pending`); the M4.S.2 markers inside the SRAM
+abstracts, a tool item that `make macro-markers` stands in for; and the
+sign-off run of the 850 MHz database, whose rounds changed no cell, so that
+sign-off's frozen check refuses it (a tool item). The design is not signed
+off.
 
 ## Running
 
@@ -72,13 +76,19 @@ The design is not signed off.
     make bench-banks4  # one workload run of the testbench with four banks
     make place       # synthesis through placement, results in build/memcache
     make views       # GDS, LEF, Liberty and SPEF by corner, netlist and SDC of the routed block
+    make cell_counts # standard cells by kind at each stage
     make model       # the protocol models, outside CI (needs rumur)
     make signoff     # every stage to GDS, the project's own checks and the whole sign-off run
+    make signoff SIGNOFF_FLAGS=--record   # the same, writing runs/signoff.csv
+    make eco         # the 850 MHz ECO rounds on the routed base, in build/memcache_eco
+    make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
 
-`make test` took 19 minutes at 8 threads in a clean clone of commit
-`60700d9`, and a whole sign-off run 4 hours 20 minutes at 8 threads (run
-I2). `build/` may be a link to a folder elsewhere; every result is rebuilt
-from the committed files.
+`make test` took 19 minutes 50 seconds at 8 threads in a clean clone of
+commit `6ede800`. The flow from synthesis to GDS takes about 8 minutes at 8
+threads. A whole sign-off run takes several hours, most of it in timing at
+each corner and the port-by-port timing audit of each mode. `build/` may be
+a link to a folder elsewhere; every result is rebuilt from the committed
+files.
 
 ## Tools
 
