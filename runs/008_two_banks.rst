@@ -212,17 +212,21 @@ pclk   fast   102.8   106.2   108.1   5.3    3.4
 ==========
 
 The recorded whole run (``signoff run signoff/memcache.toml -j 8 --out
-build/signoff/full --record``) read J3 from commit ``6ede800``. By the time of this record it had
-given the following verdicts, with the timing reports of every corner but
-the typical one of the functional mode:
+build/signoff/full --record``) read J3 from commit ``6ede800``. By the time
+of this record it had given the following verdicts:
 
 ::
 
    PASS  lock, size, structure, design, equiv, bench, coverage, gatesim,
          mutants, rtl, lvs, crossings, placement, grid
    N/A   antenna (the kit has no antenna rules), frozen, rebuilt
+   PASS  electrical, parasitics, corners
    OPEN  drc          fail rule/M4.S.2: 526 of 'Min. horizontal spacing
                       between M4 : 40nm' ... [open: tool: ...]
+   FAIL  slack        fail hold/func/FF: -0.001079 ns (at least 0),
+                      ext_rsp_data[195] to u_external.fill_data[195]$_DFF_P_/D;
+                      1 of 44804 endpoints miss
+                      fail hold/shift/FF: the same path, 1 of 44803
 
 The only DRC class left is M4.S.2, and ``make macro-markers`` places all 526
 markers inside the SRAMs, between a pin and the macro's own supply bar.
@@ -234,6 +238,7 @@ following table (ns).
 Mode   Corner Setup     Hold
 ====== ====== ========= =========
 func   SS     +0.0905   +0.0150
+func   TT     +0.2521   +0.0053
 func   FF     +0.3332   -0.0011
 shift  SS     +4.5571   +0.0150
 shift  TT     +4.6668   +0.0053
@@ -261,8 +266,8 @@ gave no verdict. The early run of CI passes sdc, constrained and exceptions.
 =========
 
 * The recorded run's timing audit (clocks, sdc, constrained, exceptions),
-  power, IR drop, corners, parasitics, electrical, goals and record had not
-  ended at the time of this record. The die-area goal is expected to fail as
+  power, IR drop, macros, routing, goals and record had not ended at the
+  time of this record. The die-area goal is expected to fail as
   listed in ``signoff/pending``.
 * J4 has no whole run: only its timing at the fast corner of the functional
   mode.

@@ -28,7 +28,7 @@ rest on the SRAM macros' typical-only views and are estimates.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner | 820 MHz (1219.5 ps) | setup WNS +90.5 ps | sign-off, run J3 |
-| Hold, every corner | no violation | -1.1 ps at the fast corner in both modes (J3, one input path); +7.0 ps (J4, functional mode, fast corner) | sign-off, runs J3 and J4 |
+| Hold, every corner | no violation | -1.1 ps at the fast corner in both modes (J3, one input path, slack FAIL); +7.0 ps (J4, functional mode, fast corner) | sign-off, runs J3 and J4 |
 | Scan shift, 100 MHz | no violation | setup +4.56 ns; hold as above | sign-off, run J3 |
 | Core clock after ECO | 850 MHz (1176.5 ps) | no cell changed: setup +47.4 ps and hold +7.8 ps by the layout tool with sign-off's parasitics of J3; no sign-off run | `make eco`, runs/008 |
 | Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | bench `test=workload`, sign-off bench of J3 |
@@ -43,8 +43,8 @@ rest on the SRAM macros' typical-only views and are estimates.
 | Router markers | none | 0 | runs/runs.rst, run J3 |
 | Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | sign-off, run J3; `make macro-markers` |
 | LVS, equivalence, gate simulation, crossings | pass | pass | sign-off, run J3 |
-| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | sign-off, run J3 |
-| Coverage | 90% lines and branches | 98.8% and 97.7% | sign-off function run before J3 |
+| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | sign-off, run J3 and CI of commit `ec300a8` |
+| Coverage | 90% lines and branches | 98.75% and 97.71% | sign-off, CI function run of commit `ec300a8` |
 | Sign-off | SIGNOFF PASS | not signed off: hold at the fast corner failed on J3, audit, power and IR drop not judged at this commit | `signoff/pending`, runs/008 |
 
 ## Status
@@ -83,8 +83,8 @@ off.
     make eco         # the 850 MHz ECO rounds on the routed base, in build/memcache_eco
     make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
 
-`make test` took 19 minutes 50 seconds at 8 threads in a clean clone of
-commit `6ede800`. The flow from synthesis to GDS takes about 8 minutes at 8
+`make test` took 21 minutes 18 seconds at 8 threads in a clean clone of
+commit `ec300a8`. The flow from synthesis to GDS takes about 8 minutes at 8
 threads. A whole sign-off run takes several hours, most of it in timing at
 each corner and the port-by-port timing audit of each mode. `build/` may be
 a link to a folder elsewhere; every result is rebuilt from the committed
