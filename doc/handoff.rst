@@ -277,10 +277,13 @@ drop of the base are given in the following table.
 =========================== ======================================
 Figure                      Value
 =========================== ======================================
-total power                 not judged on two banks yet
+total power                 74.2 mW at the typical corner on the
+                            workload, the sum of sign-off's instance
+                            powers (run J3)
 macro power                 38.4 mW assumed (16 x 2.0 + 8 x 0.8)
-static IR drop, VDD         not judged on two banks yet
-static IR drop, VSS         not judged on two banks yet
+static IR drop, VDD         16.8 mV (2.4%), the flow's estimate
+                            with sign-off's instance powers (J3)
+static IR drop, VSS         11.1 mV (1.6%), the same estimate
 =========================== ======================================
 
 7 Sign-off state
@@ -391,8 +394,8 @@ die area goal                   The specification's limit of 128,900 to
 sign-off of the base            The recorded run read J3, whose hold at
                                 the fast corner failed by 1.1 ps on one
                                 input path. J4 fixes it and has no whole
-                                run yet. Power and IR drop of two banks are
-                                not judged yet.
+                                run yet. Sign-off has not judged the IR
+                                drop of two banks.
 ECO sign-off                    The ECO database equals the base, and its own
                                 sign-off run has not been made. The
                                 ``frozen`` check refuses a start database

@@ -257,6 +257,15 @@ after its first corner so that the recorded run had the machine) read the
 functional mode at the fast corner: hold +7.0 ps on ``ext_rsp_data[68]``
 into ``fill_data[68]``, and setup +333.8 ps.
 
+A run of its own on J3 (``--only power,ir,macros,routing``) passed power and
+macros. The workload's instance powers sum to 74.2 mW at the typical corner.
+Its IR check stopped on the VDD feed point at x 450.36 um, which the bump
+map of four banks put past the two-bank die's east edge at 444.1 um; that
+column is dropped (commit ``d79543e``). The flow's drop estimate
+(``make ir_estimate``, fitted to sign-off on I2) with these instance powers
+and the corrected bump map gives 16.8 mV (2.4%) on VDD and 11.1 mV (1.6%) on
+VSS, against 3%.
+
 A timing audit of J2 in a run of its own (``--only clocks,sdc,constrained,
 exceptions``) timed all 1,330 ports of the shift mode in 53 minutes and was
 stopped in the functional mode, so that the recorded run had the machine; it
@@ -267,7 +276,7 @@ gave no verdict. The early run of CI passes sdc, constrained and exceptions.
 
 * The recorded run's timing audit (clocks, sdc, constrained, exceptions),
   power, IR drop, macros, routing, goals and record had not ended at the
-  time of this record. The die-area goal is expected to fail as
+  time of this record. Sign-off has not judged the IR drop of two banks. The die-area goal is expected to fail as
   listed in ``signoff/pending``.
 * J4 has no whole run: only its timing at the fast corner of the functional
   mode.

@@ -17,8 +17,10 @@ from 16 data SRAM macros (256 x 256) and 8 tag-and-directory macros
 The design has two banks since commit `dd31a04`, the RTL freeze
 (doc/specification.rst, section 14). The recorded whole sign-off run read
 run J3 (layout of commit `980517b`, checked at commit `6ede800`). Before this
-commit it had judged every check but the timing audit, power and IR drop, and
-failed one hold path at the fast corner by 1.1 ps. Commit `0afaf49` fixes
+commit it had judged every check but the timing audit, power, IR drop,
+routing and goals, and failed one hold path at the fast corner by 1.1 ps. A
+run of its own judged power and macros of J3 (PASS), and stopped its IR
+check on a feed point that lay past the two-bank die. Commit `0afaf49` fixes
 that at its cause: run J4 is the layout that the current commit builds, and
 sign-off's timing of J4 in the functional mode at the fast corner reads
 +7.0 ps of hold. J4 has no whole run yet. Figures name their run, and the
@@ -39,13 +41,14 @@ rest on the SRAM macros' typical-only views and are estimates.
 | Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | clock report, run J3 |
 | Hold buffers | most of the shift-path ones gone | 5,242 (1,193 on shift paths) in J3, against 14,296 (11,068) without the restitch (J1) and 18,182 with four banks (I3); 5,411 in J4 | runs/008 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | floorplan check |
-| Static IR drop | 3% per rail | not judged on two banks yet; 1.91% and 1.12% on four (I3) | sign-off, run I3 |
+| Static IR drop | 3% per rail | not judged by sign-off on two banks: its IR check on J3 stopped on a feed point past the die's east edge (fixed in `d79543e`); the flow's estimate with sign-off's instance powers of J3 gives 2.4% on VDD and 1.6% on VSS | `make ir_estimate`, run J3 |
+| Power | (reported) | 74.2 mW at the typical corner on the workload, the sum of sign-off's instance powers; power check PASS | sign-off, run J3 (`--only power,ir,macros,routing`) |
 | Router markers | none | 0 | runs/runs.rst, run J3 |
 | Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | sign-off, run J3; `make macro-markers` |
 | LVS, equivalence, gate simulation, crossings | pass | pass | sign-off, run J3 |
 | Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | sign-off, run J3 and CI of commit `ec300a8` |
 | Coverage | 90% lines and branches | 98.75% and 97.71% | sign-off, CI function run of commit `ec300a8` |
-| Sign-off | SIGNOFF PASS | not signed off: hold at the fast corner failed on J3, audit, power and IR drop not judged at this commit | `signoff/pending`, runs/008 |
+| Sign-off | SIGNOFF PASS | not signed off: hold at the fast corner failed on J3 by 1.1 ps; the timing audit and IR drop not judged at this commit | `signoff/pending`, runs/008 |
 
 ## Status
 
@@ -61,8 +64,8 @@ simulator, with a four-bank run and two faulty-copy runs in CI; 26 of 30
 mutants; and the committed views of the base (`views/`).
 
 Open: a whole sign-off run with `--record` on J4, not yet run (the run on J3
-had judged every check but the timing audit, power and IR drop when this
-commit was made); the die-area goal, which the locked
+had judged every check but the timing audit, IR drop, routing and goals when
+this commit was made); sign-off's IR drop of two banks; the die-area goal, which the locked
 limit misstates (`signoff/pending`); the M4.S.2 markers inside the SRAM
 abstracts, a tool item that `make macro-markers` stands in for; and the
 sign-off run of the 850 MHz database, whose rounds changed no cell, so that
