@@ -98,6 +98,23 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
+#  Committed views
+# ------------------------------------------------------------------------------
+# The text views in views/eco/ must equal those that make eco-views has just
+# built.
+[[rebuilt]]
+committed = "views/eco/memcache.lef"
+built     = "$eco_build/views/memcache.lef"
+
+[[rebuilt]]
+committed = "views/eco/memcache_*.lib"
+built     = "$eco_build/views/memcache_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/memcache.func.sdc"
+built     = "$eco_build/views/memcache.func.sdc"
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 # The project's own model, so that the bench, gate simulation and the
@@ -167,43 +184,36 @@ sources.VDD = [
     ["M9", 191.16, 16.0], ["M9", 191.16, 22.0], ["M9", 191.16, 28.0], ["M9", 234.36, 16.0], ["M9", 234.36, 22.0], ["M9", 234.36, 28.0],
     ["M9", 277.56, 16.0], ["M9", 277.56, 22.0], ["M9", 277.56, 28.0], ["M9", 320.76, 16.0], ["M9", 320.76, 22.0], ["M9", 320.76, 28.0],
     ["M9", 363.96, 16.0], ["M9", 363.96, 22.0], ["M9", 363.96, 28.0], ["M9", 407.16, 16.0], ["M9", 407.16, 22.0], ["M9", 407.16, 28.0],
-    ["M9", 450.36, 16.0], ["M9", 450.36, 22.0], ["M9", 450.36, 28.0],
     ["M9", 18.36, 60.0], ["M9", 18.36, 66.0], ["M9", 18.36, 72.0], ["M9", 61.56, 60.0], ["M9", 61.56, 66.0], ["M9", 61.56, 72.0],
     ["M9", 104.76, 60.0], ["M9", 104.76, 66.0], ["M9", 104.76, 72.0], ["M9", 147.96, 60.0], ["M9", 147.96, 66.0], ["M9", 147.96, 72.0],
     ["M9", 191.16, 60.0], ["M9", 191.16, 66.0], ["M9", 191.16, 72.0], ["M9", 234.36, 60.0], ["M9", 234.36, 66.0], ["M9", 234.36, 72.0],
     ["M9", 277.56, 60.0], ["M9", 277.56, 66.0], ["M9", 277.56, 72.0], ["M9", 320.76, 60.0], ["M9", 320.76, 66.0], ["M9", 320.76, 72.0],
     ["M9", 363.96, 60.0], ["M9", 363.96, 66.0], ["M9", 363.96, 72.0], ["M9", 407.16, 60.0], ["M9", 407.16, 66.0], ["M9", 407.16, 72.0],
-    ["M9", 450.36, 60.0], ["M9", 450.36, 66.0], ["M9", 450.36, 72.0],
     ["M9", 18.36, 104.0], ["M9", 18.36, 110.0], ["M9", 18.36, 116.0], ["M9", 61.56, 104.0], ["M9", 61.56, 110.0], ["M9", 61.56, 116.0],
     ["M9", 104.76, 104.0], ["M9", 104.76, 110.0], ["M9", 104.76, 116.0], ["M9", 147.96, 104.0], ["M9", 147.96, 110.0], ["M9", 147.96, 116.0],
     ["M9", 191.16, 104.0], ["M9", 191.16, 110.0], ["M9", 191.16, 116.0], ["M9", 234.36, 104.0], ["M9", 234.36, 110.0], ["M9", 234.36, 116.0],
     ["M9", 277.56, 104.0], ["M9", 277.56, 110.0], ["M9", 277.56, 116.0], ["M9", 320.76, 104.0], ["M9", 320.76, 110.0], ["M9", 320.76, 116.0],
     ["M9", 363.96, 104.0], ["M9", 363.96, 110.0], ["M9", 363.96, 116.0], ["M9", 407.16, 104.0], ["M9", 407.16, 110.0], ["M9", 407.16, 116.0],
-    ["M9", 450.36, 104.0], ["M9", 450.36, 110.0], ["M9", 450.36, 116.0],
     ["M9", 18.36, 148.0], ["M9", 18.36, 154.0], ["M9", 18.36, 160.0], ["M9", 61.56, 148.0], ["M9", 61.56, 154.0], ["M9", 61.56, 160.0],
     ["M9", 104.76, 148.0], ["M9", 104.76, 154.0], ["M9", 104.76, 160.0], ["M9", 147.96, 148.0], ["M9", 147.96, 154.0], ["M9", 147.96, 160.0],
     ["M9", 191.16, 148.0], ["M9", 191.16, 154.0], ["M9", 191.16, 160.0], ["M9", 234.36, 148.0], ["M9", 234.36, 154.0], ["M9", 234.36, 160.0],
     ["M9", 277.56, 148.0], ["M9", 277.56, 154.0], ["M9", 277.56, 160.0], ["M9", 320.76, 148.0], ["M9", 320.76, 154.0], ["M9", 320.76, 160.0],
     ["M9", 363.96, 148.0], ["M9", 363.96, 154.0], ["M9", 363.96, 160.0], ["M9", 407.16, 148.0], ["M9", 407.16, 154.0], ["M9", 407.16, 160.0],
-    ["M9", 450.36, 148.0], ["M9", 450.36, 154.0], ["M9", 450.36, 160.0],
     ["M9", 18.36, 192.0], ["M9", 18.36, 198.0], ["M9", 18.36, 204.0], ["M9", 61.56, 192.0], ["M9", 61.56, 198.0], ["M9", 61.56, 204.0],
     ["M9", 104.76, 192.0], ["M9", 104.76, 198.0], ["M9", 104.76, 204.0], ["M9", 147.96, 192.0], ["M9", 147.96, 198.0], ["M9", 147.96, 204.0],
     ["M9", 191.16, 192.0], ["M9", 191.16, 198.0], ["M9", 191.16, 204.0], ["M9", 234.36, 192.0], ["M9", 234.36, 198.0], ["M9", 234.36, 204.0],
     ["M9", 277.56, 192.0], ["M9", 277.56, 198.0], ["M9", 277.56, 204.0], ["M9", 320.76, 192.0], ["M9", 320.76, 198.0], ["M9", 320.76, 204.0],
     ["M9", 363.96, 192.0], ["M9", 363.96, 198.0], ["M9", 363.96, 204.0], ["M9", 407.16, 192.0], ["M9", 407.16, 198.0], ["M9", 407.16, 204.0],
-    ["M9", 450.36, 192.0], ["M9", 450.36, 198.0], ["M9", 450.36, 204.0],
     ["M9", 18.36, 236.0], ["M9", 18.36, 242.0], ["M9", 18.36, 248.0], ["M9", 61.56, 236.0], ["M9", 61.56, 242.0], ["M9", 61.56, 248.0],
     ["M9", 104.76, 236.0], ["M9", 104.76, 242.0], ["M9", 104.76, 248.0], ["M9", 147.96, 236.0], ["M9", 147.96, 242.0], ["M9", 147.96, 248.0],
     ["M9", 191.16, 236.0], ["M9", 191.16, 242.0], ["M9", 191.16, 248.0], ["M9", 234.36, 236.0], ["M9", 234.36, 242.0], ["M9", 234.36, 248.0],
     ["M9", 277.56, 236.0], ["M9", 277.56, 242.0], ["M9", 277.56, 248.0], ["M9", 320.76, 236.0], ["M9", 320.76, 242.0], ["M9", 320.76, 248.0],
     ["M9", 363.96, 236.0], ["M9", 363.96, 242.0], ["M9", 363.96, 248.0], ["M9", 407.16, 236.0], ["M9", 407.16, 242.0], ["M9", 407.16, 248.0],
-    ["M9", 450.36, 236.0], ["M9", 450.36, 242.0], ["M9", 450.36, 248.0],
     ["M9", 18.36, 280.0], ["M9", 18.36, 286.0], ["M9", 18.36, 292.0], ["M9", 61.56, 280.0], ["M9", 61.56, 286.0], ["M9", 61.56, 292.0],
     ["M9", 104.76, 280.0], ["M9", 104.76, 286.0], ["M9", 104.76, 292.0], ["M9", 147.96, 280.0], ["M9", 147.96, 286.0], ["M9", 147.96, 292.0],
     ["M9", 191.16, 280.0], ["M9", 191.16, 286.0], ["M9", 191.16, 292.0], ["M9", 234.36, 280.0], ["M9", 234.36, 286.0], ["M9", 234.36, 292.0],
     ["M9", 277.56, 280.0], ["M9", 277.56, 286.0], ["M9", 277.56, 292.0], ["M9", 320.76, 280.0], ["M9", 320.76, 286.0], ["M9", 320.76, 292.0],
     ["M9", 363.96, 280.0], ["M9", 363.96, 286.0], ["M9", 363.96, 292.0], ["M9", 407.16, 280.0], ["M9", 407.16, 286.0], ["M9", 407.16, 292.0],
-    ["M9", 450.36, 280.0], ["M9", 450.36, 286.0], ["M9", 450.36, 292.0],
 ]
 sources.VSS = [
     ["M9", 7.56, 16.0], ["M9", 7.56, 22.0], ["M9", 7.56, 28.0], ["M9", 50.76, 16.0], ["M9", 50.76, 22.0], ["M9", 50.76, 28.0],
