@@ -35,7 +35,7 @@ help:
 # CI
 # ----------------------------------------------------------------------------
 
-test ci: tools-present ci-function ci-flow ci-early
+test ci: tools-present ci-function ci-flow ci-early port-arcs port-arcs-bad
 
 ci-function: bench bench-banks4 bench-bad bench-bad-victim
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -80,4 +80,20 @@ macro-markers-bad:
 	    echo "macro-markers: passed a marker in the cell area"; exit 1; \
 	else \
 	    echo "macro-markers: the case with a marker in the cell area fails, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Port arcs of the committed timing models (hand-off notes, section 5)
+# ----------------------------------------------------------------------------
+.PHONY: port-arcs port-arcs-bad
+
+port-arcs:
+	python3 runs/port_arcs.py views/memcache_slow.lib views/memcache_fast.lib
+	python3 runs/port_arcs.py views/eco/memcache_slow.lib views/eco/memcache_fast.lib
+
+port-arcs-bad:
+	@if python3 runs/port_arcs.py tests/cases/port_arcs_missing_group.lib tests/cases/port_arcs_missing_group.lib; then \
+	    echo "port-arcs: passed a model without rsp_ arcs"; exit 1; \
+	else \
+	    echo "port-arcs: the model without rsp_ arcs fails, as it must"; \
 	fi

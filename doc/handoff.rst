@@ -34,29 +34,53 @@ model is written in a session of its own, with only that corner's libraries
 loaded. The slow session also writes the LEF, the netlist and the SDC. The
 first line of each text view names the script and the database.
 
-The text views that an integrating team needs are committed in ``views/``.
-Netlists, databases, GDS and SPEF are not committed, so their SHA-256 sums
-are given here. The views of the base, from run J4, are given in the
-following table (sizes in bytes, compressed with ``gzip -9``, the netlist,
-GDS and SPEF with ``gzip -6``).
+The text views that an integrating team needs are committed in ``views/``
+(base) and ``views/eco/`` (ECO database). Netlists, databases, GDS and SPEF
+are not committed, so their SHA-256 sums are given here. The views of the
+base, from run J4, are given in the following table (sizes in bytes, and
+compressed by ``gzip -9`` for the text views and ``gzip -6`` for the netlist,
+GDS and SPEF).
 
 ===================== =========== =========== ========= ==================================================================
 File                  Size        Compressed  Committed SHA-256
 ===================== =========== =========== ========= ==================================================================
-memcache.lef          210,532     18,903      yes       ``4ab26275cc66984308c36d0e27711fdd25f2be01fd4e772c2aa232719a8505d4``
-memcache_slow.lib     3,392,000   767,689     yes       ``af5a6d2b4d962dc050e8ba924c448452d46f7a55275afb5f2858b6230e38dd1d``
-memcache_typical.lib  3,429,635   772,843     yes       ``b8c210f16d2795a251f95f403407c448e1e860603629bb62b824c0f637a44247``
-memcache_fast.lib     3,410,513   743,454     yes       ``425f958b4d851256063f75822a68b2c769d2f3b16ea6551a8bad56b8433faf30``
-memcache.func.sdc     579,121     13,307      yes       ``de81cc0d38b8e3d26ca684787b7d32d90e393f77c5bf9ccb12fb7efd974c9e77``
-memcache.v            84,119,931  6,747,984   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
-memcache.gds          284,899,694 36,457,702  no        ``48e7377c597971b7a63eff0f4868a7cba0df185b526c12fb8b44b4a534dc2fbf``
-memcache_slow.spef    105,573,148 28,149,167  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
-memcache_typical.spef 105,573,148 28,149,169  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
-memcache_fast.spef    105,573,147 28,149,169  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
+memcache.lef          210,532     18,916      yes       ``4ab26275cc66984308c36d0e27711fdd25f2be01fd4e772c2aa232719a8505d4``
+memcache_slow.lib     3,392,000   768,933     yes       ``af5a6d2b4d962dc050e8ba924c448452d46f7a55275afb5f2858b6230e38dd1d``
+memcache_typical.lib  3,429,635   774,368     yes       ``b8c210f16d2795a251f95f403407c448e1e860603629bb62b824c0f637a44247``
+memcache_fast.lib     3,410,513   744,503     yes       ``425f958b4d851256063f75822a68b2c769d2f3b16ea6551a8bad56b8433faf30``
+memcache.func.sdc     579,121     13,325      yes       ``de81cc0d38b8e3d26ca684787b7d32d90e393f77c5bf9ccb12fb7efd974c9e77``
+memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
+memcache.gds          284,899,694 36,466,495  no        ``6e478d583dbdd56204f4e5c6021eab1c95372c315ddf33b3ad58bb981c68ee3f``
+memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
+memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
+memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
 ===================== =========== =========== ========= ==================================================================
 
-``memcache.gds`` is a copy of ``build/memcache/6_final.gds`` with the same
-sum. The GDS and the SPEF files would also exceed 25 MB compressed.
+``memcache.gds`` is a copy of ``build/memcache/6_final.gds``. Its header
+holds the time at which it was written, so each build has its own sum. The
+sum above is that of the GDS that the base's recorded sign-off run read. The
+GDS and the SPEF files would also exceed 25 MB compressed.
+
+The views of the ECO database, from its rounds on run J4, are given in the
+following table in the same way. The rounds changed no cell, so the netlist
+and the SPEF files are equal to the base's, and the text views differ from
+the base's only in their first line, the clock period and the SLVT libraries
+that the SDC names.
+
+===================== =========== =========== ========= ==================================================================
+File                  Size        Compressed  Committed SHA-256
+===================== =========== =========== ========= ==================================================================
+memcache.lef          210,530     18,914      yes       ``ee9d9b3a3c40f2af243926db6faf8fdfeae362e3ad7a113c6531daee75a50fa2``
+memcache_slow.lib     3,391,998   768,933     yes       ``c6586ece22ef592894a6a1a6899612f638c724e8bf888138584441d039717b75``
+memcache_typical.lib  3,429,633   774,369     yes       ``d71655846da6b5567224cdab3c0d479471133387a60a359cc12e098c8eb9ab5b``
+memcache_fast.lib     3,410,511   744,503     yes       ``c8372cf0a1c651bee6e4a9b5ee2089222102e0bdaa6e224b8a13a56db3fe6b46``
+memcache.func.sdc     579,340     13,348      yes       ``caaaa0beba545c1a4f255f59de0e0d64d49499e6497a82f50bbdd91b4c5f4f6f``
+memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
+memcache.gds          284,899,694 36,466,508  no        ``474a61defdee56f57e181a3a1b9b1c8eecf40fe75837054193ebf35537921f77``
+memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
+memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
+memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
+===================== =========== =========== ========= ==================================================================
 
 The corners of the timing models are given in the following table. The SRAM
 macros have one typical view, which serves all three corners with a 10%
@@ -243,19 +267,21 @@ the valid and ready outputs through one gate each without a clock
 The port arcs of the base's timing models, from the ``clk`` pin with an ideal
 clock at the block's boundary, are given in the following table. The figures
 are the worst of each group, at a clock transition of 0 ps, a data transition
-of 0 ps and a load of 4 fF (times in ps, run J3).
+of 0 ps and a load of 4 fF (times in ps, run J4). The table is printed by
+``runs/port_arcs.py`` from the committed models (``make port-arcs``), which
+prints the same figures for the ECO database's models in ``views/eco/``.
 
 ==================== ========== ========== ========== ==========
 Ports                Output,    Output,    Setup,     Hold,
                      slow late  fast early slow       fast
 ==================== ========== ========== ========== ==========
-``req_``             884.1      464.8      -157.3     311.2
+``req_``             884.2      464.8      -129.1     308.3
 ``rsp_``             1,118.5    426.5      -143.6     306.6
 ``rsp_ack_``         945.9      427.0      -138.1     301.8
-``coh_``             932.3      429.4      -185.8     318.5
-``coh_ack_``         848.3      450.5      -185.3     314.7
-``ext_req_``         1,008.2    428.3      -190.1     319.3
-``ext_rsp_``         977.5      511.4      -249.7     352.8
+``coh_``             932.2      429.4      -187.1     308.1
+``coh_ack_``         848.2      450.5      -184.7     309.4
+``ext_req_``         1,008.1    428.3      -173.2     307.3
+``ext_rsp_``         969.8      508.5      -225.7     332.7
 ``apb_`` (``pclk``)  386.1      163.4      167.0      72.8
 ==================== ========== ========== ========== ==========
 
@@ -414,10 +440,11 @@ exceptions in the models        The timing models leave out exceptions with
 
 Every view is rebuilt from a checkout and the installed tools. ``make views``
 reruns only when the routed database, the GDS, the view script, the settings
-or the constraints change. ``VIEWS_RUN`` in the ``Makefile`` names the run in
-the first line of the text views. The rebuilt view must equal the committed
-one, so a new run's views are committed with a new name there. The targets
-are given in the following table.
+or the constraints change. The first line of each text view names the
+database that it was written from. Sign-off holds the committed views to
+rebuilt ones, so the views of a new run are copied into ``views/`` (or
+``views/eco/``) in the commit that makes the run. The targets are given in
+the following table.
 
 =============================== ========================= ==================================
 View                            Target                    Built as
