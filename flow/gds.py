@@ -90,5 +90,9 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(output)
+
+# Without the write time in the header, a rebuild gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(output, options)
 print("gds: wrote %s, %d cells, from %d cell libraries" % (output, result.cells(), len(cell_gds)))
