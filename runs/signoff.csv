@@ -1,0 +1,17 @@
+name,figure,value
+memcache,bench_read_hit_latency_cycles,7
+memcache,bench_requests_per_cycle,0.8
+memcache,cell_area_um2,13393.1
+memcache,core_area_um2,129189
+memcache,die_area_um2,132376
+memcache,die_aspect,1.48986
+memcache,excepted_endpoints,6712
+memcache,exceptions,11
+memcache,hold_slack_ns,0.007048
+memcache,max_delays_ns,11.2195
+memcache,period_ns,1.2195
+memcache,power_mw,112.607
+memcache,setup_slack_ns,0.086989
+memcache,synth_cells,58198
+memcache,timed_endpoints,91296
+memcache,wire_length_um,2.01862e+06
