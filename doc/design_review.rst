@@ -236,11 +236,13 @@ L2   serious  About 18,000 hold buffers,     Chains are stitched again by   Hold
                                                                             in all in J3.
 
 L3   moderate The layout of the current      A whole run with ``--record``  Recorded whole sign-off run on
-              commit had no whole sign-off   on the final base, the audit   run J3. Audit run on J2.
-              run, the timing audit ran out  in its own run, and signals    DRC of J3.
-              of time, one V0.M1.AUX.3       routed from M2 up, so that no
-              marker stood and the record    M1 patch meets a cell's V0
-              was empty.                     (commit ``980517b``).
+              commit had no whole sign-off   on the final base, the audit   run J4 (run record 009):
+              run, the timing audit ran out  in its own run, and signals    SIGNOFF OPEN on the M4.S.2
+              of time, one V0.M1.AUX.3       routed from M2 up, so that no  tool item and the die-area
+              marker stood and the record    M1 patch meets a cell's V0     goal only, with the timing
+              was empty.                     (commit ``980517b``).          audit passed in both modes
+                                                                            and ``runs/signoff.csv``
+                                                                            written. DRC of J3 and J4.
 
 L4   moderate 25 of 30 mutants caught, bar   A round of the banks run holds Sign-off mutant draw: 26 of
               26.                            misses in both banks over      30, 20 of 20 in control.

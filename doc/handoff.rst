@@ -11,17 +11,18 @@ Memory-Cache Slice Hand-off Notes
 =======
 
 ``memcache`` is the 128 KB memory-cache slice of one cluster, a flat hard
-block in ASAP7 with two banks, 24 SRAM macros and 80,569 standard cells
-without taps, end caps and fill (run J3, routed). Its die is 444.096 x
+block in ASAP7 with two banks, 24 SRAM macros and 80,738 standard cells
+without taps, end caps and fill (run J4, routed). Its die is 444.096 x
 298.080 um, with the long side to the south, where the cluster network
 interface abuts it. Two databases are handed over: the base, closed at
 820 MHz, and the ECO database at 850 MHz, which is applied to a copy of the
 base (Memory-Cache Slice Specification, section 13). Both revisions ship.
 
-Every figure of the base in this document comes from run J3 in the run
-records, on the RTL of commit ``dd31a04``, unless another run is named. The
-ECO rounds changed no cell, so the ECO database equals the base (section 9). Figures
-on a path through an SRAM macro rest on the macros' typical-only timing views
+Every figure of the base in this document comes from run J4 in the run
+records, on the RTL of commit ``dd31a04``, and from its recorded whole
+sign-off run in run record 009, unless another run is named. The ECO rounds
+changed no cell, so the ECO database equals the base (section 9). Figures on
+a path through an SRAM macro rest on the macros' typical-only timing views
 and are estimates.
 
 2 Views
@@ -218,24 +219,24 @@ The clocks are ``clk`` (1.2195 ns for the base, 1.1765 ns for the ECO
 database) and ``pclk`` (10 ns, asynchronous to ``clk``). Both are 10 ns in
 scan shift. The insertion delay and skew of each clock at its registers, from
 the flow's clock report of the routed base on extracted wires
-(``build/memcache/reports/5_2_route.clock.txt``, run J3), are given in the
+(``build/memcache/reports/5_2_route.clock.txt``, run J4), are given in the
 following table (times in ps).
 
 ====== ====== ====== ======= ======= ======= ====== =========================
 Clock  Corner Sinks  Least   Mean    Most    Skew   Port registers from mean
 ====== ====== ====== ======= ======= ======= ====== =========================
-clk    slow   19,001 621.5   637.0   653.6   32.1   16.6
+clk    slow   19,001 621.5   637.1   653.6   32.1   16.5
 clk    fast   19,001 358.1   372.6   387.1   29.0   14.5
 pclk   slow   86     181.4   184.5   186.1   4.7    3.2
 pclk   fast   86     102.8   106.2   108.1   5.3    3.4
 ====== ====== ====== ======= ======= ======= ====== =========================
 
 The port budgets count from the mean arrival at the registers, so the network
-interface's clock must be balanced against 637.0 ps at the slow corner and
+interface's clock must be balanced against 637.1 ps at the slow corner and
 372.6 ps at the fast one. The timing models carry the insertion delay in
 their arcs. The SRAM macros are clocked ahead of the registers that feed
 them, by at least 55.8 ps at the fast corner and 93.7 ps at the slow one
-(run J3), against the 45 ps that the Memory-Cache Slice Specification,
+(run J4), against the 45 ps that the Memory-Cache Slice Specification,
 section 11, requires at the fast corner.
 
 5 Port timing
@@ -286,7 +287,7 @@ Ports                Output,    Output,    Setup,     Hold,
 ==================== ========== ========== ========== ==========
 
 The output delay less the mean insertion delay of section 4 gives the time
-that a port takes after the mean arrival: at most 481.5 ps for ``rsp_`` at
+that a port takes after the mean arrival: at most 481.4 ps for ``rsp_`` at
 the slow corner, inside its 714.5 ps. The clock-to-output of every one of the
 789 output arcs is shorter at the fast corner than at the typical one, and
 shorter there than at the slow one.
@@ -298,49 +299,66 @@ The block has one supply pair, VDD and VSS, with its supply pins on the M9
 stripes of its mesh. The static drop from those pins is limited to 3% of the
 supply on each rail, 21 mV at 0.70 V (Memory-Cache Slice Specification,
 section 12.5), and the chip's drop above the pins adds to it. The power and
-drop of the base are given in the following table.
+drop of both databases, from sign-off's power and IR checks on the workload
+at the typical corner (run record 009), are given in the following table.
+Sign-off counts each macro at the power of its Liberty view plus the
+specification's assumed figure (2.0 mW for each data macro and 0.8 mW for
+each tag macro, 38.4 mW in all). The clock group and the leakage are parts
+of the total as sign-off groups them, and nearly all of the leakage is the
+macros' own.
 
-=========================== ======================================
-Figure                      Value
-=========================== ======================================
-total power                 74.2 mW at the typical corner on the
-                            workload, the sum of sign-off's instance
-                            powers (run J3)
-macro power                 38.4 mW assumed (16 x 2.0 + 8 x 0.8)
-static IR drop, VDD         16.8 mV (2.4%), the flow's estimate
-                            with sign-off's instance powers (J3)
-static IR drop, VSS         11.1 mV (1.6%), the same estimate
-=========================== ======================================
+=========================== ================= =================
+Figure                      Base, 820 MHz     ECO, 850 MHz
+=========================== ================= =================
+total power                 112.6 mW          115.2 mW
+macros                      96.0 mW           98.1 mW
+standard cells              16.6 mW           17.1 mW
+clock group                 6.1 mW            6.4 mW
+leakage, macros included    3.1 mW            3.1 mW
+static IR drop, VDD         15.7 mV (2.24%)   16.3 mV (2.33%)
+static IR drop, VSS         8.2 mV (1.18%)    8.5 mV (1.22%)
+=========================== ================= =================
 
 7 Sign-off state
 ================
 
 The base is signed off when one whole run of sign-off gives SIGNOFF PASS at
-820 MHz. The slack of the routed base is given in the following table. The
-flow's own figures are on the router's extraction, and sign-off's come from
-its recorded run on J3 (both modes, the worse of the two), and for the hold
-of J4 from a run of its timing at the fast corner of the functional mode.
+820 MHz, and the ECO database when its own whole run does at 850 MHz. The
+worst slack of each mode and corner, from the two recorded whole runs of
+run record 009, is given in the following table (ps for the functional
+mode, ns for the shift mode).
 
-=========================== ============== ======================================
-Figure                      Flow (run J3)  Sign-off
-=========================== ============== ======================================
-setup slack, slow corner    +83.3 ps       +90.5 ps (J3)
-hold slack, fast corner     +7.8 ps        -1.1 ps (J3), +7.0 ps (J4)
-setup slack, fast corner    n/a            +333.2 ps (J3)
-hold slack, slow corner     n/a            +15.0 ps (J3)
-=========================== ============== ======================================
+====== ====== ============ ============ ============ ============
+Mode   Corner Setup, base  Hold, base   Setup, ECO   Hold, ECO
+====== ====== ============ ============ ============ ============
+func   SS     +87.0        +32.5        +44.0        +32.5
+func   TT     +246.4       +16.9        +203.4       +16.9
+func   FF     +333.8       +7.0         +290.8       +7.0
+shift  SS     +4.559 ns    +32.5        +4.559 ns    +32.5
+shift  TT     +4.667 ns    +16.9        +4.667 ns    +16.9
+shift  FF     +4.731 ns    +7.0         +4.731 ns    +7.0
+====== ====== ============ ============ ============ ============
 
-The layout checks are given in the following table. The router left no DRC
-marker after detailed routing, and global routing no overflow (run J3).
+The worst setup path of the base at the slow corner runs from the input
+``ext_req_ready`` into ``u_external.u_ext_out.in_ready``, and the event
+counters' carry chains follow it within 4 ps. The worst hold path at the fast
+corner is ``ext_rsp_data[68]`` into ``fill_data[68]``. The shift mode keeps
+the functional port budgets, so its hold figures equal the functional ones.
+
+The layout checks of both databases are given in the following table. The
+router left no DRC marker after detailed routing, and global routing no
+overflow (run J4).
 
 =========================== ======================================
 Check                       State
 =========================== ======================================
 DRC                         M4.S.2 only, 526 markers inside
-                            the SRAM abstracts (J3)
-LVS                         pass (J3)
+                            the SRAM abstracts (tool item,
+                            ``make macro-markers``)
+LVS                         pass
 antennas                    the kit has no antenna rules
-verdict                     not signed off (section 10)
+base verdict                SIGNOFF OPEN (drc, goals)
+ECO verdict                 SIGNOFF FAIL (power, IR)
 =========================== ======================================
 
 8 Threshold voltages
@@ -348,16 +366,16 @@ verdict                     not signed off (section 10)
 
 SLVT cells may be at most 32% of the cells, and LVT cells are unrestricted
 (Memory-Cache Slice Specification, section 12.6). The mix of the routed base,
-counted on its netlist without taps, end caps and fill (run J3), is given in
-the following table.
+counted on its netlist without taps, end caps and fill (run J4), is given in
+the following table. The ECO database has the same mix.
 
 ====== ======= =======
 Vt     Cells   Share
 ====== ======= =======
-RVT    70,491  87.5%
-LVT    10,078  12.5%
+RVT    70,662  87.5%
+LVT    10,076  12.5%
 SLVT   0       0.0%
-total  80,569
+total  80,738
 ====== ======= =======
 
 9 Clock-raise ECO
@@ -366,15 +384,18 @@ total  80,569
 The ECO takes the routed base to 850 MHz in rounds, each a script
 (``flow/eco.tcl``) on the database of the round before, in
 ``build/memcache_eco``. The instances changed or added over all rounds may be
-at most 4% of the base, 3,222 of its 80,569 cells (run J3). The ECO database
-has its own sign-off configuration (``signoff/memcache_eco.toml``).
+at most 4% of the base, 3,229 of its 80,738 cells (run J4). The ECO database
+has its own sign-off configuration (``signoff/memcache_eco.toml``), with the
+clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
+``[frozen]`` section that starts from the base's routed DEF.
 
-Round 1 timed the base at 1.1765 ns with the parasitics of the base's
-sign-off run (run J3) and found no failing path: setup +47.4 ps at the slow
-corner and hold +7.8 ps at the fast one, by the layout tool's timing. Round
-2, timed on the tool's own extraction, found none either (+40.3 ps). Neither
-round changed a cell, so the ECO database is the base database, byte for
-byte in its DEF. The figures of the rounds are given in the following table.
+Round 1 timed J4 at 1.1765 ns with the parasitics of the base's recorded
+sign-off run and found no failing path: setup +30.2 ps at the slow corner
+and hold +12.7 ps at the fast one, by the layout tool's timing. Round 2,
+timed on the tool's own extraction, found none either (+29.0 ps and
++12.3 ps). Neither round changed a cell, so the ECO database is the base
+database, byte for byte in its DEF. The figures of the rounds are given in
+the following table.
 
 =========================== ======================================
 Figure                      Value
@@ -384,32 +405,32 @@ instances changed           0
 instances added             0
 share of the base           0.00% (``make eco-count``)
 SLVT share                  0.0%
-setup slack at 850 MHz      +47.4 ps at the slow corner (round 1)
-hold slack at 850 MHz       +7.8 ps at the fast corner (round 1)
-sign-off verdict            not run
+setup slack at 850 MHz      +44.0 ps at the slow corner (sign-off)
+hold slack at 850 MHz       +7.0 ps at the fast corner (sign-off)
+equivalence with the RTL    proved (sign-off equiv and
+                            ``make eco-eqcheck``)
 =========================== ======================================
 
-A sign-off run of the ECO configuration stopped its ``frozen`` check at
-once: the start database and the final one are the same layout, which the
-check refuses to compare. Its timing at 850 MHz had not ended when it was
-stopped, so that the base's recorded run could have the machine.
+Sign-off's ``frozen`` check refuses a start database equal to the final
+one, so it stays open as a tool item, and ``make eco-count`` stands in for
+it.
 
 10 Open items
 =============
 
 The items that stand open, and the reason for each, are given in the
-following table. The first two are listed in ``signoff/pending``.
+following table. The first three are listed in ``signoff/pending``.
 
 =============================== ===============================================
 Item                            Reason
 =============================== ===============================================
-DRC rule M4.S.2                 Sign-off's DRC reported 560 markers on run J2
-                                (792 on I3, 664 on I2), every one inside an
-                                SRAM macro, between a signal pin and that
-                                macro's own M4 supply bar, which the kit's LEF
-                                of both macros draws 24 nm apart. No wire or
-                                via of the design takes part. ``make
-                                macro-markers`` stands in for the rule.
+DRC rule M4.S.2                 Sign-off's DRC reported 526 markers on run J4,
+                                every one inside an SRAM macro, between a
+                                signal pin and that macro's own M4 supply bar,
+                                which the kit's LEF of both macros draws 24 nm
+                                apart. No wire or via of the design takes
+                                part. ``make macro-markers`` stands in for the
+                                rule.
 die area goal                   The specification's limit of 128,900 to
                                 131,500 um2 rests on a cell area taken from
                                 synthesis less the macros' layout area, which
@@ -417,15 +438,15 @@ die area goal                   The specification's limit of 128,900 to
                                 two-bank netlist is 132,376 um2
                                 (Memory-Cache Slice Specification, sections
                                 10.1 and 14).
-sign-off of the base            The recorded run read J3, whose hold at
-                                the fast corner failed by 1.1 ps on one
-                                input path. J4 fixes it and has no whole
-                                run yet. Sign-off has not judged the IR
-                                drop of two banks.
-ECO sign-off                    The ECO database equals the base, and its own
-                                sign-off run has not been made. The
+ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
-                                equal to the final one.
+                                equal to the final one (tool item).
+ECO power and IR                The ECO's whole run failed power and
+                                stopped IR, because its configuration ran
+                                the workload at the base's 1.2195 ns. Commit
+                                ``253c994`` gives it the ECO's period, and a
+                                run of power and IR alone then passed both.
+                                The ECO's whole run has to be made again.
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with
@@ -433,6 +454,8 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
+release                         No release run (``signoff run ... --release``)
+                                has been made on either configuration.
 =============================== ===============================================
 
 11 Rebuilding the views

@@ -12,9 +12,9 @@ Memory-Cache Slice Integration Notes
 
 ``memcache`` is the memory-cache slice of one cluster, placed once in each
 cluster beside the cluster network interface. It is a flat hard block in
-the ASAP7 PDK with two banks, 24 SRAM macros and 80,569 standard cells
+the ASAP7 PDK with two banks, 24 SRAM macros and 80,738 standard cells
 besides taps, end caps and fill, clock tree and hold buffers included (run
-J3). The die is 444.096 x 298.080 um, a 3:2 rectangle with its long side to
+J4). The die is 444.096 x 298.080 um, a 3:2 rectangle with its long side to
 the south, and the core inside it 439.776 x 293.760 um. The outline is fixed at the RTL
 freeze (Memory-Cache Slice Specification, section 14).
 

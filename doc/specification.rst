@@ -1079,8 +1079,8 @@ count is the sum of the kinds given in section 14: 39,420 logic cells,
 
 The planned size is therefore the measured count, 73,228 cells as placed
 without taps and end caps. The design is neither padded nor cut to meet the
-estimate. The clock tree and hold repair bring the count to 80,569 by the end
-of routing (section 14). The specification's limits set a ceiling of
+estimate. The clock tree and hold repair bring the count to 80,738 by the end
+of routing (run J4, section 14). The specification's limits set a ceiling of
 twice the estimate, 104,000 cells, and both counts stay within it.
 
 13 Clock-raise ECO
@@ -1097,8 +1097,8 @@ tree structure are frozen. Clock buffers may be resized. Each ECO round is a
 script on the routed base database that resizes, swaps the Vt of, inserts or
 moves standard cells, and each round is proved equivalent to the frozen RTL.
 The instances changed or added over all rounds stay within 4% of the base
-count, 3,222 of the 80,569 cells of the routed base without taps and end
-caps (section 14), and SLVT stays within its cap. The frozen RTL and
+count, 3,229 of the 80,738 cells of the routed base without taps and end
+caps (run J4, section 14), and SLVT stays within its cap. The frozen RTL and
 scripts are not edited, and the base rebuilds unchanged. An RTL or test
 change that an ECO needs is a patch applied to a copy. The ECO database has a
 separate sign-off configuration with the same limits, a list of what is
@@ -1147,6 +1147,11 @@ total without taps        58,198     73,228     78,588     80,569
 taps and end caps         11,035     11,035     11,035     11,035
 cell area with taps (um2) 10,197     12,893     13,452     13,701
 ========================= ========== ========== ========== ==========
+
+Run J4, the base that sign-off reads, repeats J3 and repairs hold once more
+after routing with the fast corner loaded alone. It differs from J3 only in
+its 5,411 hold buffers, so it routes 80,738 cells without taps and end caps,
+with 13,715 um2 of cell area with taps.
 
 The placed count stays above the estimate of
 52,000 cells with ``BANKS`` set, and section 12.7 takes it as the planned

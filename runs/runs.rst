@@ -41,8 +41,10 @@ J1    dd31a04  routed       +81.3    0.0      +8.8     none      0     n/a      
 J2    dd31a04  routed       +85.0    0.0      +0.9     none      0     77,656   `008 <008_two_banks.rst>`_
 J3    dd31a04  routed       +83.3    0.0      +7.8     none      0     80,569   `008 <008_two_banks.rst>`_
 J4    dd31a04  routed       +83.3    0.0      +4.4     none      0     80,738   `008 <008_two_banks.rst>`_
+J4E   dd31a04  ECO rounds   +29.0    0.0      +12.3    none      0     80,738   `009 <009_signoff_and_eco.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
+J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
 Cells are placed standard cells without the taps and end caps (11,626 with
 four banks, 11,035 with two), and without fill. Hold before the clock tree
 is with ideal clocks, and after it at the worse of the slow and fast

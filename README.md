@@ -15,62 +15,78 @@ from 16 data SRAM macros (256 x 256) and 8 tag-and-directory macros
 ## Targets and results
 
 The design has two banks since commit `dd31a04`, the RTL freeze
-(doc/specification.rst, section 14). The recorded whole sign-off run read
-run J3 (layout of commit `980517b`, checked at commit `6ede800`). Before this
-commit it had judged every check but the timing audit, power, IR drop,
-routing and goals, and failed one hold path at the fast corner by 1.1 ps. A
-run of its own judged power and macros of J3 (PASS), and stopped its IR
-check on a feed point that lay past the two-bank die. Commit `0afaf49` fixes
-that at its cause: run J4 is the layout that the current commit builds, and
-sign-off's timing of J4 in the functional mode at the fast corner reads
-+7.0 ps of hold. J4 has no whole run yet. Figures name their run, and the
-run records are in `runs/` (run 008 for J0 to J4). Timing and power figures
-rest on the SRAM macros' typical-only views and are estimates.
+(doc/specification.rst, section 14). The base that sign-off reads is run J4,
+whose layout the current commit builds (scripts of commit `0afaf49`). Its
+recorded whole sign-off run at 820 MHz (`make signoff SIGNOFF_FLAGS=--record`,
+started at commit `3567b9f`) ended in SIGNOFF OPEN. It is open only on the
+M4.S.2 DRC tool item and on the die-area goal, whose locked limit misstates
+the requirements.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner | 820 MHz (1219.5 ps) | setup WNS +90.5 ps | sign-off, run J3 |
-| Hold, every corner | no violation | -1.1 ps at the fast corner in both modes (J3, one input path, slack FAIL); +7.0 ps (J4, functional mode, fast corner) | sign-off, runs J3 and J4 |
-| Scan shift, 100 MHz | no violation | setup +4.56 ns; hold as above | sign-off, run J3 |
-| Core clock after ECO | 850 MHz (1176.5 ps) | no cell changed: setup +47.4 ps and hold +7.8 ps by the layout tool with sign-off's parasitics of J3; no sign-off run | `make eco`, runs/008 |
-| Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | bench `test=workload`, sign-off bench of J3 |
-| Read-hit latency | at most 9 cycles | 7 cycles | bench `test=workload` |
-| Cells as placed | about 52,000 (ceiling 104,000) | 58,222 synthesized; 73,228 placed and 80,569 routed without taps (J3) | runs/008 |
-| Utilization at floorplan | 52% | 51.9% | floorplan check |
-| Outline | 3:2, long side south; die 128,900 to 131,500 um2 | 439.8 x 293.8 um core, 444.1 x 298.1 um die, 132,376 um2, aspect 1.490 | doc/specification.rst, section 10; die area pending |
-| Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | clock report, run J3 |
-| Hold buffers | most of the shift-path ones gone | 5,242 (1,193 on shift paths) in J3, against 14,296 (11,068) without the restitch (J1) and 18,182 with four banks (I3); 5,411 in J4 | runs/008 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | floorplan check |
-| Static IR drop | 3% per rail | not judged by sign-off on two banks: its IR check on J3 stopped on a feed point past the die's east edge (fixed in `d79543e`); the flow's estimate with sign-off's instance powers of J3 gives 2.4% on VDD and 1.6% on VSS | `make ir_estimate`, run J3 |
-| Power | (reported) | 74.2 mW at the typical corner on the workload, the sum of sign-off's instance powers; power check PASS | sign-off, run J3 (`--only power,ir,macros,routing`) |
-| Router markers | none | 0 | runs/runs.rst, run J3 |
-| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | sign-off, run J3; `make macro-markers` |
-| LVS, equivalence, gate simulation, crossings | pass | pass | sign-off, run J3 |
-| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | sign-off, run J3 and CI of commit `ec300a8` |
-| Coverage | 90% lines and branches | 98.75% and 97.71% | sign-off, CI function run of commit `ec300a8` |
-| Sign-off | SIGNOFF PASS | not signed off: hold at the fast corner failed on J3 by 1.1 ps; the timing audit and IR drop not judged at this commit | `signoff/pending`, runs/008 |
+The 850 MHz ECO database was read by its own recorded whole run, started at
+commit `a45391e`, which ended in SIGNOFF FAIL on power and IR alone. Its
+configuration ran the power workload at the base's clock, and commit
+`253c994` gives the workload the ECO's period, after which power and IR
+passed in a run of their own. Its frozen check stays open as a tool item.
+
+Figures name their run, and the run records are in `runs/` (record 008 for
+J0 to J4, record 009 for both whole runs). Timing and power figures rest on
+the SRAM macros' typical-only views and are estimates.
+
+| Target | Limit | Base, 820 MHz (J4) | ECO, 850 MHz | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1219.5 ps / 1176.5 ps | +87.0 ps | +44.0 ps | sign-off slack, record 009 |
+| Hold, every corner | no violation | +7.0 ps (FF), +16.9 ps (TT), +32.5 ps (SS) | the same | sign-off slack, record 009 |
+| Scan shift, 100 MHz | no violation | setup +4.559 ns, hold as above | the same | sign-off slack, record 009 |
+| ECO size | at most 4% changed or added | n/a | 0 of 80,738 (two rounds, neither with an edit) | `make eco-count` |
+| SLVT share | at most 32% of cells | 0% (RVT 87.5%, LVT 12.5%) | 0% | `make eco-count`, run J4 |
+| Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | the same RTL | bench `test=workload`, sign-off bench |
+| Read-hit latency | at most 9 cycles | 7 cycles | the same | bench `test=workload` |
+| Cells as placed | about 52,000 (ceiling 104,000) | 58,222 synthesized; 73,228 placed and 80,738 routed without taps | the same | runs/008, runs/009 |
+| Utilization at floorplan | 52% | 51.9% | the same | floorplan check |
+| Outline | 3:2, long side south; die 128,900 to 131,500 um2 | 444.1 x 298.1 um die, 132,376 um2, aspect 1.490 | the same | specification, section 10; die area pending |
+| Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | the same | clock report, run J4 |
+| Hold buffers | most of the shift-path ones gone | 5,411 (1,243 on shift paths), against 14,296 (11,068) without the restitch (J1) | the same | runs/008 |
+| Static IR drop | 3% per rail | 2.24% on VDD (15.7 mV), 1.18% on VSS, IR PASS | 2.33% on VDD (16.3 mV), 1.22% on VSS, IR PASS in a run of its own at `253c994` | sign-off ir, record 009 |
+| Power | (reported) | 112.6 mW at TT on the workload, 96.0 mW of it in the macros; power PASS | 115.2 mW at TT, 98.1 mW of it in the macros; power PASS in a run of its own at `253c994` | sign-off power, record 009 |
+| Router markers | none | 0 | 0 (no edit) | runs/runs.rst |
+| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | the same | sign-off drc; `make macro-markers` |
+| LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off, record 009 |
+| Timing audit (clocks, sdc, constrained, exceptions) | pass | pass in both modes | pass in both modes | sign-off, record 009 |
+| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | the same | sign-off mutants, record 009 |
+| Coverage | 90% lines and branches | 98.75% and 97.71% | the same | sign-off coverage, record 009 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc tool item, die-area goal) | SIGNOFF FAIL (power, IR: workload period, fixed); frozen open (tool item) | `signoff/pending`, record 009 |
 
 ## Status
 
 The RTL is frozen at commit `dd31a04`, which set `BANKS` to 2
-(doc/specification.rst, section 14).
+(doc/specification.rst, section 14). No release has been made.
 
 Closed: two banks, as the sizing rule gives, with their floorplan of four
-macro column pairs; the specification, review table and integration and
-hand-off notes for two banks; scan chains stitched again by clock-tree leaf,
-which took the shift-path hold buffers from 11,068 to 1,193; routing from M2
-up, which cleared V0.M1.AUX.3; the testbench at two banks in the team's
-simulator, with a four-bank run and two faulty-copy runs in CI; 26 of 30
-mutants; and the committed views of the base (`views/`).
+macro column pairs; scan chains stitched again by clock-tree leaf, which took
+the shift-path hold buffers from 11,068 to 1,243; routing from M2 up, which
+cleared V0.M1.AUX.3; hold repaired after routing with the fast corner loaded
+alone, which cleared the 1.1 ps hold miss of J3; the base's recorded whole
+sign-off run (SIGNOFF OPEN, every open item listed in `signoff/pending`,
+the timing audit passed in both modes, `runs/signoff.csv` written); the
+850 MHz ECO, whose rounds found nothing to mend (0 cells changed, 0% SLVT),
+with its equivalence proved; the committed views of both databases
+(`views/`, `views/eco/`) and the hand-off notes (doc/handoff.rst).
 
-Open: a whole sign-off run with `--record` on J4, not yet run (the run on J3
-had judged every check but the timing audit, IR drop, routing and goals when
-this commit was made); sign-off's IR drop of two banks; the die-area goal, which the locked
-limit misstates (`signoff/pending`); the M4.S.2 markers inside the SRAM
-abstracts, a tool item that `make macro-markers` stands in for; and the
-sign-off run of the 850 MHz database, whose rounds changed no cell, so that
-sign-off's frozen check refuses it (a tool item). The design is not signed
-off.
+Open:
+- the ECO's whole run on commit `253c994` or later, so that one run judges
+  power and IR at 850 MHz;
+- the release runs (`--release`) of both configurations, and release 1.0;
+- the die-area goal, which the locked limit misstates (`signoff/pending`);
+- the M4.S.2 markers inside the SRAM abstracts, a tool item that
+  `make macro-markers` stands in for;
+- the ECO's frozen check, which refuses a start database equal to the final
+  one (a tool item, with `make eco-count` as its stand-in).
+
+Neither database is signed off. The figures above come from the runs of
+record 009 on the layout that commit `3567b9f` builds. Later commits change
+only documents, the ECO's configuration, the checks of the committed views
+and the GDS writer, which now leaves out the write time (the geometry is the
+same).
 
 ## Running
 
@@ -84,14 +100,16 @@ off.
     make signoff     # every stage to GDS, the project's own checks and the whole sign-off run
     make signoff SIGNOFF_FLAGS=--record   # the same, writing runs/signoff.csv
     make eco         # the 850 MHz ECO rounds on the routed base, in build/memcache_eco
+    make eco-views   # the hand-off views of the ECO database, in build/memcache_eco/views
     make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
+    make port-arcs   # the worst port arcs of the committed timing models
 
-`make test` took 21 minutes 18 seconds at 8 threads in a clean clone of
-commit `ec300a8`. The flow from synthesis to GDS takes about 8 minutes at 8
+`make test` took 21 minutes 39 seconds at 8 threads in a clean clone of
+commit `71e7c07`. The flow from synthesis to GDS takes about 8 minutes at 8
 threads. A whole sign-off run takes several hours, most of it in timing at
-each corner and the port-by-port timing audit of each mode. `build/` may be
-a link to a folder elsewhere; every result is rebuilt from the committed
-files.
+each corner and the port-by-port timing audit of each mode (about 4 h 30 min
+for the base in record 009). `build/` may be a link to a folder elsewhere,
+and every result is rebuilt from the committed files.
 
 ## Tools
 
@@ -112,7 +130,7 @@ Yosys, OpenROAD and KLayout are also used.
 | `flow/` | floorplan, pins, power grid, scan and placement scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, review, integration and hand-off notes |
-| `views/` | LEF, Liberty by corner and SDC of the routed base, as `make views` writes them |
+| `views/` | LEF, Liberty by corner and SDC of the routed base (`make views`) and, in `views/eco/`, of the ECO database (`make eco-views`) |
 | `runs/` | table of runs and their records |
 | `tests/` | the project's own checks and their bad inputs |
 | `tools/` | tool-specific make includes, scripts and log excerpts |
