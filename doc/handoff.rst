@@ -51,16 +51,17 @@ memcache_typical.lib  3,429,635   774,368     yes       ``b8c210f16d2795a251f95f
 memcache_fast.lib     3,410,513   744,503     yes       ``425f958b4d851256063f75822a68b2c769d2f3b16ea6551a8bad56b8433faf30``
 memcache.func.sdc     579,121     13,325      yes       ``de81cc0d38b8e3d26ca684787b7d32d90e393f77c5bf9ccb12fb7efd974c9e77``
 memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
-memcache.gds          284,899,694 36,466,495  no        ``6e478d583dbdd56204f4e5c6021eab1c95372c315ddf33b3ad58bb981c68ee3f``
+memcache.gds          284,899,694 36,466,441  no        ``b8f83a6306d278d4fdb274c45e7f1e7727b96f82cd5234a025b2691048956e9e``
 memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
 memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
 memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
 ===================== =========== =========== ========= ==================================================================
 
-``memcache.gds`` is a copy of ``build/memcache/6_final.gds``. Its header
-holds the time at which it was written, so each build has its own sum. The
-sum above is that of the GDS that the base's recorded sign-off run read. The
-GDS and the SPEF files would also exceed 25 MB compressed.
+``memcache.gds`` is a copy of ``build/memcache/6_final.gds``, which is
+written without the time of writing, so a rebuild gives the same sum. The
+GDS that the recorded sign-off runs of run record 009 read still held its
+write time, and differs from this one only in those fields (2,688 bytes).
+The GDS and the SPEF files would also exceed 25 MB compressed.
 
 The views of the ECO database, from its rounds on run J4, are given in the
 following table in the same way. The rounds changed no cell, so the netlist
