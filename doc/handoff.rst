@@ -64,8 +64,8 @@ write time, and differs from this one only in those fields (2,688 bytes).
 The GDS and the SPEF files would also exceed 25 MB compressed.
 
 The views of the ECO database, from its rounds on run J4, are given in the
-following table in the same way. The rounds changed no cell, so the netlist
-and the SPEF files are equal to the base's, and the text views differ from
+following table in the same way. The rounds changed no cell, so the netlist,
+the GDS and the SPEF files are equal to the base's, and the text views differ from
 the base's only in their first line, the clock period and the SLVT libraries
 that the SDC names.
 
@@ -78,7 +78,7 @@ memcache_typical.lib  3,429,633   774,369     yes       ``d71655846da6b5567224cd
 memcache_fast.lib     3,410,511   744,503     yes       ``c8372cf0a1c651bee6e4a9b5ee2089222102e0bdaa6e224b8a13a56db3fe6b46``
 memcache.func.sdc     579,340     13,348      yes       ``caaaa0beba545c1a4f255f59de0e0d64d49499e6497a82f50bbdd91b4c5f4f6f``
 memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
-memcache.gds          284,899,694 36,466,508  no        ``474a61defdee56f57e181a3a1b9b1c8eecf40fe75837054193ebf35537921f77``
+memcache.gds          284,899,694 36,466,441  no        ``b8f83a6306d278d4fdb274c45e7f1e7727b96f82cd5234a025b2691048956e9e``
 memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
 memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
 memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``

@@ -117,7 +117,9 @@ ECO's configuration still ran the workload at the base's 1.2195 ns. Commit
 ``253c994`` gives the bench the ECO's period in ``power.workload``. A run of
 power and IR alone on that commit (``build/signoff/eco_power``) passed
 both: 115.2 mW at the typical corner, 98.1 mW of it in the macros, and an IR
-drop of 16.3 mV (2.33%) on VDD and 8.5 mV (1.22%) on VSS. The other checks
+drop of 16.3 mV (2.33%) on VDD and 8.5 mV (1.22%) on VSS. A second such run
+with ``--record`` (``build/signoff/eco_power_rec``) passed both again and
+added the ECO's ``power_mw`` (115.22) to ``signoff.csv``. The other checks
 passed as on the base, the timing audit included. The period goal (at most
 1.1765 ns) passed, and the die-area goal is open as on the base. The worst
 slack of each mode and corner is given in the following table (ns).

@@ -26,6 +26,7 @@ memcache_eco,exceptions,11
 memcache_eco,hold_slack_ns,0.007048
 memcache_eco,max_delays_ns,11.1765
 memcache_eco,period_ns,1.1765
+memcache_eco,power_mw,115.22
 memcache_eco,setup_slack_ns,0.043989
 memcache_eco,synth_cells,58198
 memcache_eco,timed_endpoints,91296

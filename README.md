@@ -104,8 +104,8 @@ same).
     make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
     make port-arcs   # the worst port arcs of the committed timing models
 
-`make test` took 21 minutes 39 seconds at 8 threads in a clean clone of
-commit `71e7c07`. The flow from synthesis to GDS takes about 8 minutes at 8
+`make test` took 20 minutes 12 seconds at 8 threads in a clean clone of
+commit `3c98649`. The flow from synthesis to GDS takes about 8 minutes at 8
 threads. A whole sign-off run takes several hours, most of it in timing at
 each corner and the port-by-port timing audit of each mode (about 4 h 30 min
 for the base in record 009). `build/` may be a link to a folder elsewhere,
