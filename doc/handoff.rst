@@ -408,8 +408,8 @@ share of the base           0.00% (``make eco-count``)
 SLVT share                  0.0%
 setup slack at 850 MHz      +44.0 ps at the slow corner (sign-off)
 hold slack at 850 MHz       +7.0 ps at the fast corner (sign-off)
-equivalence with the RTL    proved (sign-off equiv and
-                            ``make eco-eqcheck``)
+equivalence with the RTL    proved (sign-off equiv and the
+                            project's equivalence job, tools/)
 =========================== ======================================
 
 Sign-off's ``frozen`` check refuses a start database equal to the final
