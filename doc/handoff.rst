@@ -20,8 +20,9 @@ base (Memory-Cache Slice Specification, section 13). Both revisions ship.
 
 Every figure of the base in this document comes from run J4 in the run
 records, on the RTL of commit ``dd31a04``, and from its recorded whole
-sign-off run in run record 009, unless another run is named. The ECO rounds
-changed no cell, so the ECO database equals the base (section 9). Figures on
+sign-off run in run record 009, and every figure of the ECO database from
+its recorded whole run in run record 010, unless another run is named. The
+ECO rounds changed no cell, so the ECO database equals the base (section 9). Figures on
 a path through an SRAM macro rest on the macros' typical-only timing views
 and are estimates.
 
@@ -61,6 +62,7 @@ memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d22
 written without the time of writing, so a rebuild gives the same sum. The
 GDS that the recorded sign-off runs of run record 009 read still held its
 write time, and differs from this one only in those fields (2,688 bytes).
+The runs of run record 010 read this one.
 The GDS and the SPEF files would also exceed 25 MB compressed.
 
 The views of the ECO database, from its rounds on run J4, are given in the
@@ -301,7 +303,7 @@ stripes of its mesh. The static drop from those pins is limited to 3% of the
 supply on each rail, 21 mV at 0.70 V (Memory-Cache Slice Specification,
 section 12.5), and the chip's drop above the pins adds to it. The power and
 drop of both databases, from sign-off's power and IR checks on the workload
-at the typical corner (run record 009), are given in the following table.
+at the typical corner (run records 009 and 010), are given in the following table.
 Sign-off counts each macro at the power of its Liberty view plus the
 specification's assumed figure (2.0 mW for each data macro and 0.8 mW for
 each tag macro, 38.4 mW in all). The clock group and the leakage are parts
@@ -325,8 +327,8 @@ static IR drop, VSS         8.2 mV (1.18%)    8.5 mV (1.22%)
 
 The base is signed off when one whole run of sign-off gives SIGNOFF PASS at
 820 MHz, and the ECO database when its own whole run does at 850 MHz. The
-worst slack of each mode and corner, from the two recorded whole runs of
-run record 009, is given in the following table (ps for the functional
+worst slack of each mode and corner, from the recorded whole runs of run
+records 009 (base) and 010 (ECO), is given in the following table (ps for the functional
 mode, ns for the shift mode).
 
 ====== ====== ============ ============ ============ ============
@@ -345,6 +347,9 @@ The worst setup path of the base at the slow corner runs from the input
 counters' carry chains follow it within 4 ps. The worst hold path at the fast
 corner is ``ext_rsp_data[68]`` into ``fill_data[68]``. The shift mode keeps
 the functional port budgets, so its hold figures equal the functional ones.
+The block keeps +7.0 ps of hold at the fast corner; the integrating level's
+flat timing, with the block's netlist and SPEF, should confirm hold at the
+block's boundary rather than rely on the timing models alone.
 
 The layout checks of both databases are given in the following table. The
 router left no DRC marker after detailed routing, and global routing no
@@ -359,7 +364,11 @@ DRC                         M4.S.2 only, 526 markers inside
 LVS                         pass
 antennas                    the kit has no antenna rules
 base verdict                SIGNOFF OPEN (drc, goals)
-ECO verdict                 SIGNOFF FAIL (power, IR)
+ECO verdict                 SIGNOFF OPEN (frozen, drc, goals)
+base release run            SIGNOFF FAIL (drc, goals: pending
+                            items fail at a release)
+ECO release run             not made (stopped by the memory
+                            limit, record 010)
 =========================== ======================================
 
 8 Threshold voltages
@@ -430,8 +439,10 @@ DRC rule M4.S.2                 Sign-off's DRC reported 526 markers on run J4,
                                 signal pin and that macro's own M4 supply bar,
                                 which the kit's LEF of both macros draws 24 nm
                                 apart. No wire or via of the design takes
-                                part. ``make macro-markers`` stands in for the
-                                rule.
+                                part. A second draw of 270 windows
+                                (``--seed 2``, run record 010) found 414 more,
+                                all of the same kind. ``make macro-markers``
+                                stands in for the rule.
 die area goal                   The specification's limit of 128,900 to
                                 131,500 um2 rests on a cell area taken from
                                 synthesis less the macros' layout area, which
@@ -442,12 +453,6 @@ die area goal                   The specification's limit of 128,900 to
 ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
                                 equal to the final one (tool item).
-ECO power and IR                The ECO's whole run failed power and
-                                stopped IR, because its configuration ran
-                                the workload at the base's 1.2195 ns. Commit
-                                ``253c994`` gives it the ECO's period, and a
-                                run of power and IR alone then passed both.
-                                The ECO's whole run has to be made again.
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with
@@ -455,8 +460,12 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
-release                         No release run (``signoff run ... --release``)
-                                has been made on either configuration.
+release                         The base's release run (``signoff run ...
+                                --release``) failed on the DRC tool item and
+                                the die-area goal alone (run record 010).
+                                The ECO's was stopped by the machine's
+                                memory limit and has to be made again, and
+                                release 1.0 waits for it.
 =============================== ===============================================
 
 11 Rebuilding the views

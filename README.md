@@ -23,20 +23,24 @@ M4.S.2 DRC tool item and on the die-area goal, whose locked limit misstates
 the requirements.
 
 The 850 MHz ECO database was read by its own recorded whole run, started at
-commit `a45391e`, which ended in SIGNOFF FAIL on power and IR alone. Its
-configuration ran the power workload at the base's clock, and commit
-`253c994` gives the workload the ECO's period, after which power and IR
-passed in a run of their own. Its frozen check stays open as a tool item.
+commit `f4f9ccc`, which ended in SIGNOFF OPEN. It is open only on the same
+two items as the base and on its frozen check, which refuses a start
+database equal to the final one (a tool item). The base's release run
+(`--release`, commit `f4f9ccc`) ended in SIGNOFF FAIL on the DRC tool item
+and the die-area goal alone, since a release fails every pending item. The
+ECO's release run was stopped by the machine's memory limit and has to be
+made again; release 1.0 waits for it.
 
 Figures name their run, and the run records are in `runs/` (record 008 for
-J0 to J4, record 009 for both whole runs). Timing and power figures rest on
+J0 to J4, record 009 for the base's recorded whole run and the ECO rounds,
+record 010 for the ECO's recorded whole run and the release runs). Timing and power figures rest on
 the SRAM macros' typical-only views and are estimates.
 
 | Target | Limit | Base, 820 MHz (J4) | ECO, 850 MHz | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1219.5 ps / 1176.5 ps | +87.0 ps | +44.0 ps | sign-off slack, record 009 |
-| Hold, every corner | no violation | +7.0 ps (FF), +16.9 ps (TT), +32.5 ps (SS) | the same | sign-off slack, record 009 |
-| Scan shift, 100 MHz | no violation | setup +4.559 ns, hold as above | the same | sign-off slack, record 009 |
+| Core clock, setup at SS | 1219.5 ps / 1176.5 ps | +87.0 ps | +44.0 ps | sign-off slack, records 009 and 010 |
+| Hold, every corner | no violation | +7.0 ps (FF), +16.9 ps (TT), +32.5 ps (SS) | the same | sign-off slack, records 009 and 010 |
+| Scan shift, 100 MHz | no violation | setup +4.559 ns, hold as above | the same | sign-off slack, records 009 and 010 |
 | ECO size | at most 4% changed or added | n/a | 0 of 80,738 (two rounds, neither with an edit) | `make eco-count` |
 | SLVT share | at most 32% of cells | 0% (RVT 87.5%, LVT 12.5%) | 0% | `make eco-count`, run J4 |
 | Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | the same RTL | bench `test=workload`, sign-off bench |
@@ -46,15 +50,16 @@ the SRAM macros' typical-only views and are estimates.
 | Outline | 3:2, long side south; die 128,900 to 131,500 um2 | 444.1 x 298.1 um die, 132,376 um2, aspect 1.490 | the same | specification, section 10; die area pending |
 | Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | the same | clock report, run J4 |
 | Hold buffers | most of the shift-path ones gone | 5,411 (1,243 on shift paths), against 14,296 (11,068) without the restitch (J1) | the same | runs/008 |
-| Static IR drop | 3% per rail | 2.24% on VDD (15.7 mV), 1.18% on VSS, IR PASS | 2.33% on VDD (16.3 mV), 1.22% on VSS, IR PASS in a run of its own at `253c994` | sign-off ir, record 009 |
-| Power | (reported) | 112.6 mW at TT on the workload, 96.0 mW of it in the macros; power PASS | 115.2 mW at TT, 98.1 mW of it in the macros; power PASS in a run of its own at `253c994` | sign-off power, record 009 |
+| Static IR drop | 3% per rail | 2.24% on VDD (15.7 mV), 1.18% on VSS, IR PASS | 2.33% on VDD (16.3 mV), 1.22% on VSS, IR PASS | sign-off ir, records 009 and 010 |
+| Power | (reported) | 112.6 mW at TT on the workload, 96.0 mW of it in the macros; power PASS | 115.2 mW at TT, 98.1 mW of it in the macros; power PASS | sign-off power, records 009 and 010 |
 | Router markers | none | 0 | 0 (no edit) | runs/runs.rst |
-| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item) | the same | sign-off drc; `make macro-markers` |
-| LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off, record 009 |
-| Timing audit (clocks, sdc, constrained, exceptions) | pass | pass in both modes | pass in both modes | sign-off, record 009 |
+| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item); a second draw of windows (`--seed 2`): M4.S.2 only, 414 markers, all inside the SRAMs | the same GDS | sign-off drc; `make macro-markers`; record 010 |
+| LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off, records 009 and 010 |
+| Timing audit (clocks, sdc, constrained, exceptions) | pass | pass in both modes | pass in both modes | sign-off, records 009 and 010 |
 | Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | the same | sign-off mutants, record 009 |
 | Coverage | 90% lines and branches | 98.75% and 97.71% | the same | sign-off coverage, record 009 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc tool item, die-area goal) | SIGNOFF FAIL (power, IR: workload period, fixed); frozen open (tool item) | `signoff/pending`, record 009 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc tool item, die-area goal) | SIGNOFF OPEN (frozen and drc tool items, die-area goal) | `signoff/pending`, records 009 and 010 |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (drc tool item, die-area goal: pending items fail at a release) | not made: the run was stopped by the machine's memory limit | record 010 |
 
 ## Status
 
@@ -69,13 +74,14 @@ alone, which cleared the 1.1 ps hold miss of J3; the base's recorded whole
 sign-off run (SIGNOFF OPEN, every open item listed in `signoff/pending`,
 the timing audit passed in both modes, `runs/signoff.csv` written); the
 850 MHz ECO, whose rounds found nothing to mend (0 cells changed, 0% SLVT),
-with its equivalence proved; the committed views of both databases
+with its equivalence proved, and its recorded whole run (SIGNOFF OPEN on
+listed items alone); the base's release run (SIGNOFF FAIL on its two pending
+items alone); the committed views of both databases
 (`views/`, `views/eco/`) and the hand-off notes (doc/handoff.rst).
 
 Open:
-- the ECO's whole run on commit `253c994` or later, so that one run judges
-  power and IR at 850 MHz;
-- the release runs (`--release`) of both configurations, and release 1.0;
+- the ECO's release run (`--release`), stopped by the memory limit when
+  three whole runs shared the machine, and with it release 1.0;
 - the die-area goal, which the locked limit misstates (`signoff/pending`);
 - the M4.S.2 markers inside the SRAM abstracts, a tool item that
   `make macro-markers` stands in for;
@@ -83,10 +89,11 @@ Open:
   one (a tool item, with `make eco-count` as its stand-in).
 
 Neither database is signed off. The figures above come from the runs of
-record 009 on the layout that commit `3567b9f` builds. Later commits change
-only documents, the ECO's configuration, the checks of the committed views
-and the GDS writer, which now leaves out the write time (the geometry is the
-same).
+records 009 and 010 on the layout that commit `3567b9f` builds; the runs of
+record 010 read commit `f4f9ccc`, which builds the same layout and gave the
+same figures. Commits after `3567b9f` change only documents, the ECO's
+configuration, the checks of the committed views and the GDS writer, which
+now leaves out the write time (the geometry is the same).
 
 ## Running
 
@@ -108,7 +115,8 @@ same).
 commit `3c98649`. The flow from synthesis to GDS takes about 8 minutes at 8
 threads. A whole sign-off run takes several hours, most of it in timing at
 each corner and the port-by-port timing audit of each mode (about 4 h 30 min
-for the base in record 009). `build/` may be a link to a folder elsewhere,
+for the base in record 009). Two whole runs fit the machine's 47 GB side by
+side; three ran out of memory (record 010). `build/` may be a link to a folder elsewhere,
 and every result is rebuilt from the committed files.
 
 ## Tools
