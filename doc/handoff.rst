@@ -439,9 +439,9 @@ DRC rule M4.S.2                 Sign-off's DRC reported 526 markers on run J4,
                                 signal pin and that macro's own M4 supply bar,
                                 which the kit's LEF of both macros draws 24 nm
                                 apart. No wire or via of the design takes
-                                part. A second draw of 270 windows
-                                (``--seed 2``, run record 010) found 414 more,
-                                all of the same kind. ``make macro-markers``
+                                part. Four other draws of 270 windows
+                                (``--seed`` 2 to 5, run record 010) found
+                                380 to 532 each, all of the same kind. ``make macro-markers``
                                 stands in for the rule.
 die area goal                   The specification's limit of 128,900 to
                                 131,500 um2 rests on a cell area taken from

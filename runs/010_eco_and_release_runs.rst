@@ -14,7 +14,7 @@ The databases of run J4 and of its ECO (record 009) in ``build/`` were
 current for commit ``f4f9ccc``: make found every stage's inputs unchanged. Three runs of
 sign-off 1.6d were started side by side on that commit, each with its own
 folder and 5 threads, and a fourth, of the DRC deck alone, joined them later
-with 4 threads. They are given in the following table.
+with 4 threads; three more of the DRC deck followed (section 4). They are given in the following table.
 
 ========== ============================================================== ============================= ================
 Run        Command                                                        Folder                        Ended
@@ -95,17 +95,33 @@ The record check, which a recorded run leaves out, held the run's figures to
 slack of every mode and corner equal those of record 009. The verdict lines
 and worst paths are in ``J4_release_signoff_excerpt.txt``.
 
-4 A second draw of DRC windows
+4 Further draws of DRC windows
 ==============================
 
 Sign-off's DRC reads 270 of the die's 1,350 windows of 10 um, drawn by a
-seed, and a release draws the same 270 as any other run. A run of the deck
-alone with ``--seed 2`` read another 270 windows on the same GDS (the base's
-and the ECO's are equal, record 009). It found only M4.S.2, 414 markers, and
-147,662 markers in the rules that stock blocks break too. ``make
-macro-markers DRC_MARKERS=build/signoff/drc_seed2/drc/violations.txt``
-placed all 414 inside 8 SRAM macros, between a pin and the macro's own
-supply bar. How far the two draws overlap was not counted.
+seed, and a release draws the same 270 as any other run. Runs of the deck
+alone (``signoff run signoff/memcache.toml --only drc --seed N -j 4``, each
+in ``build/signoff/drc_seedN``) read four other draws of 270 windows on the
+same GDS (the base's and the ECO's are equal, record 009): seed 2 beside the
+whole runs, and seeds 3 to 5 side by side after them, about an hour each.
+Each found M4.S.2 alone among the judged rules. ``make macro-markers
+DRC_MARKERS=build/signoff/drc_seedN/drc/violations.txt`` placed every marker
+inside an SRAM macro, between a pin and the macro's own supply bar. The
+draws are given in the following table.
+
+======= ============== ======= ===================== ==============
+Seed    M4.S.2 markers Macros  Stock-rule markers    macro-markers
+======= ============== ======= ===================== ==============
+default 526            n/a     149,232               PASS (record 009)
+2       414            8       147,662               PASS
+3       380            10      149,841               PASS
+4       398            9       149,247               PASS
+5       532            12      149,579               PASS
+======= ============== ======= ===================== ==============
+
+The default draw is that of every whole run. How far the draws overlap
+was not counted; if they are independent, five draws of a fifth each
+reach about two thirds of the windows.
 
 5 Not run
 =========
@@ -114,6 +130,6 @@ supply bar. How far the two draws overlap was not counted.
   with at most one other whole run beside it. Release 1.0 waits for its
   verdict. Its pending rows fail at a release, so it is expected to end in
   SIGNOFF FAIL on frozen, DRC and goals.
-* At least 810 of the DRC deck's 1,350 windows were read by neither
-  draw.
+* The windows that no draw reached were not read; the deck was not run
+  on the whole die.
 * The protocol models were not run again: no run changed the RTL.

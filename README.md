@@ -53,7 +53,7 @@ the SRAM macros' typical-only views and are estimates.
 | Static IR drop | 3% per rail | 2.24% on VDD (15.7 mV), 1.18% on VSS, IR PASS | 2.33% on VDD (16.3 mV), 1.22% on VSS, IR PASS | sign-off ir, records 009 and 010 |
 | Power | (reported) | 112.6 mW at TT on the workload, 96.0 mW of it in the macros; power PASS | 115.2 mW at TT, 98.1 mW of it in the macros; power PASS | sign-off power, records 009 and 010 |
 | Router markers | none | 0 | 0 (no edit) | runs/runs.rst |
-| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item); a second draw of windows (`--seed 2`): M4.S.2 only, 414 markers, all inside the SRAMs | the same GDS | sign-off drc; `make macro-markers`; record 010 |
+| Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item); four other draws of windows (`--seed 2` to `5`): M4.S.2 only, 380 to 532 markers a draw, all inside the SRAMs | the same GDS | sign-off drc; `make macro-markers`; record 010 |
 | LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off, records 009 and 010 |
 | Timing audit (clocks, sdc, constrained, exceptions) | pass | pass in both modes | pass in both modes | sign-off, records 009 and 010 |
 | Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | the same | sign-off mutants, record 009 |
