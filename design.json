@@ -64,7 +64,9 @@
       "+test=review +seed=5",
       "+test=banks +seed=6",
       "+test=core_reset +seed=7",
-      "+test=apb_reset +seed=8"
+      "+test=apb_reset +seed=8",
+      "+test=reservations +seed=10",
+      "+test=coherence_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

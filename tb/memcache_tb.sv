@@ -1925,6 +1925,131 @@ module memcache_tb #(
   endtask
 
   // ==========================================================================
+  // LL/SC reservations
+  // ==========================================================================
+
+  // One line more than the table holds, so that every LL of the rotation
+  // makes a new reservation and drops the oldest
+  function automatic bit [39:0] rotation_line(int k);
+    return env.interleaved(2400 + k % 17, 72 + k % 17 % 4, k % 8);
+  endfunction
+
+  // Only a new reservation advances the key counter. Answered requests are
+  // dropped from the bench's records, so that a long run stays small.
+  task automatic advance_keys(int unsigned count);
+    int ids[$];
+    int id;
+
+    for (int unsigned k = 0; k < count && env.errors == 0; k++) begin
+      id = 0;
+      while (id == 0) begin
+        id = env.issue(k % 8, CMD_LL, rotation_line(k));
+        if (id == 0)
+          @(negedge clk);
+      end
+      ids.push_back(id);
+      while (ids.size() > 0 && env.answered(ids[0]))
+        env.by_id.delete(ids.pop_front());
+      wait_queue(3);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+  endtask
+
+  // +reservations=N sets how many LLs advance the key counter first. A key
+  // first has bit 22 set after 4,194,303 of them, about 6.7 million cycles.
+  task automatic test_reservations();
+    int unsigned advance;
+    bit [39:0]   lines[18];
+    bit [31:0]   keys[18];
+    int          ids[$];
+    int          id;
+
+    if (!$value$plusargs("reservations=%d", advance))
+      advance = 1500;
+    timeout_cycles += 2 * longint'(advance);
+    advance_keys(advance);
+    drain();
+
+    // sixteen fresh lines, reserved in age order
+    for (int p = 0; p < 18; p++)
+      lines[p] = env.interleaved(2500 + p, 76 + p % 4, p % 8);
+    for (int p = 0; p < 16; p++) begin
+      post(p % 8, CMD_LL, lines[p], 0, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    for (int p = 0; p < 16; p++) begin
+      keys[p] = env.l1[p % 8].keys[lines[p][39:6]];
+      if (keys[p] != advance + p + 1)
+        env.fail($sformatf("LL number %0d after the reset got key %h", advance + p + 1, keys[p]));
+    end
+
+    // each place in the table answers a second LL with its own key
+    for (int p = 0; p < 16; p++) begin
+      post((p + 3) % 8, CMD_LL, lines[p] | 40'h24, 0, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+
+    // an SC whose key differs in any one bit fails, at every place
+    for (int p = 0; p < 16; p++)
+      for (int b = 0; b < 32; b++) begin
+        post(p % 8, CMD_SC, lines[p] | 40'(b % 16 << 2), {keys[p] ^ (32'd1 << b), 32'(b)}, 8'hFF, id);
+        ids.push_back(id);
+      end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+
+    // SC with the key of place 4 succeeds, and the younger ones move down
+    do_request(1, CMD_SC, lines[4] | 40'h10, {keys[4], 32'h5C5C_0004});
+    for (int p = 0; p < 16; p++)
+      if (p != 4) begin
+        post((p + 5) % 8, CMD_LL, lines[p] | 40'h8, 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+
+    // a WRITE removes a reservation
+    write_word(6, lines[2] | 40'h30, 64'h5C5C_0000_0000_0002);
+    do_request(2, CMD_SC, lines[2], {keys[2], 32'h5C5C_0012});
+
+    // refill the table; the last two LLs drop the two oldest
+    do_request(0, CMD_LL, lines[16]);
+    do_request(4, CMD_LL, lines[4]);
+    do_request(3, CMD_LL, lines[17]);
+    do_request(2, CMD_LL, lines[2]);
+    do_request(0, CMD_SC, lines[0], {keys[0], 32'h5C5C_0010});
+    do_request(1, CMD_SC, lines[1], {keys[1], 32'h5C5C_0011});
+    keys[2]  = env.l1[2].keys[lines[2][39:6]];
+    keys[4]  = env.l1[4].keys[lines[4][39:6]];
+    keys[16] = env.l1[0].keys[lines[16][39:6]];
+    keys[17] = env.l1[3].keys[lines[17][39:6]];
+
+    // the others succeed once, in an order that opens gaps at both ends
+    for (int p = 17; p >= 3; p -= 2) begin
+      post(p % 8, CMD_SC, lines[p] | 40'h4, {keys[p], 32'h5C5C_0100 + 32'(p)}, 8'hFF, id);
+      ids.push_back(id);
+    end
+    for (int p = 2; p < 18; p += 2) begin
+      post(p % 8, CMD_SC, lines[p] | 40'h4, {keys[p], 32'h5C5C_0200 + 32'(p)}, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Resets in mid-traffic
   // ==========================================================================
 
@@ -2003,6 +2128,89 @@ module memcache_tb #(
     env.traffic = 1;
     cycles(500);
     drain();
+    check_counters();
+  endtask
+
+  // Writes to lines with one sharer each queue their updates in the
+  // coherence sender, and the core reset comes while the updates leave. With
+  // test_mode at 1 the logic sees a reset of a single clock edge. A run with
+  // +reset_edges=N holds rst_n low over N edges in every round instead.
+  task automatic test_coherence_reset();
+    int ids[$];
+    int id;
+    int count_before;
+    int live;
+    int edges[6] = '{1, 3, 1, 4, 1, 6};
+    bit transparent[6] = '{1, 0, 1, 0, 1, 0};
+    int forced_edges;
+
+    if ($value$plusargs("reset_edges=%d", forced_edges))
+      foreach (edges[round]) begin
+        edges[round] = forced_edges;
+        transparent[round] = 0;
+      end
+    env.ack_delay_max = 8;
+    for (int round = 0; round < 6; round++) begin
+      bit [39:0] lines[8];
+      int        waited = 0;
+
+      for (int t = 0; t < 8; t++) begin
+        lines[t] = env.interleaved(2600 + 8 * round + t, 110 + t, t);
+        post(5, CMD_READ, lines[t], 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+
+      // eight updates wait at coh_
+      env.hold_coh_ready_low = 1;
+      for (int t = 0; t < 8; t++)
+        post(t % 5, CMD_WRITE, lines[t], 64'h2600_0000 + 8 * round + t, 8'hFF, id);
+      cycles(40);
+      count_before = messages_total();
+      env.hold_coh_ready_low = 0;
+      while (messages_total() == count_before && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (messages_total() == count_before)
+        env.fail($sformatf("coherence reset round %0d: no update left the slice", round));
+
+      // reset while the sender empties its queue
+      cycles(round / 2);
+      test_mode = transparent[round];
+      core_reset(edges[round], 6, env.interleaved(2700 + round, 120 + round));
+      test_mode = 1'b0;
+
+      // The lost writes send nothing more. The old acknowledgments of L1 5
+      // arrive while the new writes wait for theirs.
+      count_before = messages_total();
+      for (int t = 0; t < 8; t++) begin
+        post(5, CMD_READ, lines[t], 0, 8'hFF, id);
+        ids.push_back(id);
+      end
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      env.l1[5].hold_acks = 1;
+      for (int t = 0; t < 8; t++) begin
+        post((t + 2) % 5, CMD_WRITE, lines[t] | 40'h8, 64'h2700_0000 + 8 * round + t, 8'hFF, id);
+        ids.push_back(id);
+      end
+      cycles(60);
+      env.l1[5].hold_acks = 0;
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      ids.delete();
+      expect_count($sformatf("coherence reset round %0d: eight writes after the reset", round), count_before,
+                   messages_total(), 8, 8);
+      drain();
+      live_entries(live);
+      if (live != 0)
+        env.fail($sformatf("coherence reset round %0d: STATUS shows %0d live transactions after the traffic", round,
+                           live));
+    end
     check_counters();
   endtask
 
@@ -2177,15 +2385,17 @@ module memcache_tb #(
     #(1.0);
     power_up();
     case (test)
-      "basic":      test_basic();
-      "random":     test_random($test$plusargs("pressure_high") ? 40 : 75);
-      "order":      test_order();
-      "review":     test_review();
-      "banks":      test_banks();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "workload":   test_workload();
-      default:      env.fail($sformatf("unknown test %s", test));
+      "basic":           test_basic();
+      "random":          test_random($test$plusargs("pressure_high") ? 40 : 75);
+      "order":           test_order();
+      "review":          test_review();
+      "banks":           test_banks();
+      "core_reset":      test_core_reset();
+      "apb_reset":       test_apb_reset();
+      "workload":        test_workload();
+      "reservations":    test_reservations();
+      "coherence_reset": test_coherence_reset();
+      default:           env.fail($sformatf("unknown test %s", test));
     endcase
     drain();
     finish_run();
