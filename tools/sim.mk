@@ -3,18 +3,33 @@
 # ============================================================================
 
 # The runs, by name. Each name stands for the plusargs of one run.
-BENCH_RUNS := workload basic random2 random3 random9 order review banks core_reset apb_reset
+BENCH_RUNS := workload basic random2 random3 random9 order review banks core_reset apb_reset \
+              reservations coherence_reset
 
-RUN_workload   := +test=workload +seed=1
-RUN_basic      := +test=basic +seed=1
-RUN_random2    := +test=random +seed=2
-RUN_random3    := +test=random +seed=3 +lines=24 +sets=2
-RUN_random9    := +test=random +seed=9 +lines=40 +sets=4 +pressure_high
-RUN_order      := +test=order +seed=4
-RUN_review     := +test=review +seed=5
-RUN_banks      := +test=banks +seed=6
-RUN_core_reset := +test=core_reset +seed=7
-RUN_apb_reset  := +test=apb_reset +seed=8
+RUN_workload        := +test=workload +seed=1
+RUN_basic           := +test=basic +seed=1
+RUN_random2         := +test=random +seed=2
+RUN_random3         := +test=random +seed=3 +lines=24 +sets=2
+RUN_random9         := +test=random +seed=9 +lines=40 +sets=4 +pressure_high
+RUN_order           := +test=order +seed=4
+RUN_review          := +test=review +seed=5
+RUN_banks           := +test=banks +seed=6
+RUN_core_reset      := +test=core_reset +seed=7
+RUN_apb_reset       := +test=apb_reset +seed=8
+RUN_reservations    := +test=reservations +seed=10
+RUN_coherence_reset := +test=coherence_reset +seed=11
+
+# The reservations run with the key counter taken past bit 22. It takes about
+# 6.7 million cycles, so it stays out of the bench list.
+RUN_keys       := +test=reservations +seed=10 +reservations=4194303
+
+# Listed miss: a core reset held over fewer than three clk edges lets the
+# ports reopen before the synchronized reset reaches the logic. These runs
+# must keep failing for that reason, and a pass means the list is stale.
+SHORT_RESET_RUNS    := short_reset1 short_reset2
+RUN_short_reset1    := +test=coherence_reset +seed=11 +reset_edges=1
+RUN_short_reset2    := +test=coherence_reset +seed=11 +reset_edges=2
+SHORT_RESET_MESSAGE := rose 0 cycles after the reset
 
 # One run of the four-bank build, so that the other value of the bank count
 # keeps working
@@ -29,6 +44,11 @@ BAD_MESSAGE    := beside misses parked for their refills
 RUN_bad_victim     := +test=review +seed=5
 BAD_VICTIM_PATCH   := tests/cases/c6_double_count.patch
 BAD_VICTIM_MESSAGE := completed on the cleanup of L1 01 alone
+
+# The long reservations run on a copy whose place 4 loses key bit 22
+RUN_bad_keys       := $(RUN_keys)
+BAD_KEYS_PATCH     := tests/cases/reservation_key_bit22.patch
+BAD_KEYS_MESSAGE   := expected 00400000
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,6 +71,7 @@ MODEL_SOURCES  := $(wildcard tb/models/*.sv)
 BANKS4_DIR     := $(BENCH_DIR)/banks4
 BAD_DIR        := $(BENCH_DIR)/bad
 BAD_VICTIM_DIR := $(BENCH_DIR)/bad_victim
+BAD_KEYS_DIR   := $(BENCH_DIR)/bad_keys
 
 $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
@@ -58,7 +79,8 @@ $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BE
 
 $(BAD_DIR)/files.f: $(BAD_PATCH)
 $(BAD_VICTIM_DIR)/files.f: $(BAD_VICTIM_PATCH)
-$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+$(BAD_KEYS_DIR)/files.f: $(BAD_KEYS_PATCH)
+$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
@@ -96,7 +118,7 @@ endif
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-banks4 bench-bad bench-bad-victim $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys $(addprefix bench-,$(BENCH_RUNS))
 
 # One run in a build's folder: its log, and a pass only when the bench's last
 # line is BENCH PASS (the simulator's own closing lines start with a dash)
@@ -121,6 +143,21 @@ bench: $(call bench_build,$(BENCH_DIR))
 bench-banks4: $(call bench_build,$(BANKS4_DIR))
 	@$(call bench_run,banks4,$(BANKS4_DIR))
 
+bench-keys: $(call bench_build,$(BENCH_DIR))
+	@$(call bench_run,keys,$(BENCH_DIR))
+
+bench-short-reset: $(call bench_build,$(BENCH_DIR))
+	@status=0; \
+	$(foreach run,$(SHORT_RESET_RUNS), \
+	if $(call bench_run,$(run),$(BENCH_DIR)) > /dev/null; then \
+	  echo "$(run): FAIL, the run passed, so the listed miss is out of date"; status=1; \
+	elif grep -q '$(SHORT_RESET_MESSAGE)' $(BENCH_DIR)/$(run).log; then \
+	  echo "$(run): listed miss, fails as recorded: $$(grep -m 1 ERROR $(BENCH_DIR)/$(run).log)"; \
+	else \
+	  echo "$(run): FAIL, the run failed for another reason ($(BENCH_DIR)/$(run).log)"; status=1; \
+	fi;) \
+	exit $$status
+
 # The copy with the fault must fail, and for the expected reason.
 bench-bad: $(call bench_build,$(BAD_DIR))
 	@if $(call bench_run,bad,$(BAD_DIR)) > /dev/null; then \
@@ -138,4 +175,13 @@ bench-bad-victim: $(call bench_build,$(BAD_VICTIM_DIR))
 	  echo "bad_victim: caught, the review run fails on $(BAD_VICTIM_PATCH)"; \
 	else \
 	  echo "bad_victim: FAIL, the review run failed for another reason ($(BAD_VICTIM_DIR)/bad_victim.log)"; exit 1; \
+	fi
+
+bench-bad-keys: $(call bench_build,$(BAD_KEYS_DIR))
+	@if $(call bench_run,bad_keys,$(BAD_KEYS_DIR)) > /dev/null; then \
+	  echo "bad_keys: FAIL, the long reservations run passed on $(BAD_KEYS_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_KEYS_MESSAGE)' $(BAD_KEYS_DIR)/bad_keys.log; then \
+	  echo "bad_keys: caught, the long reservations run fails on $(BAD_KEYS_PATCH)"; \
+	else \
+	  echo "bad_keys: FAIL, the long reservations run failed for another reason ($(BAD_KEYS_DIR)/bad_keys.log)"; exit 1; \
 	fi
