@@ -22,6 +22,8 @@ help:
 	@echo "make test       the checks that CI runs (function, flow to global placement, equivalence, early sign-off)"
 	@echo "make bench      every testbench run in the simulator"
 	@echo "make bench-banks4  one workload run of the testbench with four banks"
+	@echo "make bench-keys    the reservation keys taken past bit 22 (6.7 million cycles)"
+	@echo "make bench-short-reset  the listed miss: core resets shorter than three clock edges"
 	@echo "make place      synthesis, floorplan, pins, grid, scan and placement"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
@@ -37,7 +39,7 @@ help:
 
 test ci: tools-present ci-function ci-flow ci-early port-arcs port-arcs-bad
 
-ci-function: bench bench-banks4 bench-bad bench-bad-victim
+ci-function: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state
