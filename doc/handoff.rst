@@ -367,8 +367,9 @@ base verdict                SIGNOFF OPEN (drc, goals)
 ECO verdict                 SIGNOFF OPEN (frozen, drc, goals)
 base release run            SIGNOFF FAIL (drc, goals: pending
                             items fail at a release)
-ECO release run             not made (stopped by the memory
-                            limit, record 010)
+ECO release run             SIGNOFF FAIL (frozen, drc, goals:
+                            pending items fail at a release,
+                            record 011)
 =========================== ======================================
 
 8 Threshold voltages
@@ -453,6 +454,20 @@ die area goal                   The specification's limit of 128,900 to
 ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
                                 equal to the final one (tool item).
+short core reset                A ``rst_n`` pulse over fewer than three rising
+                                edges of ``clk`` reopens the ports before the
+                                synchronized reset reaches the logic behind
+                                them (``make bench-short-reset``, run record
+                                011). Release 1.0 needs every pulse to span
+                                three edges or more (integration notes,
+                                section 4), and the fix waits for the next
+                                netlist.
+surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
+                                (key bit 22) is caught by ``make bench-keys``,
+                                a run too long for sign-off's bench. Mutants
+                                3, 20 and 21 changed no port in a probe of the
+                                bench runs, and no proof of their equivalence
+                                was made (run record 011).
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with
@@ -460,12 +475,13 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
-release                         The base's release run (``signoff run ...
-                                --release``) failed on the DRC tool item and
-                                the die-area goal alone (run record 010).
-                                The ECO's was stopped by the machine's
-                                memory limit and has to be made again, and
-                                release 1.0 waits for it.
+release                         Release 1.0 is commit ``f4f9ccc``. Its release
+                                runs (``signoff run ... --release``) failed on
+                                their pending items alone, the base on the DRC
+                                tool item and the die-area goal (run record
+                                010), the ECO on those and the frozen tool
+                                item (run record 011). Neither database is
+                                signed off.
 =============================== ===============================================
 
 11 Rebuilding the views

@@ -79,6 +79,15 @@ the pin falls. Either may be asserted
 alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 
+Every assertion of ``rst_n`` in release 1.0, not only the one at power-up,
+must span at least three rising edges of ``clk``. A shorter pulse reopens the
+port handshakes when the pin rises, before the synchronized reset has reached
+the logic behind them, so a request can be taken and then lost, and updates
+of the old epoch can still leave on ``coh_``. This is a listed miss of the
+RTL (run record 011). The APB bridge closes its port on the raw ``presetn``
+in the same way, and a ``presetn`` pulse shorter than three ``pclk`` edges
+has not been tested, so ``presetn`` must be held as long.
+
 When ``rst_n`` is asserted, the valid and ready outputs of every core port
 (``req_ready``, ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid``,
 ``coh_ack_ready``, ``ext_req_valid`` and ``ext_rsp_ready``) fall at once,

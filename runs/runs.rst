@@ -45,7 +45,8 @@ J4E   dd31a04  ECO rounds   +29.0    0.0      +12.3    none      0     80,738   
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
-The whole sign-off runs of J4 and J4E are in records 009 and 010.
+The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
+release runs in records 010 and 011.
 Cells are placed standard cells without the taps and end caps (11,626 with
 four banks, 11,035 with two), and without fill. Hold before the clock tree
 is with ideal clocks, and after it at the worse of the slow and fast

@@ -25,15 +25,21 @@ the requirements.
 The 850 MHz ECO database was read by its own recorded whole run, started at
 commit `f4f9ccc`, which ended in SIGNOFF OPEN. It is open only on the same
 two items as the base and on its frozen check, which refuses a start
-database equal to the final one (a tool item). The base's release run
-(`--release`, commit `f4f9ccc`) ended in SIGNOFF FAIL on the DRC tool item
-and the die-area goal alone, since a release fails every pending item. The
-ECO's release run was stopped by the machine's memory limit and has to be
-made again; release 1.0 waits for it.
+database equal to the final one (a tool item).
+
+Release 1.0 is commit `f4f9ccc`. Both release runs (`--release`) read its
+design, constraints, views and sign-off configuration, and each ended in
+SIGNOFF FAIL on its pending items alone, since a release fails every pending
+item: the base on the DRC tool item and the die-area goal (record 010), the
+ECO on those two and the frozen tool item (record 011). Neither database is
+signed off. Later commits add tests and documents and change no part of the
+layout.
 
 Figures name their run, and the run records are in `runs/` (record 008 for
 J0 to J4, record 009 for the base's recorded whole run and the ECO rounds,
-record 010 for the ECO's recorded whole run and the release runs). Timing and power figures rest on
+record 010 for the ECO's recorded whole run and the base's release run,
+record 011 for the ECO's release run and the surviving mutants). Timing and
+power figures rest on
 the SRAM macros' typical-only views and are estimates.
 
 | Target | Limit | Base, 820 MHz (J4) | ECO, 850 MHz | Source |
@@ -56,15 +62,16 @@ the SRAM macros' typical-only views and are estimates.
 | Kit DRC deck | no class beyond a stock block's | M4.S.2 only, 526 markers, all inside the SRAM abstracts (tool item); four other draws of windows (`--seed 2` to `5`): M4.S.2 only, 380 to 532 markers a draw, all inside the SRAMs | the same GDS | sign-off drc; `make macro-markers`; record 010 |
 | LVS, equivalence, gate simulation, crossings | pass | pass | pass | sign-off, records 009 and 010 |
 | Timing audit (clocks, sdc, constrained, exceptions) | pass | pass in both modes | pass in both modes | sign-off, records 009 and 010 |
-| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control | the same | sign-off mutants, record 009 |
+| Mutants | 26 of 30 | 26 of 30, 20 of 20 in control; survivor 2 caught by `make bench-keys`, outside sign-off's bench | the same | sign-off mutants, records 009 and 011 |
 | Coverage | 90% lines and branches | 98.75% and 97.71% | the same | sign-off coverage, record 009 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (drc tool item, die-area goal) | SIGNOFF OPEN (frozen and drc tool items, die-area goal) | `signoff/pending`, records 009 and 010 |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (drc tool item, die-area goal: pending items fail at a release) | not made: the run was stopped by the machine's memory limit | record 010 |
+| Release run (`--release`), commit `f4f9ccc` | SIGNOFF PASS | SIGNOFF FAIL (drc tool item, die-area goal: pending items fail at a release) | SIGNOFF FAIL (frozen and drc tool items, die-area goal) | records 010 and 011 |
 
 ## Status
 
 The RTL is frozen at commit `dd31a04`, which set `BANKS` to 2
-(doc/specification.rst, section 14). No release has been made.
+(doc/specification.rst, section 14). Release 1.0 is commit `f4f9ccc`, and it
+is not signed off.
 
 Closed: two banks, as the sizing rule gives, with their floorplan of four
 macro column pairs; scan chains stitched again by clock-tree leaf, which took
@@ -75,23 +82,27 @@ sign-off run (SIGNOFF OPEN, every open item listed in `signoff/pending`,
 the timing audit passed in both modes, `runs/signoff.csv` written); the
 850 MHz ECO, whose rounds found nothing to mend (0 cells changed, 0% SLVT),
 with its equivalence proved, and its recorded whole run (SIGNOFF OPEN on
-listed items alone); the base's release run (SIGNOFF FAIL on its two pending
-items alone); the committed views of both databases
-(`views/`, `views/eco/`) and the hand-off notes (doc/handoff.rst).
+listed items alone); both release runs (SIGNOFF FAIL on their pending items
+alone); the committed views of both databases (`views/`, `views/eco/`) and
+the hand-off notes (doc/handoff.rst).
 
 Open:
-- the ECO's release run (`--release`), stopped by the memory limit when
-  three whole runs shared the machine, and with it release 1.0;
 - the die-area goal, which the locked limit misstates (`signoff/pending`);
 - the M4.S.2 markers inside the SRAM abstracts, a tool item that
   `make macro-markers` stands in for;
 - the ECO's frozen check, which refuses a start database equal to the final
-  one (a tool item, with `make eco-count` as its stand-in).
+  one (a tool item, with `make eco-count` as its stand-in);
+- a listed miss of the RTL: a core reset pulse over fewer than three clock
+  edges reopens the ports before the logic is reset (`make
+  bench-short-reset`, record 011). Release 1.0 asks for pulses of three
+  edges or more (doc/integration.rst, section 4);
+- mutants 3, 20 and 21 of sign-off's draw, which changed no port in a probe
+  of the bench runs and have no test and no proof of equivalence (record 011).
 
-Neither database is signed off. The figures above come from the runs of
-records 009 and 010 on the layout that commit `3567b9f` builds; the runs of
-record 010 read commit `f4f9ccc`, which builds the same layout and gave the
-same figures. Commits after `3567b9f` change only documents, the ECO's
+The figures above come from the runs of records 009 to 011 on the layout
+that commit `3567b9f` builds; the runs of records 010 and 011 read commits
+`f4f9ccc` and `bcfc7e2`, which build the same layout and gave the same
+figures. Commits after `3567b9f` change only documents, tests, the ECO's
 configuration, the checks of the committed views and the GDS writer, which
 now leaves out the write time (the geometry is the same).
 
@@ -100,6 +111,8 @@ now leaves out the write time (the geometry is the same).
     make test        # what CI runs (.ci/run)
     make bench       # every testbench run in the simulator
     make bench-banks4  # one workload run of the testbench with four banks
+    make bench-keys  # the reservation keys taken past bit 22 (6.7 million cycles)
+    make bench-short-reset  # the listed short-reset miss, which must still fail as recorded
     make place       # synthesis through placement, results in build/memcache
     make views       # GDS, LEF, Liberty and SPEF by corner, netlist and SDC of the routed block
     make cell_counts # standard cells by kind at each stage
@@ -111,8 +124,8 @@ now leaves out the write time (the geometry is the same).
     make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
     make port-arcs   # the worst port arcs of the committed timing models
 
-`make test` took 20 minutes 12 seconds at 8 threads in a clean clone of
-commit `3c98649`. The flow from synthesis to GDS takes about 8 minutes at 8
+`make test` took 23 minutes 51 seconds at 8 threads in a clean clone of
+commit `5480bce`, beside a whole sign-off run. The flow from synthesis to GDS takes about 8 minutes at 8
 threads. A whole sign-off run takes several hours, most of it in timing at
 each corner and the port-by-port timing audit of each mode (about 4 h 30 min
 for the base in record 009). Two whole runs fit the machine's 47 GB side by
