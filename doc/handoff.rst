@@ -430,7 +430,7 @@ it.
 =============
 
 The items that stand open, and the reason for each, are given in the
-following table. The first three are listed in ``signoff/pending``.
+following table. The first five are listed in ``signoff/pending``.
 
 =============================== ===============================================
 Item                            Reason
@@ -454,20 +454,39 @@ die area goal                   The specification's limit of 128,900 to
 ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
                                 equal to the final one (tool item).
-short core reset                A ``rst_n`` pulse over fewer than three rising
-                                edges of ``clk`` reopens the ports before the
-                                synchronized reset reaches the logic behind
-                                them (``make bench-short-reset``, run record
-                                011). Release 1.0 needs every pulse to span
-                                three edges or more (integration notes,
-                                section 4), and the fix waits for the next
-                                netlist.
+short reset pulses              A ``rst_n`` pulse over fewer than three rising
+                                edges of ``clk`` reopens the ports for one or
+                                two edges before the synchronized reset
+                                reaches the logic behind them (``make
+                                bench-short-reset``, run records 011 and 012),
+                                and a short ``presetn`` pulse does the same
+                                at the APB port. Release 1.0 needs every pulse
+                                of either reset to span three edges or more
+                                (integration notes, section 4). Gating the
+                                ports with the last synchronizer stage too
+                                closes the two-edge case (run K2), and no gate
+                                that the crossing check accepts can close the
+                                one-edge case. Both need a new netlist.
 surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants
                                 3, 20 and 21 changed no port in a probe of the
                                 bench runs, and no proof of their equivalence
                                 was made (run record 011).
+macro clock lead margin         The leads that the flow sets on global routes
+                                lost up to 9 ps after detailed routing on J4,
+                                which keeps 55.8 ps against 45 ps, but up to
+                                23 and 28 ps on the changed netlists of runs
+                                K1 and K1c. K1 fell to 40.6 ps, and the
+                                flow's clock report stopped it (run record
+                                012).
+reset multiplexer mapping       Synthesis may map the test-mode multiplexer
+                                of a synchronized reset with its consensus
+                                term, which joins the raw reset pin to every
+                                register's reset and fails the crossing check
+                                (run K1). The netlist of release 1.0 has no
+                                such term and passes, but a new netlist must
+                                be checked for it (run record 012).
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with

@@ -84,9 +84,11 @@ must span at least three rising edges of ``clk``. A shorter pulse reopens the
 port handshakes when the pin rises, before the synchronized reset has reached
 the logic behind them, so a request can be taken and then lost, and updates
 of the old epoch can still leave on ``coh_``. This is a listed miss of the
-RTL (run record 011). The APB bridge closes its port on the raw ``presetn``
-in the same way, and a ``presetn`` pulse shorter than three ``pclk`` edges
-has not been tested, so ``presetn`` must be held as long.
+RTL (run records 011 and 012). The APB bridge closes its port on the raw
+``presetn`` in the same way, and ``presetn`` must be held over three ``pclk``
+edges as well. After a pulse over one or two edges, the first APB access in
+a probe of the bench read the answer of the access that the reset had cut
+off (run record 012).
 
 When ``rst_n`` is asserted, the valid and ready outputs of every core port
 (``req_ready``, ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid``,

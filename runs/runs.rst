@@ -42,9 +42,17 @@ J2    dd31a04  routed       +85.0    0.0      +0.9     none      0     77,656   
 J3    dd31a04  routed       +83.3    0.0      +7.8     none      0     80,569   `008 <008_two_banks.rst>`_
 J4    dd31a04  routed       +83.3    0.0      +4.4     none      0     80,738   `008 <008_two_banks.rst>`_
 J4E   dd31a04  ECO rounds   +29.0    0.0      +12.3    none      0     80,738   `009 <009_signoff_and_eco.rst>`_
+K0    work     routed       +84.0    0.0      +7.3     n/a       0     n/a      `012 <012_short_reset_designs.rst>`_
+K1    work     routed       +76.5    0.0      +8.0     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
+K1c   work     routed       +87.2    0.0      +9.3     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
+K2    work     routed       +77.2    0.0      +8.2     n/a       0     n/a      `012 <012_short_reset_designs.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
+K0 to K2 are layouts of three port gates for short reset pulses, built on
+the RTL of release 1.0 with the changes of record 012 and not committed.
+Their slack is the flow's own after detailed routing, and their overflow
+and cell counts were not taken.
 The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
 release runs in records 010 and 011.
 Cells are placed standard cells without the taps and end caps (11,626 with

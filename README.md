@@ -38,7 +38,9 @@ layout.
 Figures name their run, and the run records are in `runs/` (record 008 for
 J0 to J4, record 009 for the base's recorded whole run and the ECO rounds,
 record 010 for the ECO's recorded whole run and the base's release run,
-record 011 for the ECO's release run and the surviving mutants). Timing and
+record 011 for the ECO's release run and the surviving mutants, record 012
+for three port gates for short reset pulses, tried on layouts K0 to K2 and not
+in the release). Timing and
 power figures rest on
 the SRAM macros' typical-only views and are estimates.
 
@@ -92,17 +94,28 @@ Open:
   `make macro-markers` stands in for;
 - the ECO's frozen check, which refuses a start database equal to the final
   one (a tool item, with `make eco-count` as its stand-in);
-- a listed miss of the RTL: a core reset pulse over fewer than three clock
-  edges reopens the ports before the logic is reset (`make
-  bench-short-reset`, record 011). Release 1.0 asks for pulses of three
-  edges or more (doc/integration.rst, section 4);
+- a listed miss of the RTL: a reset pulse over fewer than three edges of
+  its clock reopens the ports for one or two edges before the logic is
+  reset (`make bench-short-reset` for `rst_n`, a probe for `presetn`,
+  records 011 and 012). Release 1.0 asks for pulses of three edges or more
+  (doc/integration.rst, section 4). Gating the ports with the last
+  synchronizer stage as well covers two edges (layout K2), and no gate that
+  sign-off's crossing check accepts covers one, since only the first stage
+  knows of such a pulse (record 012);
+- the margin of the macro clock lead: the lead set on global routes lost up
+  to 9 ps after detailed routing on J4, which keeps 55.8 ps against 45 ps,
+  but up to 23 ps on layout K1, which fell to 40.6 ps (record 012);
 - mutants 3, 20 and 21 of sign-off's draw, which changed no port in a probe
   of the bench runs and have no test and no proof of equivalence (record 011).
+
+The short reset pulses and the surviving mutants also stand in
+`signoff/pending`, under keys of the project's own that sign-off does not
+judge.
 
 The figures above come from the runs of records 009 to 011 on the layout
 that commit `3567b9f` builds; the runs of records 010 and 011 read commits
 `f4f9ccc` and `bcfc7e2`, which build the same layout and gave the same
-figures. Commits after `3567b9f` change only documents, tests, the ECO's
+figures. Commits after `3567b9f` change only documents, tests, the pending list, the ECO's
 configuration, the checks of the committed views and the GDS writer, which
 now leaves out the write time (the geometry is the same).
 
