@@ -471,8 +471,9 @@ surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants
                                 3, 20 and 21 changed no port in a probe of the
-                                bench runs, and no proof of their equivalence
-                                was made (run record 011).
+                                bench runs (run record 011), and sequential
+                                proofs ended undecided on each (run record
+                                013).
 macro clock lead margin         The leads that the flow sets on global routes
                                 lost up to 9 ps after detailed routing on J4,
                                 which keeps 55.8 ps against 45 ps, but up to

@@ -50,11 +50,12 @@ K2    work     routed       +77.2    0.0      +8.2     n/a       0     n/a      
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
 K0 to K2 are layouts of three port gates for short reset pulses, built on
-the RTL of release 1.0 with the changes of record 012 and not committed.
+the RTL of release 1.0 with the changes of record 012, which no release holds.
 Their slack is the flow's own after detailed routing, and their overflow
 and cell counts were not taken.
 The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
-release runs in records 010 and 011.
+release runs in records 010 and 011. Record 013 is a proof attempt on the
+mutant netlist of J4's sign-off run and holds no layout run.
 Cells are placed standard cells without the taps and end caps (11,626 with
 four banks, 11,035 with two), and without fill. Hold before the clock tree
 is with ideal clocks, and after it at the worse of the slow and fast

@@ -40,7 +40,8 @@ J0 to J4, record 009 for the base's recorded whole run and the ECO rounds,
 record 010 for the ECO's recorded whole run and the base's release run,
 record 011 for the ECO's release run and the surviving mutants, record 012
 for three port gates for short reset pulses, tried on layouts K0 to K2 and not
-in the release). Timing and
+in the release, record 013 for a proof attempt on the surviving mutants).
+Timing and
 power figures rest on
 the SRAM macros' typical-only views and are estimates.
 
@@ -106,7 +107,9 @@ Open:
   to 9 ps after detailed routing on J4, which keeps 55.8 ps against 45 ps,
   but up to 23 ps on layout K1, which fell to 40.6 ps (record 012);
 - mutants 3, 20 and 21 of sign-off's draw, which changed no port in a probe
-  of the bench runs and have no test and no proof of equivalence (record 011).
+  of the bench runs (record 011) and have no test. Sequential proofs on a
+  miter of sign-off's mutant netlist ended undecided on all three, while the
+  same miter found the control mutant in 3.7 s (record 013).
 
 The short reset pulses and the surviving mutants also stand in
 `signoff/pending`, under keys of the project's own that sign-off does not
