@@ -95,7 +95,7 @@ Open:
   `make macro-markers` stands in for;
 - the ECO's frozen check, which refuses a start database equal to the final
   one (a tool item, with `make eco-count` as its stand-in). Run alone again
-  on sign-off 1.6d at commit `eba97c8` (`--only frozen`), it stopped with
+  on sign-off 1.6d at commit `0045f03` (`--only frozen`), it stopped with
   the same message;
 - a listed miss of the RTL: a reset pulse over fewer than three edges of
   its clock reopens the ports for one or two edges before the logic is
