@@ -30,7 +30,7 @@ $(ECO_BUILD)/%.stamp: private FLOW_BUILD   := $(ECO_BUILD)
 $(ECO_BUILD)/%.stamp: private FLOW_LOGS    := $(ECO_BUILD)/logs
 $(ECO_BUILD)/%.stamp: private FLOW_REPORTS := $(ECO_BUILD)/reports
 
-.PHONY: eco eco-gds eco-views eco-count eco-count-bad eco-eqcheck signoff-eco
+.PHONY: eco eco-gds eco-views eco-count eco-count-bad eco-eqcheck eco-equivalence signoff-eco
 
 # ------------------------------------------------------------------------------
 #  Rounds
@@ -106,6 +106,8 @@ ECO_EQCHECK_LIBS = $(EQCHECK_LIBS) \
                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
 ECO_EQCHECK_DIR  = $(ECO_BUILD)/eqcheck
 ECO_HINTS       ?= $(FLOW_BUILD)/synth/hints
+
+eco-equivalence: eco-eqcheck
 
 eco-eqcheck: $(ECO_LAST).stamp
 	rm -rf $(ECO_EQCHECK_DIR)
