@@ -28,10 +28,10 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
 	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty and SPEF by corner, netlist, SDC)"
-	@echo "make signoff    every stage to GDS, the views, the project's own checks and the whole sign-off run"
+	@echo "make signoff    both databases to GDS and views, their whole sign-off runs side by side, and every own check"
 	@echo "make eco        the 850 MHz ECO rounds on the routed base, in build/memcache_eco"
 	@echo "make eco-views  the hand-off views of the ECO database, in build/memcache_eco/views"
-	@echo "make signoff-eco  the ECO's GDS, views, equivalence, size check and its sign-off run"
+	@echo "make signoff-eco  the ECO's GDS, views, equivalence, size check and its sign-off run alone"
 
 # ----------------------------------------------------------------------------
 # CI
@@ -51,12 +51,79 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Both databases are rebuilt, and their whole runs go side by side, each in
+# a folder of its own, while the project's own checks run. Here the ECO's
+# first round is timed by the router's extraction, as no sign-off parasitics
+# exist yet on a clean checkout. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_LOGS  := $(SIGNOFF_OUT)/logs
+SIGNOFF_MAKE   = $(MAKE) --no-print-directory ECO_PARASITICS=
 
-signoff: gds views four-state scan
-	signoff run $(SIGNOFF_CFG) -j 8 --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) --no-print-directory macro-markers macro-markers-bad || status=1; exit $$status
+.PHONY: signoff-inputs signoff-own signoff-after scan-eco views-sums views-sums-bad views-sums-update
+
+signoff:
+	@$(SIGNOFF_MAKE) signoff-inputs
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	echo "signoff: whole runs of the base and the ECO started, logs in $(SIGNOFF_LOGS)"; \
+	status=0; \
+	$(SIGNOFF_MAKE) -k signoff-own || { status=1; echo "signoff: an own check failed"; }; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	for log in full eco; do echo "$$log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$log.log)"; done; \
+	$(SIGNOFF_MAKE) -k signoff-after || { status=1; echo "signoff: an own check failed"; }; \
+	exit $$status
+
+signoff-inputs: gds views eco-gds eco-views
+
+# The checks that need no sign-off output
+signoff-own: four-state scan scan-eco flow_check flow_check_bad eco-equivalence eco-count eco-count-bad \
+             port-arcs port-arcs-bad views-sums views-sums-bad
+
+# The checks that read the whole runs' reports
+signoff-after: macro-markers macro-markers-bad eco-macro-markers
+
+# ----------------------------------------------------------------------------
+# Scan shift on the ECO database
+# ----------------------------------------------------------------------------
+scan-eco: $(ECO_LAST).stamp
+	@$(MAKE) --no-print-directory scan SCAN_DB=$(ECO_LAST).odb SCAN_DIR=build/scan_eco
+
+# ----------------------------------------------------------------------------
+# Rebuilt views against their recorded sums
+# ----------------------------------------------------------------------------
+# The sums of both databases' views stand in views/memcache.sha256 and
+# views/eco/memcache.sha256. A list with one sum changed must fail.
+views-sums: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp
+	python3 tests/views/check_sums.py views/memcache.sha256 $(FLOW_VIEWS)
+	python3 tests/views/check_sums.py views/eco/memcache.sha256 $(ECO_VIEWS)
+
+views-sums-bad: $(FLOW_BUILD)/7_views.stamp
+	@mkdir -p $(SIGNOFF_OUT)/cases
+	@sed -e '0,/^[0-9a-f]/s/^\([0-9a-f]\{63\}\)[0-9a-f]/\1x/' views/memcache.sha256 > $(SIGNOFF_OUT)/cases/views_bad.sha256
+	@if python3 tests/views/check_sums.py $(SIGNOFF_OUT)/cases/views_bad.sha256 $(FLOW_VIEWS) \
+	    > $(SIGNOFF_OUT)/cases/views_bad.log; then \
+	    echo "views-sums: passed a list with a changed sum"; exit 1; \
+	else \
+	    grep '^FAIL' $(SIGNOFF_OUT)/cases/views_bad.log; \
+	    echo "views-sums: the list with a changed sum fails, as it must"; \
+	fi
+
+views-sums-update: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp
+	@for pair in views:$(FLOW_VIEWS) views/eco:$(ECO_VIEWS); do \
+	    list=$${pair%%:*}/memcache.sha256; \
+	    { echo "# SHA-256 of the views that make views-sums-update read in $${pair#*:}."; \
+	      ( cd $${pair#*:} && sha256sum $(VIEW_FILES) ); \
+	    } > $$list.new && mv $$list.new $$list || exit 1; \
+	done
+
+VIEW_FILES := memcache.lef memcache_slow.lib memcache_typical.lib memcache_fast.lib memcache.func.sdc \
+              memcache.v memcache.gds memcache_slow.spef memcache_typical.spef memcache_fast.spef
 
 # ----------------------------------------------------------------------------
 # Stand-in for the pending DRC item M4.S.2 (signoff/pending)
@@ -69,10 +136,13 @@ MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 DRC_MARKERS   := $(SIGNOFF_OUT)/full/drc/violations.txt
 
-.PHONY: macro-markers macro-markers-bad
+.PHONY: macro-markers macro-markers-bad eco-macro-markers
 
 macro-markers:
 	python3 tests/drc/macro_markers.py $(DRC_MARKERS) $(FLOW_BUILD)/5_2_route.def $(MACRO_LEFS)
+
+eco-macro-markers:
+	python3 tests/drc/macro_markers.py $(ECO_SIGNOFF_OUT)/drc/violations.txt $(ECO_LAST).def $(MACRO_LEFS)
 
 macro-markers-bad:
 	@mkdir -p $(SIGNOFF_OUT)/cases

@@ -80,13 +80,14 @@ figure = "bench_read_hit_latency_cycles"
 max    = 9
 
 # Outline: a 3:2 rectangle, long side south, sized at 52% utilization from
-# the two-bank netlist's cell area at synthesis (about 8,900 um2) and the 24
-# macros (57,137 um2), with a 2.16 um margin round the core: about
-# 130,200 um2, with 1% either way for the site and row grid.
+# the two-bank netlist's cell area at synthesis (9,875 um2 on the cells'
+# layout views) and the 24 macros (57,137 um2): a core of 128,869 um2, and
+# with a 2.16 um margin round it a die of about 132,050 um2, with 1% either
+# way for the site and row grid.
 [[goal]]
 figure = "die_area_um2"
-min    = 128900
-max    = 131500
+min    = 130700
+max    = 133400
 
 [[goal]]
 figure = "die_aspect"

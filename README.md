@@ -135,11 +135,12 @@ now leaves out the write time (the geometry is the same).
     make views       # GDS, LEF, Liberty and SPEF by corner, netlist and SDC of the routed block
     make cell_counts # standard cells by kind at each stage
     make model       # the protocol models, outside CI (needs rumur)
-    make signoff     # every stage to GDS, the project's own checks and the whole sign-off run
+    make signoff     # both databases to GDS and views, their whole sign-off runs side by side, every own check
     make signoff SIGNOFF_FLAGS=--record   # the same, writing runs/signoff.csv
     make eco         # the 850 MHz ECO rounds on the routed base, in build/memcache_eco
     make eco-views   # the hand-off views of the ECO database, in build/memcache_eco/views
-    make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run
+    make signoff-eco # the ECO's GDS, views, equivalence, size check and its sign-off run alone
+    make views-sums  # the rebuilt views of both databases against views/*.sha256
     make port-arcs   # the worst port arcs of the committed timing models
 
 `make test` took 23 minutes 51 seconds at 8 threads in a clean clone of
