@@ -454,19 +454,26 @@ die area goal                   The specification's limit of 128,900 to
 ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
                                 equal to the final one (tool item).
-short reset pulses              A ``rst_n`` pulse over fewer than three rising
-                                edges of ``clk`` reopens the ports for one or
-                                two edges before the synchronized reset
-                                reaches the logic behind them (``make
-                                bench-short-reset``, run records 011 and 012),
-                                and a short ``presetn`` pulse does the same
-                                at the APB port. Release 1.0 needs every pulse
-                                of either reset to span three edges or more
-                                (integration notes, section 4). Gating the
-                                ports with the last synchronizer stage too
-                                closes the two-edge case (run K2), and no gate
-                                that the crossing check accepts can close the
-                                one-edge case. Both need a new netlist.
+short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
+                                periods plus 0.36 ns (4.02 ns at 820 MHz,
+                                3.89 ns at 850 MHz) can reopen the ports
+                                before the synchronized reset reaches the
+                                logic behind them (``make
+                                bench-short-reset``, run records 011, 012
+                                and 014), and a ``presetn`` pulse shorter
+                                than 30.25 ns does the same at the APB port.
+                                Both databases of this netlist need every
+                                pulse of ``rst_n`` to last that long or to
+                                span four rising edges of ``clk`` at the
+                                pins, and every pulse of ``presetn`` to last
+                                30.25 ns (integration notes, section 4). The
+                                figures come from the routed layout: the
+                                first stage's clock arrives 576 ps after the
+                                pin edge, the pin reaches the stage in 94 ps
+                                with 39 ps of setup, and the port registers'
+                                outputs fall at the pins up to 943 ps after
+                                the reset edge, all at SS. Three edges, as
+                                release 1.0 asked, can be one edge short.
 surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants

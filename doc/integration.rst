@@ -79,14 +79,32 @@ the pin falls. Either may be asserted
 alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 
-Every assertion of ``rst_n`` in release 1.0, not only the one at power-up,
-must span at least three rising edges of ``clk``. A shorter pulse reopens the
-port handshakes when the pin rises, before the synchronized reset has reached
-the logic behind them, so a request can be taken and then lost, and updates
-of the old epoch can still leave on ``coh_``. This is a listed miss of the
-RTL (run records 011 and 012). The APB bridge closes its port on the raw
-``presetn`` in the same way, and ``presetn`` must be held over three ``pclk``
-edges as well. After a pulse over one or two edges, the first APB access in
+Every assertion of ``rst_n`` in releases 1.0 and 1.1, at 820 and at
+850 MHz and not only at power-up, must last at least three ``clk`` periods plus 0.36 ns
+(4.02 ns at 820 MHz, 3.89 ns at 850 MHz), or span four rising edges of
+``clk`` at the pins. A shorter pulse reopens the port handshakes when the pin
+rises, before the synchronized reset has reached the logic behind them, so a
+request can be taken and then lost, and updates of the old epoch can still
+leave on ``coh_``. This is a listed miss of the RTL (run records 011, 012
+and 014).
+
+The figure is taken from the routed layout, which both databases share. The
+first synchronizer stage samples the pin after the pin's delay to it (94 ps
+at SS, 44 ps at FF) and its setup (39 ps and 19 ps), and its clock arrives
+576 ps (SS) after the ``clk`` pin. The logic takes its reset at the second
+edge after the first one that samples the pin low, and the port registers
+then drop their outputs at the pins up to 943 ps (SS) after that edge of
+``clk``, while the raw pin reopens the gates 147 ps after it rises
+(``req_ready``, the worst port). A pin that falls just after the stage's
+sampling instant is sampled one edge later, so a pulse over three edges, as
+release 1.0 asked, can be one edge short, and the margin left by four edges
+is 380 ps at SS. The zero-delay testbench cannot show this slip.
+
+The APB bridge closes its port on the raw ``presetn`` in the same way.
+``presetn`` must be held low for at least three ``pclk`` periods plus
+0.25 ns (30.25 ns at 100 MHz). Four ``pclk`` edges are not always enough,
+because the first stage samples ``presetn`` up to 4 ps before the ``pclk``
+edge at the pin. After a pulse over one or two edges, the first APB access in
 a probe of the bench read the answer of the access that the reset had cut
 off (run record 012).
 

@@ -355,9 +355,10 @@ entry.
 6.1 Core reset
 --------------
 
-``rst_n`` resets the core domain alone, and must be held low over three
-rising edges of ``clk`` or more (a shorter pulse is a listed miss, see the
-hand-off notes, section 10). While it is low, and during the sweep
+``rst_n`` resets the core domain alone, and must be held low for three
+``clk`` periods plus 0.36 ns or more, or over four rising edges of ``clk``
+at the pins (a shorter pulse is a listed miss, see the hand-off notes,
+section 10). While it is low, and during the sweep
 that follows it, ``req_ready``, ``coh_ack_ready`` and ``ext_rsp_ready`` are
 low and ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid`` and ``ext_req_valid``
 are low. The sweep writes every directory row invalid, 64 rows in each tag macro,
@@ -379,8 +380,8 @@ exactly two cycles earlier than with ``test_mode`` at 0.
 6.2 APB reset
 -------------
 
-``presetn`` resets the APB bridge alone, and must be held low over three
-rising edges of ``pclk`` or more. While it is low ``apb_ready`` is low.
+``presetn`` resets the APB bridge alone, and must be held low for three
+``pclk`` periods plus 0.25 ns or more. While it is low ``apb_ready`` is low.
 Registers keep their values, and core traffic is not disturbed.
 
 6.3 First cycle

@@ -673,16 +673,15 @@ Reset alone    Effect
 The path from ``rst_n`` to those outputs is asynchronous and does not wait
 for the synchronizer's release (section 12.4).
 
-A pulse of either reset must span three rising edges of its clock. The raw
+A pulse of ``rst_n`` must last three ``clk`` periods plus 0.36 ns, or span
+four rising edges of ``clk`` at the pins, and a pulse of ``presetn`` three
+``pclk`` periods plus 0.25 ns (integration notes, section 4). The raw
 pin closes the ports only while it is low, and the logic samples the
 synchronized reset from the second edge after the first edge that finds the
-pin low. A pulse over one or two edges therefore leaves the ports open for
-one or two edges before the logic is reset, and a transfer taken then is
-lost. The Memory-Cache Slice Interface Specification (section 6.1) gives no
-minimum pulse, so this is a listed miss. Gating the ports with the last
-synchronizer stage as well would cover two edges, while one edge is known
-only to the first stage, which the crossing check of sign-off lets feed
-nothing but the second (run record 012).
+pin low. A shorter pulse therefore leaves the ports open for one or two
+edges before the logic is reset, and a transfer taken then is lost. The
+first release of the interface gave no minimum pulse, so this is a listed
+miss. Run record 012 tried three gates that keep the raw pin.
 
 The sweep starts when the core reset is released. Each bank writes the 64
 rows of its tag macros invalid at one row per cycle, into all four macros at
