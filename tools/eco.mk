@@ -14,10 +14,10 @@ ECO_BASE_STAMP  ?= $(ECO_BASE_BUILD)/5_2_route.stamp
 ECO_SIGNOFF_CFG := signoff/memcache_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
-# Round 1 times the base with the parasitics of its own sign-off run. Set
-# ECO_PARASITICS empty to time it with the router's extraction instead. Later
-# rounds are timed by extraction, as no sign-off run has read their input.
-ECO_PARASITICS  ?= build/signoff/full/parasitics
+# Round 1 times the base with the router's extraction, as every round does.
+# Set ECO_PARASITICS to a sign-off run's parasitics folder of the base (such
+# as build/signoff/full/parasitics) to time round 1 with those instead.
+ECO_PARASITICS  ?=
 ECO_SPEF         = $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 
 ECO_LAST         = $(ECO_BUILD)/8_2_eco
