@@ -257,3 +257,94 @@ L6   moderate The testbench ran on an open   The team's simulator is the    ``ma
                                              target. It failed no run, so   in CI. The simulator failed no
                                              no stand-in is kept.           run.
 ==== ======== ============================== ============================== ==============================
+
+3 Review of the Functional ECO
+==============================
+
+The functional ECO of the 850 MHz database (Memory-Cache Slice
+Specification, section 15) was reviewed twice before the layout was patched. The
+plan's review found E1 to E3. A second reviewer, who had no part in the
+change and read only the requirements and the change's plan, found F1 to F8.
+Each was shown with a failing case worked edge by edge.
+
+The findings, their fixes and the runs that cover them are given in the
+following table.
+
+==== ======== ============================== ============================== ==============================
+Case Severity Failing case                   Fix                            Covered by
+==== ======== ============================== ============================== ==============================
+E1   serious  A pulse that falls just after  Releases 1.0 and 1.1: the      Pin, stage and port delays of
+              the first stage's sampling     minimum is stated from the     the routed layout (run record
+              instant is sampled one edge    routed layout as three clk     014). Runs short_reset1 and 2
+              later, so the three edges that periods plus 0.36 ns, or four  and core_pulse1 to 3 of the
+              releases 1.0 and 1.1 asked for edges, and presetn three pclk  patched bench, which fail on
+              can be one short, and the      periods plus 0.25 ns           the frozen RTL (run record
+              ports reopen before the logic  (integration notes, section    015).
+              is reset.                      4). memcache_reset_eco: ports
+                                             gated with the last stage
+                                             alone, with no minimum.
+
+E2   serious  A pulse that spans no edge     No raw reset pin reaches a     make reset-eco-raw-reset: no
+              resets nothing, but the        port in memcache_reset_eco, in port in the fan-out of either
+              raw-pin gate drops valid or    any mode. The presetn to       pin, and 8 in the 850 MHz
+              ready at the port while the    apb_ready exception goes with  database. Runs core_pulse0 and
+              registers behind it go on, so  the path.                      apb_pulse0. Sign-off's
+              a request is lost or taken                                    crossing check of
+              twice.                                                        memcache_reset_eco.
+
+E3   serious  A warm reset of both domains   The reset order of the         Run warm_reset (passes). make
+              released as at power-up sets   integration notes, section     reset-eco-bench-bad: with
+              the epoch to 0, and read data  4.1: at power-up rst_n first,  rst_n released first the new
+              owed from before the reset     later presetn first. Without a miss is filled with the stale
+              with epoch 0 fills a new miss  power-on reset the slice       data.
+              on the same entry.             cannot tell the two cases
+                                             apart.
+
+F1   serious  The epoch is one bit: a second None in the RTL. The           Not covered by a run. Listed
+              core reset inside the first    integration notes, section     in the hand-off notes, section
+              one's sweep flips it back, and 4.1, require that rst_n is not 11.
+              an answer owed from two resets asserted again until the
+              back carries the current       answers owed at the previous
+              epoch.                         core reset have arrived.
+
+F2   moderate The epoch flips at the first   None needed: coh_ack_ready and Runs coherence_reset and
+              edge after the release, and a  ext_rsp_ready stay low through warm_reset: old-epoch answers
+              stale answer taken at that     the sweep, at least 64 cycles  after the sweep are dropped.
+              edge would be compared with    after the epoch flips.
+              the old epoch.
+
+F3   moderate The plan said the ports close  The interface specification,   Runs core_pulse1 to 3 count
+              one or two edges after the     section 6.4, counts from the   the transfers taken at edges s
+              pin; they close two or three   first edge that samples the    and s+1.
+              edges after it falls.          pin low, and the integration
+                                             notes give two or three edges.
+
+F4   serious  A core reset alone can cut a   None in the RTL, in every      Not covered by a run. Listed
+              write-back or a line answer    release. The integration       in the hand-off notes, section
+              between its two beats, and a   notes, section 4.1, require    11.
+              memory port that is not reset  the memory controller's port
+              joins the first beat to the    to be reset with rst_n.
+              next transfer.
+
+F5   moderate The new paths from the last    Timed in the ECO, which        Routed slack of the eight
+              synchronizer stage on the west repairs any miss before        ports at SS, 141.3 ps or more
+              edge to the south-edge ports   routing again.                 on the router's extraction
+              were not timed in the plan.                                   (run record 015). The sign-off
+                                                                            timing of memcache_reset_eco.
+
+F6   minor    The power-up order gave no gap At least four clk cycles       The four-state run releases
+              between the release of rst_n   (interface specification,      presetn 21.7 ns after rst_n.
+              and of presetn.                section 6.4).                  The minimum gap is not
+                                                                            simulated.
+
+F7   minor    The negative warm-reset run    It starts from epoch 0 and     make reset-eco-bench-bad.
+              could pass from epoch 1, and a runs outside sign-off's bench.
+              run written to fail would fail
+              sign-off's bench.
+
+F8   minor    The plan gave no instance      Only the new cells are         make reset-eco-count: 0
+              count, and a whole refill or a legalized. Fill is placed      changed, 16 added, 23 removed
+              new supply grid would break    again, the supplies are only   of 80,738. make
+              the frozen layout.             connected, and the macro clock reset-eco-lead: 55.8 ps.
+                                             lead needs no mend.            Sign-off's frozen check.
+==== ======== ============================== ============================== ==============================

@@ -426,11 +426,54 @@ Sign-off's ``frozen`` check refuses a start database equal to the final
 one, so it stays open as a tool item, and ``make eco-count`` stands in for
 it.
 
-10 Open items
+10 Functional ECO of the 850 MHz database
+=========================================
+
+The third database, ``memcache_reset_eco``, is the 850 MHz database with
+its port handshakes closed by the last reset synchronizer stage instead of
+the raw pins (Memory-Cache Slice Specification, section 15). It is built in
+``build/memcache_reset_eco`` by ``make reset-eco`` from the routed
+``memcache_eco`` database, which stays as delivered. Its sign-off
+configuration is ``signoff/memcache_reset_eco.toml``, with the 850 MHz
+clock, the patched RTL, testbench and constraints, and a ``[frozen]``
+section that starts from ``memcache_eco``. Its figures, from run record 015,
+are given in the following table.
+
+=========================== ==============================================
+Figure                      Value
+=========================== ==============================================
+changed endpoints           8 (the seven core ports' valid or ready, and
+                            ``apb_ready``), 16 cells in their cones
+cells added                 16 (``eco_reset_*``)
+cells removed               23 port gates, output buffers and raw-reset
+                            repeaters
+cells changed               0, and none moved
+share of the base           0.02% changed or added, with the clock-raise
+                            rounds (``make reset-eco-count``)
+SLVT share                  0.0%
+nets routed again           26, with 0 router markers after fill
+port paths, setup at SS     +141.3 ps or more (router's extraction)
+setup and hold              +29.3 ps at SS and +12.3 ps at FF (router's
+                            extraction)
+macro clock lead            55.8 ps at FF, the least of 24 macros, as
+                            before the patch (``make reset-eco-lead``)
+raw reset to a port         no path (``make reset-eco-raw-reset``)
+equivalence                 proved with the patched RTL (the project's
+                            equivalence job, tools/)
+=========================== ==============================================
+
+Its views are written as those of the other databases, from
+``11_2_reset_eco.odb`` and the patched functional constraints, into
+``build/memcache_reset_eco/views``, and the text views are committed in
+``views/reset_eco/``. It has no recorded whole sign-off run yet, so its
+sign-off figures are open (section 11).
+
+11 Open items
 =============
 
 The items that stand open, and the reason for each, are given in the
-following table. The first five are listed in ``signoff/pending``.
+following table. The first five and the four-state run on the netlist are
+listed in ``signoff/pending``.
 
 =============================== ===============================================
 Item                            Reason
@@ -444,13 +487,6 @@ DRC rule M4.S.2                 Sign-off's DRC reported 526 markers on run J4,
                                 (``--seed`` 2 to 5, run record 010) found
                                 380 to 532 each, all of the same kind. ``make macro-markers``
                                 stands in for the rule.
-die area goal                   The specification's limit of 128,900 to
-                                131,500 um2 rests on a cell area taken from
-                                synthesis less the macros' layout area, which
-                                understates the cells. The 52% outline of the
-                                two-bank netlist is 132,376 um2
-                                (Memory-Cache Slice Specification, sections
-                                10.1 and 14).
 ECO frozen check                The ECO database equals the base, and the
                                 ``frozen`` check refuses a start database
                                 equal to the final one (tool item).
@@ -474,6 +510,8 @@ short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
                                 outputs fall at the pins up to 943 ps after
                                 the reset edge, all at SS. Three edges, as
                                 release 1.0 asked, can be one edge short.
+                                The ``memcache_reset_eco`` database needs no
+                                minimum (section 10).
 surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants
@@ -502,6 +540,35 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
+four-state run on the netlist   Run on the layout's netlist with the kit's
+                                cell models, the four-state testbench finds
+                                ``rsp_last`` and ``rsp_error`` unknown from
+                                the fourth edge of the power-up reset until
+                                the first line is answered (843 samples), on
+                                the netlist of ``memcache_reset_eco`` and on
+                                the frozen one alike. The same testbench on
+                                the RTL passes. The cause is not found; the
+                                two outputs come from data registers of the
+                                response buffer, which have no reset (``make
+                                reset-eco-four-state``, run record 015).
+inverters that drive nothing    The routed base has 11 inverters from timing
+                                repair whose outputs drive nothing. The
+                                functional ECO leaves them in place.
+two core resets close together  The epoch is one bit, so an answer owed from
+                                two core resets back carries the current
+                                epoch again. ``rst_n`` must not be asserted
+                                again before the answers owed at the last
+                                core reset have arrived (integration notes,
+                                section 4.1, review finding F1).
+reset between two beats         A core reset alone can cut a write-back or a
+                                line answer between its two beats. The memory
+                                controller's port must be reset with
+                                ``rst_n`` (integration notes, section 4.1,
+                                review finding F4).
+``memcache_reset_eco`` sign-off The functional ECO has no recorded whole
+                                sign-off run yet. Its logic, function and
+                                frozen checks were run alone (run record
+                                015).
 release                         Release 1.0 is commit ``f4f9ccc``. Its release
                                 runs (``signoff run ... --release``) failed on
                                 their pending items alone, the base on the DRC
@@ -511,7 +578,7 @@ release                         Release 1.0 is commit ``f4f9ccc``. Its release
                                 signed off.
 =============================== ===============================================
 
-11 Rebuilding the views
+12 Rebuilding the views
 =======================
 
 Every view is rebuilt from a checkout and the installed tools. ``make views``

@@ -137,6 +137,38 @@ Copies held by the L1s of other clusters are dropped only if the chip's reset
 scheme does so, and the chip team must confirm that it does. Section 10
 lists what else a core reset alone leaves to the chip.
 
+4.1 Resets of the ``memcache_reset_eco`` database
+-------------------------------------------------
+
+The ``memcache_reset_eco`` database closes its ports with the synchronized
+reset, at the edge at which the logic behind them enters reset. It needs no
+minimum pulse, and no path runs from ``rst_n`` or ``presetn`` to a port. The
+ports close two or three ``clk`` edges after ``rst_n`` falls, and a transfer
+completed before that is lost with the other transactions in flight
+(Memory-Cache Slice Interface Specification, section 6.4). The neighbours
+must accept that a valid or ready falls without a transfer at that edge.
+``presetn`` acts on ``apb_ready`` in the same way in ``pclk`` edges.
+
+Its power-up sequence is the one above, with ``presetn`` released at least
+four ``clk`` cycles after ``rst_n``. A later reset of both domains must
+release them in the other order, ``presetn`` first and ``rst_n`` at least
+two ``clk`` cycles later, so that the epoch bit flips. Released as at
+power-up, a warm reset sets the epoch bit to 0, and read data still owed
+from before the reset with epoch 0 fills a new miss of the same entry
+(``make reset-eco-bench-bad`` shows it).
+
+Two rules hold for every release and are needed by this database too.
+
+1. The epoch is one bit. After a core reset, ``rst_n`` must not be asserted
+   again until the memory has answered every line read, and the L1s every
+   update, that was owed when the first reset was asserted. Otherwise an
+   answer from two resets back carries the current epoch again.
+2. A core reset alone can cut a two-beat transfer between its beats: a dirty
+   write-back on ``ext_req_``, or a line read's answer on ``ext_rsp_`` and
+   ``rsp_``. The memory controller's port of the slice must be reset with
+   ``rst_n``, as the L1s are, so that it does not join the first beat of one
+   transfer to the next one.
+
 5 Static and test inputs
 ========================
 

@@ -358,7 +358,7 @@ entry.
 ``rst_n`` resets the core domain alone, and must be held low for three
 ``clk`` periods plus 0.36 ns or more, or over four rising edges of ``clk``
 at the pins (a shorter pulse is a listed miss, see the hand-off notes,
-section 10). While it is low, and during the sweep
+section 11). While it is low, and during the sweep
 that follows it, ``req_ready``, ``coh_ack_ready`` and ``ext_rsp_ready`` are
 low and ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid`` and ``ext_req_valid``
 are low. The sweep writes every directory row invalid, 64 rows in each tag macro,
@@ -390,6 +390,62 @@ Registers keep their values, and core traffic is not disturbed.
 A request may be presented in the first cycle in which ``req_ready`` is high
 after a reset, and an APB access in the first ``pclk`` cycle after
 ``presetn`` rises.
+
+6.4 Resets of the ``memcache_reset_eco`` database
+--------------------------------------------------
+
+The ``memcache_reset_eco`` database (release 1.2, 850 MHz) closes its ports
+with the synchronized reset instead of the raw pin. Sections 6.1 to 6.3 hold
+for it except for the timing of the ports and the minimum pulse, which are
+given here.
+
+The first synchronizer stage samples ``rst_n`` at each rising edge of
+``clk``. Let edge *s* be the first edge at which it samples the pin low.
+The second stage is then high from edge *s* + 1, and the logic behind the
+core ports takes its reset at edge *s* + 2 and at every later edge while the
+second stage stays high. The valid and ready outputs of every core port
+(``req_ready``, ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid``,
+``coh_ack_ready``, ``ext_req_valid`` and ``ext_rsp_ready``) are low from
+edge *s* + 1 on, so no transfer takes place at edge *s* + 2 or at any later
+edge while the logic is in reset. A transfer that takes place at edge
+*s* + 1 or earlier is in flight at the reset and is lost with the other
+transactions in flight. A port's valid or ready can therefore fall after
+edge *s* + 1 without a transfer, and the neighbour must accept that.
+
+Let edge *l* be the last edge at which the first stage samples the pin low.
+The logic takes its last reset at edge *l* + 2, and the ports follow their
+registers again from edge *l* + 2 on. The sweep then keeps ``req_ready`` low
+as in section 6.1.
+
+Edge *s* is the first or second edge after the pin falls, as the pin reaches
+the first stage after its delay and setup, so the ports close two or three
+edges after the pin. With ``test_mode`` at 1 the logic follows the raw pin
+through the synchronizer's bypass and enters reset before the ports close,
+which still happens from edge *s* + 1.
+
+A pulse of any width that the first stage samples at one edge or more resets
+the domain as a long pulse does. A pulse that the first stage never samples
+changes nothing, at the ports or inside. There is no minimum pulse width, and
+no path runs from ``rst_n`` to a port in any mode.
+
+``presetn`` acts on the APB bridge and ``apb_ready`` in the same way,
+counted in ``pclk`` edges.
+
+The epoch rule of section 6.1 is unchanged. Because the slice cannot tell a
+power-up from a later reset of both domains, the release order of the two
+resets decides the epoch, as given in the following table. The integration
+notes, section 4, give the sequence.
+
+=============================== ============================= ================
+Reset of both domains           Release order                 Epoch bit
+=============================== ============================= ================
+at power-up                     ``rst_n`` first, ``presetn``  set to 0
+                                at least four ``clk`` cycles
+                                later
+after power-up                  ``presetn`` first, ``rst_n``  flips
+                                at least two ``clk`` cycles
+                                later
+=============================== ============================= ================
 
 7 Registers
 ===========

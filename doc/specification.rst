@@ -1175,3 +1175,45 @@ area (56,169 um2). The cells are 9,875 um2 on both views, so the 52% outline
 is 132,376 um2. The goal was then derived again from these figures, a core
 of 128,869 um2 and a die of about 132,050 um2, and is now 130,700 to
 133,400 um2, which the outline meets.
+
+15 Functional ECO of the 850 MHz Database
+=========================================
+
+The second stepping can still take a functional change, so the port gates of
+section 9.2 are changed by an ECO on the routed 850 MHz database. The result
+is the database ``memcache_reset_eco``. The base and ``memcache_eco`` stay as
+delivered, and make still rebuilds both from the frozen RTL.
+
+15.1 Port gates
+---------------
+
+Every core port's valid and ready, and ``apb_ready``, is gated with the last
+stage of its domain's reset synchronizer instead of the raw pin. Port and
+logic then enter and leave reset at the same edge, whatever the pulse
+width, and a pulse that the first stage never samples changes nothing. The
+gate takes the stage itself, not the synchronizer's test-mode bypass, so no
+path runs from ``rst_n`` or ``presetn`` to a port in any mode, and no
+exception is needed for one. The ports close at the second edge after the
+first stage samples the pin low, which is two or three edges after the pin
+falls. The Memory-Cache Slice Interface Specification, section 6.4, gives
+the timing at the ports.
+
+The epoch rule is not changed. The slice has no power-on reset, so it cannot
+tell a power-up from a later reset of both domains, and the order in which
+the two resets are released decides the epoch (integration notes,
+section 4.1).
+
+15.2 Implementation
+-------------------
+
+The RTL, testbench and constraint changes are the patch
+``eco/reset_eco.patch``, which make applies to a copy of the frozen sources.
+The patched RTL is synthesized as the frozen one was. ``flow/eco_cones.py``
+compares the two netlists endpoint by endpoint, with registers, clock gates,
+macros and ports as the common leaves: 18,573 of 46,974 endpoints were
+restructured by synthesis, and random simulation of both cones leaves 8 that
+changed, the eight gated ports, with 16 cells in their cones.
+``flow/reset_eco.tcl`` copies those cones into the routed database, removes
+the 23 cells that they replace, legalizes only the new cells and routes the
+changed nets again. The netlist is proved equivalent to the patched RTL. The
+resulting figures are given in the run records (run record 015).

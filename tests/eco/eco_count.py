@@ -2,8 +2,10 @@
 # ==============================================================================
 #  eco_count.py    ECO size and Vt mix against the routed base
 # ==============================================================================
-# Usage: eco_count.py BASE.def ECO.def
+# Usage: eco_count.py [--functional] BASE.def ECO.def
 # Exit 0: within the limits; 1: a limit is broken; 2: a DEF can't be read.
+# A functional ECO may remove the cells of the logic that it replaces; a
+# timing ECO may not.
 
 import re
 import sys
@@ -48,7 +50,14 @@ def standard(components):
             if not MACRO.match(entry[0]) and not PHYSICAL.match(entry[0])}
 
 
-base_path, eco_path = sys.argv[1:3]
+arguments = sys.argv[1:]
+functional = "--functional" in arguments
+if functional:
+    arguments.remove("--functional")
+if len(arguments) != 2:
+    print("eco_count: ERROR usage: eco_count.py [--functional] BASE.def ECO.def")
+    sys.exit(2)
+base_path, eco_path = arguments
 base = read_components(base_path)
 eco = read_components(eco_path)
 failures = []
@@ -70,8 +79,10 @@ if share > CHANGE_LIMIT:
 else:
     print("pass changes " + line)
 
-if removed:
+if removed and not functional:
     failures.append("removed %d base cells" % removed)
+elif removed:
+    print("note removed %d base cells of the replaced logic" % removed)
 
 # ------------------------------------------------------------------------------
 #  Vt mix
