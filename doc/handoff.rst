@@ -547,9 +547,13 @@ four-state run on the netlist   Run on the layout's netlist with the kit's
                                 the first line is answered (843 samples), on
                                 the netlist of ``memcache_reset_eco`` and on
                                 the frozen one alike. The same testbench on
-                                the RTL passes. The cause is not found; the
-                                two outputs come from data registers of the
-                                response buffer, which have no reset (``make
+                                the RTL passes. The unknown value was traced
+                                to the storage registers of the banks'
+                                return FIFOs, which have no reset and reach
+                                the two outputs through the read multiplexer
+                                and the response buffer while ``rsp_valid``
+                                is low. Why the RTL run sees known values was
+                                not established (``make
                                 reset-eco-four-state``, run record 015).
 inverters that drive nothing    The routed base has 11 inverters from timing
                                 repair whose outputs drive nothing. The

@@ -104,9 +104,13 @@ The scan shift test passes on the patched layout. The four-state testbench
 passes on the patched RTL, but on the layout's netlist with the kit's cell
 models it finds ``rsp_last`` and ``rsp_error`` unknown from the fourth edge
 of the power-up reset until the first line is answered (843 samples). The
-frozen netlist of run J4 gives the same, so the patch did not cause it. It
-is listed (``four-state-netlist`` in ``signoff/pending``), and its cause is
-not found.
+frozen netlist of run J4 gives the same, so the patch did not cause it. A
+probe of the netlist run traced the unknown value from the response buffer's
+``main_data[13]`` back through the read multiplexer to the storage
+registers of the banks' return FIFOs (``g_fifo[k].stored[17]``), which have
+no reset, while ``rsp_valid`` is low. Why the RTL run sees known values
+there was not established. It is listed (``four-state-netlist`` in
+``signoff/pending``).
 
 4 Sign-off
 ==========
