@@ -126,8 +126,9 @@ lock       pass
 design     pass, with the 10 bench runs of the patched ``design.json``
 structure  pass
 crossings  pass: each raw reset reaches only its synchronizer chains
-frozen     pass on every kept item once the removed cells were listed; a
-           pattern for the new cells was refused, as it matched no change
+frozen     pass, 11 of 11 items, with the 23 removed cells listed. A first
+           run also listed a pattern for the new cells, which the check
+           refused, since an added cell is no change of a kept item
 ========== ================================================================
 
 The function checks (bench, coverage, mutants, gate simulation) and the
