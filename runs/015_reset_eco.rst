@@ -116,7 +116,9 @@ there was not established. It is listed (``four-state-netlist`` in
 ==========
 
 Sign-off was run on parts of the configuration while the recorded whole
-runs of release 1.1 used the machine. The results are given in the
+runs of release 1.1 used the machine. A first run of the function checks was
+stopped after ten minutes, when the memory left beside the two whole runs
+fell to 9 GB; a second one ran with one job. The results are given in the
 following table.
 
 ========== ================================================================
@@ -129,10 +131,15 @@ crossings  pass: each raw reset reaches only its synchronizer chains
 frozen     pass, 11 of 11 items, with the 23 removed cells listed. A first
            run also listed a pattern for the new cells, which the check
            refused, since an added cell is no change of a kept item
+equiv      pass: the layout's netlist against the patched synthesis
+rtl        pass: against the patched RTL, with one compare point of 64,461
+           on random cycles, as in the frozen design
+bench      pass, 10 runs
+gatesim    pass
+coverage   pass: 98.75% of lines and 97.71% of branches
+mutants    pass: 26 of 30, with the four survivors of the frozen design,
+           and 20 of 20 in control
 ========== ================================================================
 
-The function checks (bench, coverage, mutants, gate simulation) and the
-equivalence checks were started, and stopped after ten minutes, when the
-memory left beside the two whole runs of release 1.1 fell to 9 GB. No whole
-run of ``memcache_reset_eco`` has been made, so its timing, layout, power
-and DRC checks are not run, and release 1.2 is not declared.
+No whole run of ``memcache_reset_eco`` has been made, so its timing, layout,
+power and DRC checks are not run, and release 1.2 is not declared.
