@@ -21,7 +21,10 @@ base (Memory-Cache Slice Specification, section 13). Both revisions ship.
 Every figure of the base in this document comes from run J4 in the run
 records, on the RTL of commit ``dd31a04``, and from its recorded whole
 sign-off run in run record 009, and every figure of the ECO database from
-its recorded whole run in run record 010, unless another run is named. The
+its recorded whole run in run record 010, unless another run is named. Run
+record 014 rebuilt both from a clean checkout of release 1.1 (commit
+``d106a55``) with ``make signoff``, which gave the same views, sums and
+figures. The
 ECO rounds changed no cell, so the ECO database equals the base (section 9). Figures on
 a path through an SRAM macro rest on the macros' typical-only timing views
 and are estimates.
@@ -363,11 +366,13 @@ DRC                         M4.S.2 only, 526 markers inside
                             ``make macro-markers``)
 LVS                         pass
 antennas                    the kit has no antenna rules
-base verdict                SIGNOFF OPEN (drc, goals)
-ECO verdict                 SIGNOFF OPEN (frozen, drc, goals)
-base release run            SIGNOFF FAIL (drc, goals: pending
+base verdict, 1.1           SIGNOFF OPEN (drc), run record 014
+ECO verdict, 1.1            SIGNOFF OPEN (frozen, drc), run record
+                            014
+release runs of 1.1         not run yet
+base release run, 1.0       SIGNOFF FAIL (drc, goals: pending
                             items fail at a release)
-ECO release run             SIGNOFF FAIL (frozen, drc, goals:
+ECO release run, 1.0        SIGNOFF FAIL (frozen, drc, goals:
                             pending items fail at a release,
                             record 011)
 =========================== ======================================
@@ -402,7 +407,10 @@ clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
 
 Round 1 timed J4 at 1.1765 ns with the parasitics of the base's recorded
 sign-off run and found no failing path: setup +30.2 ps at the slow corner
-and hold +12.7 ps at the fast one, by the layout tool's timing. Round 2,
+and hold +12.7 ps at the fast one, by the layout tool's timing. In release
+1.1, ``make signoff`` times round 1 with the router's extraction instead,
+since it runs the ECO before any sign-off run, and it found no failing path
+either (+29.0 ps and +12.3 ps, run record 014). Round 2,
 timed on the tool's own extraction, found none either (+29.0 ps and
 +12.3 ps). Neither round changed a cell, so the ECO database is the base
 database, byte for byte in its DEF. The figures of the rounds are given in
@@ -573,13 +581,15 @@ reset between two beats         A core reset alone can cut a write-back or a
                                 sign-off run yet. Its logic, function and
                                 frozen checks were run alone (run record
                                 015).
-release                         Release 1.0 is commit ``f4f9ccc``. Its release
-                                runs (``signoff run ... --release``) failed on
-                                their pending items alone, the base on the DRC
-                                tool item and the die-area goal (run record
-                                010), the ECO on those and the frozen tool
-                                item (run record 011). Neither database is
-                                signed off.
+release                         Release 1.1 is commit ``d106a55``. Its
+                                recorded whole runs ended in SIGNOFF OPEN, the
+                                base on the DRC tool item alone and the ECO on
+                                that and the frozen tool item (run record
+                                014). Its release runs (``--release``) have
+                                not been run. Release 1.0 (commit
+                                ``f4f9ccc``) failed its release runs on its
+                                pending items alone (run records 010 and
+                                011). Neither database is signed off.
 =============================== ===============================================
 
 12 Rebuilding the views

@@ -46,6 +46,7 @@ K0    work     routed       +84.0    0.0      +7.3     n/a       0     n/a      
 K1    work     routed       +76.5    0.0      +8.0     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
 K1c   work     routed       +87.2    0.0      +9.3     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
 K2    work     routed       +77.2    0.0      +8.2     n/a       0     n/a      `012 <012_short_reset_designs.rst>`_
+L1    patched  ECO, routed  +29.3    0.0      +12.3    none      0     80,731   `015 <015_reset_eco.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
@@ -53,8 +54,12 @@ K0 to K2 are layouts of three port gates for short reset pulses, built on
 the RTL of release 1.0 with the changes of record 012, which no release holds.
 Their slack is the flow's own after detailed routing, and their overflow
 and cell counts were not taken.
+L1 is the functional ECO of the port gates on J4E, at 1176.5 ps, on the
+frozen RTL with ``eco/reset_eco.patch``; its slack and hold are the router's
+timing, with the hold at the fast corner.
 The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
-release runs in records 010 and 011. Record 013 is a proof attempt on the
+release runs in records 010 and 011. Record 014 rebuilt J4 and J4E from a
+clean checkout of release 1.1 and ran both whole runs again. Record 013 is a proof attempt on the
 mutant netlist of J4's sign-off run and holds no layout run.
 Cells are placed standard cells without the taps and end caps (11,626 with
 four banks, 11,035 with two), and without fill. Hold before the clock tree
