@@ -327,7 +327,7 @@ F4   serious  A core reset alone can cut a   None in the RTL, in every      Not 
               next transfer.
 
 F5   moderate The new paths from the last    Timed in the ECO, which        Routed slack of the eight
-              synchronizer stage on the west repairs any miss before        ports at SS, 141.3 ps or more
+              synchronizer stage on the west repairs any miss before        ports at SS, 36.0 ps or more
               edge to the south-edge ports   routing again.                 on the router's extraction
               were not timed in the plan.                                   (run record 015). The sign-off
                                                                             timing of memcache_reset_eco.
@@ -343,7 +343,7 @@ F7   minor    The negative warm-reset run    It starts from epoch 0 and     make
               sign-off's bench.
 
 F8   minor    The plan gave no instance      Only the new cells are         make reset-eco-count: 0
-              count, and a whole refill or a legalized. Fill is placed      changed, 16 added, 23 removed
+              count, and a whole refill or a legalized. Fill is placed      changed, 16 added, 15 removed
               new supply grid would break    again, the supplies are only   of 80,738. make
               the frozen layout.             connected, and the macro clock reset-eco-lead: 55.8 ps.
                                              lead needs no mend.            Sign-off's frozen check.

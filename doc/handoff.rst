@@ -453,15 +453,15 @@ Figure                      Value
 changed endpoints           8 (the seven core ports' valid or ready, and
                             ``apb_ready``), 16 cells in their cones
 cells added                 16 (``eco_reset_*``)
-cells removed               23 port gates, output buffers and raw-reset
-                            repeaters
+cells removed               15 port gates and raw-reset repeaters; the
+                            ports keep their output buffers
 cells changed               0, and none moved
 share of the base           0.02% changed or added, with the clock-raise
                             rounds (``make reset-eco-count``)
 SLVT share                  0.0%
-nets routed again           26, with 0 router markers after fill
-port paths, setup at SS     +141.3 ps or more (router's extraction)
-setup and hold              +29.3 ps at SS and +12.3 ps at FF (router's
+nets routed again           34, with 0 router markers after fill
+port paths, setup at SS     +36.0 ps or more (router's extraction)
+setup and hold              +29.1 ps at SS and +12.3 ps at FF (router's
                             extraction)
 macro clock lead            55.8 ps at FF, the least of 24 macros, as
                             before the patch (``make reset-eco-lead``)

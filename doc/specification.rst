@@ -1213,7 +1213,7 @@ compares the two netlists endpoint by endpoint, with registers, clock gates,
 macros and ports as the common leaves: 18,573 of 46,974 endpoints were
 restructured by synthesis, and random simulation of both cones leaves 8 that
 changed, the eight gated ports, with 16 cells in their cones.
-``flow/reset_eco.tcl`` copies those cones into the routed database, removes
-the 23 cells that they replace, legalizes only the new cells and routes the
-changed nets again. The netlist is proved equivalent to the patched RTL. The
+``flow/reset_eco.tcl`` copies those cones into the routed database, in front
+of the ports' output buffers, removes the 15 cells that they replace,
+legalizes only the new cells and routes the changed nets again. The netlist is proved equivalent to the patched RTL. The
 resulting figures are given in the run records (run record 015).

@@ -227,8 +227,10 @@ foreach entry $eco_pins {
 # ------------------------------------------------------------------------------
 #  Endpoints
 # ------------------------------------------------------------------------------
-# An output port keeps its net and takes the new cone's driver in place of
-# the old one. A register or macro input is moved to the new cone's net.
+# An output port keeps its net and its output buffer, and the new cone drives
+# the buffer's input in place of the old logic, since sign-off wants a
+# buffer between every port and the logic. A register or macro input is
+# moved to the new cone's net.
 proc move_net {from to} {
     foreach iterm [$from getITerms] {
         $iterm disconnect
@@ -242,9 +244,21 @@ foreach endpoint $eco_endpoints {
     lassign $target kind name pin
     if {$kind eq "port"} {
         set net [resolve $target]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "reset_eco: port $name has no output buffer"
+        }
+        set net [[$buffer findITerm A] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm disconnect
+            } elseif {[$iterm getInst] ne $buffer} {
+                error "reset_eco: the output buffer of $name shares its input with [[$iterm getInst] getName]"
             }
         }
         if {[lindex $reference 0] ne "new"} {

@@ -41,23 +41,30 @@ Step                           Result
 synthesis of the patched RTL   as the frozen synthesis, 17 s
 changed cones                  46,974 endpoints, 18,573 restructured, 8 changed
                                over 2,048 random vectors, 16 cells in their cones
-patch                          16 cells added, 23 removed, 0 changed or moved
-timing before repair           setup +29.3 ps at SS, hold +12.3 ps at FF (router's
-                               extraction); the eight ports +141.3 ps or more
-repair                         2 slew or load faults reported before it; it
-                               changed no cell
-routing                        26 nets routed again twice, 0 router markers
+patch                          16 cells added, 15 removed, 0 changed or moved;
+                               the ports keep their output buffers
+timing before repair           setup +29.1 ps at SS, hold +12.3 ps at FF (router's
+                               extraction); the eight ports +36.0 ps or more
+repair                         2 slew faults of new cells before it, none after
+routing                        34 nets routed again twice, 0 router markers
                                after fill
 macro clock lead               55.8 ps at FF, the least of 24, as before
-size with the clock-raise      0 changed and 16 added of 80,738 (0.02%), 23
+size with the clock-raise      0 changed and 16 added of 80,738 (0.02%), 15
 rounds                         removed, SLVT 0%, 24 macros in place
 raw reset to a port            none; 7 ports from ``rst_n`` and 1 from
                                ``presetn`` in the 850 MHz database
 equivalence                    proved with the patched RTL (tools/logs)
 ============================== =================================================
 
-The same database came out of the patch at 4 and at the pinned 8 threads of
-the router, and the sums of its views are in
+The first build drove each gated port from its new gate directly and swept
+the port's output buffer with the old gate (23 cells removed). Sign-off's
+electrical check failed on it: "port_buffers: 8 ports meet logic with no
+buffer or pad between". The patch now drives the output buffer's input
+instead, and fails if that net feeds anything else, so only 15 cells are
+removed. The buffer costs the port paths some margin: the least is now
+``ext_rsp_ready`` at +36.0 ps at SS on the router's timing, against
++141.3 ps without the buffer. The first build came out the same at 4 and at
+the pinned 8 threads of the router, and the sums of the rebuilt views are in
 ``views/reset_eco/memcache.sha256``. Synthesis also restructured logic that
 did not change, so the cones are compared by random simulation; a missed
 change would fail the equivalence proof, which passed.
@@ -116,30 +123,43 @@ there was not established. It is listed (``four-state-netlist`` in
 ==========
 
 Sign-off was run on parts of the configuration while the recorded whole
-runs of release 1.1 used the machine. A first run of the function checks was
-stopped after ten minutes, when the memory left beside the two whole runs
-fell to 9 GB; a second one ran with one job. The results are given in the
-following table.
+runs of release 1.1 used the machine, and after them. A first run of the
+function checks was stopped after ten minutes, when the memory left beside
+the two whole runs fell to 9 GB, and a second one ran with one job. All of
+these read the first build, except where the table says otherwise. The
+results are given in the following table.
 
-========== ================================================================
-Check      Result
-========== ================================================================
-lock       pass
-design     pass, with the 10 bench runs of the patched ``design.json``
-structure  pass
-crossings  pass: each raw reset reaches only its synchronizer chains
-frozen     pass, 11 of 11 items, with the 23 removed cells listed. A first
-           run also listed a pattern for the new cells, which the check
-           refused, since an added cell is no change of a kept item
-equiv      pass: the layout's netlist against the patched synthesis
-rtl        pass: against the patched RTL, with one compare point of 64,461
-           on random cycles, as in the frozen design
-bench      pass, 10 runs
-gatesim    pass
-coverage   pass: 98.75% of lines and 97.71% of branches
-mutants    pass: 26 of 30, with the four survivors of the frozen design,
-           and 20 of 20 in control
-========== ================================================================
+=========== ================================================================
+Check       Result
+=========== ================================================================
+lock        pass
+design      pass, with the 10 bench runs of the patched ``design.json``
+structure   pass
+crossings   pass: each raw reset reaches only its synchronizer chains
+frozen      pass, 11 of 11 items, with the removed cells listed. A first
+            run also listed a pattern for the new cells, which the check
+            refused, since an added cell is no change of a kept item
+equiv       pass: the layout's netlist against the patched synthesis
+rtl         pass: against the patched RTL, with one compare point of 64,461
+            on random cycles, as in the frozen design
+bench       pass, 10 runs
+gatesim     pass
+coverage    pass: 98.75% of lines and 97.71% of branches
+mutants     pass: 26 of 30, with the four survivors of the frozen design,
+            and 20 of 20 in control
+slack       pass: setup +43.1 ps at SS and hold +6.6 ps at FF, with
+            corners and parasitics
+electrical  fail: port_buffers on the 8 gated ports, the cause of the
+            rebuild above; the rebuilt layout's electrical check was started and had not ended at the landing
+layout      rebuilt, size, placement, macros, grid, routing, LVS, power and
+            IR pass; drc open on M4.S.2 alone, 526 markers
+=========== ================================================================
 
-No whole run of ``memcache_reset_eco`` has been made, so its timing, layout,
-power and DRC checks are not run, and release 1.2 is not declared.
+The rebuilt layout was checked again by the project's equivalence job (equivalent), sign-off's frozen
+check (pass, 11 of 11 items, with the 15 removed cells listed), ``make
+reset-eco-lead`` (55.8 ps), ``make reset-eco-count``, ``make
+reset-eco-raw-reset``, the scan shift test and the four-state runs (as on
+the first build). No whole run of
+``memcache_reset_eco`` has been made, and the timing audit (clocks, sdc,
+constrained, exceptions) has not been run on it, so release 1.2 is not
+declared.

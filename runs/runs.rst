@@ -46,7 +46,7 @@ K0    work     routed       +84.0    0.0      +7.3     n/a       0     n/a      
 K1    work     routed       +76.5    0.0      +8.0     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
 K1c   work     routed       +87.2    0.0      +9.3     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
 K2    work     routed       +77.2    0.0      +8.2     n/a       0     n/a      `012 <012_short_reset_designs.rst>`_
-L1    patched  ECO, routed  +29.3    0.0      +12.3    none      0     80,731   `015 <015_reset_eco.rst>`_
+L1    patched  ECO, routed  +29.1    0.0      +12.3    none      0     80,739   `015 <015_reset_eco.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.

@@ -35,18 +35,16 @@ max    = 1.1765
 # outline, the clock trees and the power mesh stay, and so does the place of
 # every standard cell that the patch does not replace. The patch's own cells
 # (eco_reset_*) are new, so the placement check does not count them. The
-# cells listed are the port gates, output buffers and raw-reset repeaters
-# that it removes (build/memcache_reset_eco/reports/11_2_reset_eco.removed.txt).
+# cells listed are the port gates and raw-reset repeaters that it
+# removes (build/memcache_reset_eco/reports/11_2_reset_eco.removed.txt).
 [frozen]
 start  = "$eco_build/8_2_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["_064373_", "_064374_", "_064375_", "_064376_", "_064377_",
-          "_064378_", "_064379_", "_064380_", "_064382_", "_064384_", "_064386_", "_064388_",
-          "output22404", "output22406", "output22530", "output22826", "output22828",
-          "output22829", "output22908", "output23179", "rebuffer24206", "rebuffer25786",
-          "rebuffer25787"]
-reason = "functional ECO: the port handshakes close with the last reset synchronizer stage; new gates are eco_reset_*, and the replaced gates, output buffers and raw-reset repeaters are removed"
+except = ["_064373_", "_064374_", "_064375_", "_064376_", "_064377_", "_064378_", "_064379_",
+          "_064380_", "_064382_", "_064384_", "_064386_", "_064388_", "rebuffer24206",
+          "rebuffer25786", "rebuffer25787"]
+reason = "functional ECO: the port handshakes close with the last reset synchronizer stage; new gates are eco_reset_*, and the replaced gates and raw-reset repeaters are removed"
 
 # ------------------------------------------------------------------------------
 #  Modes

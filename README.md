@@ -47,14 +47,14 @@ minimum reset pulse, 015 for the functional ECO).
 
 | Target | Limit | Base, 820 MHz | ECO, 850 MHz | Functional ECO, 850 MHz | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 1219.5 ps / 1176.5 ps | +87.0 ps | +44.0 ps | +29.3 ps (router's timing) | sign-off slack, record 014; run L1 |
+| Core clock, setup at SS | 1219.5 ps / 1176.5 ps | +87.0 ps | +44.0 ps | +29.1 ps (router's timing) | sign-off slack, record 014; run L1 |
 | Hold, every corner | no violation | +7.0 ps (FF), +16.9 ps (TT), +32.5 ps (SS) | the same | +12.3 ps at FF (router's timing) | sign-off slack, record 014; run L1 |
 | Scan shift, 100 MHz | no violation | setup +4.559 ns, hold as above | the same | scan shift test passes | sign-off slack, record 014; `make reset-eco-scan` |
-| ECO size | at most 4% changed or added | n/a | 0 of 80,738 | 16 added, 0 changed (0.02%), 23 removed | `make eco-count`, `make reset-eco-count` |
+| ECO size | at most 4% changed or added | n/a | 0 of 80,738 | 16 added, 0 changed (0.02%), 15 removed | `make eco-count`, `make reset-eco-count` |
 | SLVT share | at most 32% of cells | 0% (RVT 87.5%, LVT 12.5%) | 0% | 0% | `make eco-count`, `make reset-eco-count` |
 | Sustained requests per cycle | at least 0.79 | 0.800 (1.000 with four banks) | the same RTL | 0.800 | bench `test=workload`, sign-off bench |
 | Read-hit latency | at most 9 cycles | 7 cycles | the same | 7 cycles | bench `test=workload` |
-| Cells as placed | about 52,000 (ceiling 104,000); planned about 73,000 | 58,222 synthesized; 73,228 placed and 80,738 routed without taps | the same | 80,731 routed | runs/008, record 015 |
+| Cells as placed | about 52,000 (ceiling 104,000); planned about 73,000 | 58,222 synthesized; 73,228 placed and 80,738 routed without taps | the same | 80,739 routed | runs/008, record 015 |
 | Utilization at floorplan | 52% | 51.9% | the same | the same | floorplan check |
 | Outline | 3:2, long side south; die 130,700 to 133,400 um2 | 444.1 x 298.1 um die, 132,376 um2, aspect 1.490 | the same | the same | sign-off goals, record 014 |
 | Macro clock lead, fast corner | at least 45 ps | 55.8 ps or more | the same | 55.8 ps or more | clock report, run J4; `make reset-eco-lead` |
