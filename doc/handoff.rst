@@ -580,7 +580,9 @@ reset between two beats         A core reset alone can cut a write-back or a
 ``memcache_reset_eco`` sign-off The functional ECO has no recorded whole
                                 sign-off run yet. Its logic, function and
                                 frozen checks were run alone (run record
-                                015).
+                                015). Its electrical check finds one slew
+                                miss, 0.334 ns against 0.32 ns at SS on
+                                ``output22828/A``, still to be mended.
 release                         Release 1.1 is commit ``d106a55``. Its
                                 recorded whole runs ended in SIGNOFF OPEN, the
                                 base on the DRC tool item alone and the ECO on

@@ -150,7 +150,7 @@ mutants     pass: 26 of 30, with the four survivors of the frozen design,
 slack       pass: setup +43.1 ps at SS and hold +6.6 ps at FF, with
             corners and parasitics
 electrical  fail: port_buffers on the 8 gated ports, the cause of the
-            rebuild above; the rebuilt layout's electrical check was started and had not ended at the landing
+            rebuild above. On the rebuild, port_buffers passes but slew fails: output22828/A at 0.334 ns against 0.32 ns at SS in both modes, the new gate's net to the output buffer of one port, which the router's own timing passed; the fix is next
 layout      rebuilt, size, placement, macros, grid, routing, LVS, power and
             IR pass; drc open on M4.S.2 alone, 526 markers
 =========== ================================================================

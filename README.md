@@ -96,6 +96,9 @@ Closed:
 Open:
 - the release runs of 1.1, and a recorded whole run and release run of
   `memcache_reset_eco`, which take about four hours each, two at a time;
+- a slew miss of the functional ECO: sign-off's electrical check, run alone
+  on it, finds 0.334 ns against 0.32 ns at SS on the net from a new gate to
+  one port's output buffer (`output22828/A`, record 015);
 - the M4.S.2 markers inside the SRAM abstracts, a tool item that
   `make macro-markers` stands in for;
 - the clock-raise ECO's frozen check, which refuses a start database equal
