@@ -53,6 +53,7 @@ module control_registers (
   logic              req_sync;
   logic              req_previous;
   logic              start;
+  logic              answered;
   logic [9:0]        word;
   logic              known;
   logic              write_enable;
@@ -90,7 +91,18 @@ module control_registers (
     end
   end
 
-  assign start = req_sync & ~req_previous & ~rst;
+  // A request answered before a core reset keeps its answer data. The core
+  // reset leaves this flag alone and only the fall of the request clears it,
+  // so after the reset the acknowledgment rises again without a new answer.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      answered <= 1'b0;
+    end else if (start) begin
+      answered <= 1'b1;
+    end
+  end
+
+  assign start = req_sync & ~req_previous & ~answered & ~rst;
 
   // --------------------------------------------------------------------------
   // Decode
@@ -131,7 +143,7 @@ module control_registers (
   always_ff @(posedge clk) begin
     if (rst) begin
       bridge_ack <= 1'b0;
-    end else if (start) begin
+    end else if (start || (req_sync && answered)) begin
       bridge_ack <= 1'b1;
     end else if (!req_sync) begin
       bridge_ack <= 1'b0;
