@@ -218,7 +218,10 @@ one update for each time it is listed, or the line gets one broadcast
 invalidate if it is a code line or has more than four sharers (4.1). The
 write is answered on ``rsp_ack_`` only after the last acknowledgment that it
 waits for has arrived. A write to a line with no sharers is answered once it
-is performed.
+is performed. A write with a broadcast can be answered before the broadcast
+leaves ``coh_``, once the cleanups that it counts have arrived. The broadcast
+then drops the copies read after the write, and they end with cleanups as
+usual.
 
 3.4 LL and SC
 -------------
@@ -261,8 +264,9 @@ the testbench's workload run) while requests go to the banks in turn
 them are line reads, they hit, and the writes go to lines without sharers.
 Each write holds two beats of its bank's response FIFO in case it must write
 back a victim, so a bank that alternates single reads and writes sustains
-less (0.667 in a workload run with that order). The slice stops accepting only
-when the queue of the addressed bank is full.
+less (0.667 in a workload run with that order). The slice stops accepting
+while the request at the head of its ingress waits for a full bank queue,
+whichever bank the next request addresses.
 
 4 Coherence
 ===========
@@ -367,7 +371,9 @@ dirty data are lost, the event counters are cleared and the epoch bit of
 ``tid`` flips. L1 copies of the slice's lines are dropped by the cluster's
 reset. Acknowledgments and external read data of the old epoch that arrive
 after the sweep are accepted and dropped. APB accesses during the core reset
-and sweep complete at once with ``apb_slverr``.
+and sweep complete with ``apb_slverr`` after one wait state, and a write has
+no effect. An access that the registers answered before the reset completes
+with that answer.
 
 When ``presetn`` is still low at the release of ``rst_n``, as at power-up,
 the epoch bit is set to 0 instead of flipping. At power-up ``rst_n`` must
@@ -453,7 +459,9 @@ after power-up                  ``presetn`` first, ``rst_n``  flips
 Registers are 32 bits wide and live in the ``clk`` domain. An access takes a
 few cycles of each clock through the bridge's handshake. An access to an
 address not in the table completes with ``apb_slverr``, and a write to it has
-no effect. The registers are given in the following table.
+no effect. A write to a read-only register, or to ERROR_ADDR_HI without bit
+31, has no effect and completes without ``apb_slverr``. The registers are
+given in the following table.
 
 ======= ================ ====== ===============================================
 Offset  Name             Access Contents
@@ -461,8 +469,9 @@ Offset  Name             Access Contents
 0x000   ID               RO     0x4D430001
 0x004   STATUS           RO     [0] sweep done, [11:8] live transaction
                                 entries, [20:16] reservations in use
-0x008   ERROR_ADDR_LO    RO     ``addr[31:0]`` of the first request answered
-                                with an error since the log was cleared
+0x008   ERROR_ADDR_LO    RO     ``addr[31:0]`` of the first request accepted
+                                on ``req_`` that is answered with an error
+                                since the log was cleared
 0x00C   ERROR_ADDR_HI    RW1C   [7:0] ``addr[39:32]``, [15:8] ``srcid``,
                                 [18:16] ``cmd``, [31] valid, and writing
                                 1 to [31] clears the log
@@ -475,7 +484,9 @@ Offset  Name             Access Contents
 0x028   ERRORS           RW     requests answered with an error
 ======= ================ ====== ===============================================
 
-Counters count up by one for each event and wrap. A write sets a counter to
+Counters count up by one for each event and wrap. Each READ and READ_INS
+counts once in READ_HITS or READ_MISSES: as a miss if its own lookup fetched
+the line, otherwise as a hit. A write sets a counter to
 the written value and wins over the events of its cycle. Clearing the log
 sets every field of ERROR_ADDR_LO and ERROR_ADDR_HI to 0. All registers are
 cleared by a core reset.

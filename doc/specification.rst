@@ -294,7 +294,8 @@ replay order alone, and no proof covers it.
 
 A miss takes an invalid way, else a way with no sharers, else the way with the
 fewest sharers. Counts of four and more rank alike, so that the choice is a
-priority over six classes of ways that runs beside the compare. Ways named by
+priority over six classes of ways that runs beside the compare. Within a class
+the lowest-numbered way is taken. Ways named by
 a live entry are always skipped, because two refills into one way would lose
 a line. When all eight ways are live, the miss parks as in rule 1 of
 section 4.4.
@@ -620,7 +621,11 @@ multiple of 2^32, which takes at least 5.2 s at one LL per cycle and 820 MHz.
 The registers live in the ``clk`` domain and are reached from APB through
 the bridge's four-phase handshake, with one ``sync_2ff`` in each direction.
 The request rises with address and data stable, the acknowledge rises with
-the read data stable, and both then fall in turn. Their map is given in the
+the read data stable, and both then fall in turn. The read data and error
+bit are written once for each request and stay unchanged until the
+synchronized request falls. A flag that the core reset leaves alone and only
+that fall clears marks the request as answered, so that after a core reset
+the acknowledge rises again for a held request without new data. Their map is given in the
 Memory-Cache Slice Interface Specification, section 7. Both banks may count
 an event in one cycle, and each counter therefore adds an increment. The
 increment has 3 bits, which also covers four banks.
@@ -665,7 +670,8 @@ Reset alone    Effect
                ends. The tables, the key counter and the registers are
                cleared, the tags are swept and the epoch bit flips. Dirty
                lines and transactions in flight are lost. APB accesses
-               complete at once with ``apb_slverr``.
+               complete with ``apb_slverr`` after one wait state, except one
+               that the registers answered before the reset.
 ``presetn``    Clears the bridge only. Registers and core traffic are not
                disturbed, and ``apb_ready`` is low while it is asserted.
 ============== ===============================================================
