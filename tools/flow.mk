@@ -125,10 +125,11 @@ $(FLOW_BUILD)/5_1_global_route.stamp: $(FLOW_BUILD)/4_1_cts.stamp FORCE
 
 route: $(FLOW_BUILD)/5_2_route.stamp $(FLOW_BUILD)/5_3_report.stamp
 
-# Detailed routing, then hold at the fast corner alone in a session of its own,
-# which writes the routed database again.
+# Detailed routing, then the macro clock lead mended and hold repaired at the
+# fast corner alone in a session of its own, which writes the routed database
+# again.
 $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_global_route.stamp FORCE
-	$(call flow_stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl flow/hold_fast.tcl $(FLOW_CORNERS),\
+	$(call flow_stage,5_2_route,$(FLOW_BUILD)/5_1_global_route.odb flow/route.tcl flow/hold_fast.tcl flow/macro_lead.tcl $(FLOW_CORNERS),\
 	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,5_1_global_route,5_2_route,ROUTE_STEP=detail,flow/route.tcl) && \
 	  FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,5_2_route,5_2_route,,flow/hold_fast.tcl))
 
