@@ -50,6 +50,7 @@ set fillers    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set hold_margin_fast 4
 
 extract_parasitics -ext_model_file $rc_rules -for_timing
+source flow/macro_lead.tcl
 set hold_before [worst_slack -min]
 puts [format "hold_fast: hold at the fast corner alone %.1f ps before repair" $hold_before]
 
