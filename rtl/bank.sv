@@ -64,7 +64,14 @@ module bank
   localparam int GROUPS    = 4 / BANKS;
   localparam int MACROS    = 4 * GROUPS;
   localparam int DEPTH     = 4;
-  localparam int FIFO_BEATS = 4;
+
+  // FIFO sizes and credit widths
+  localparam int FIFO_BEATS         = 6;
+  localparam int ANSWERS            = 3;
+  localparam int BEAT_BITS          = $clog2(FIFO_BEATS);
+  localparam int ANSWER_BITS        = $clog2(ANSWERS);
+  localparam int LINE_CREDIT_BITS   = $clog2(FIFO_BEATS + 1);
+  localparam int ANSWER_CREDIT_BITS = $clog2(ANSWERS + 1);
 
   typedef enum logic [2:0] {
     DATA_NONE,
@@ -82,6 +89,7 @@ module bank
     logic       missed;
     logic       any;
     logic       need_token;
+    logic       need_cleanup;
     logic [7:0] mask;
     request_t   req;
   } slot_t;
@@ -110,7 +118,8 @@ module bank
 
   // Pointer slots are written by constant index under a compare. A variable
   // offset here becomes a part-select starting below bit 0 in the netlist as
-  // written out, and the simulator reads that one from bit 0 instead.
+  // written out, and the simulator reads that one from bit 0 instead. The
+  // count never wraps, because a read that finds it at 511 parks instead.
   function automatic directory_t add_sharer(input directory_t entry, input logic [7:0] srcid,
                                             input logic code);
     directory_t result;
@@ -120,9 +129,7 @@ module bank
         result.pointers[i*8 +: 8] = srcid;
       end
     end
-    if (entry.count != 9'h1ff) begin
-      result.count = entry.count + 9'd1;
-    end
+    result.count = entry.count + 9'd1;
     if (entry.count >= 9'd4 || code) begin
       result.code = 1'b1;
     end
@@ -281,6 +288,7 @@ module bank
   logic [2:0]          b2_way;
   logic [7:0]          b2_hits;
   logic [7:0]          b2_sharers;
+  logic [7:0]          b2_saturated;
   logic [7:0]          b2_code;
   logic [2:0]          b2_victim_way;
   logic [7:0]          b2_busy;
@@ -290,6 +298,7 @@ module bank
   logic [7:0]          b2_live_ways;
   logic [7:0]          b2_set_entries;
   logic                b2_same_line_parked;
+  logic [DEPTH-1:0]    b2_parked_lines;
   logic                b2_replay;
   logic [1:0]          b2_slot;
   logic                b2_missed;
@@ -337,15 +346,17 @@ module bank
   logic [7:0]  copy_live;
   copy_t       copy [8];
   slot_t       slots [DEPTH];
-  logic [2:0]  line_credits;
-  logic [1:0]  answer_credits;
+  logic [LINE_CREDIT_BITS-1:0]   line_credits;
+  logic [ANSWER_CREDIT_BITS-1:0] answer_credits;
 
   // The lookup in B2 may still park into the buffer at this edge
   logic        wait_full;
   assign wait_full = slots[DEPTH-1].valid || (slots[DEPTH-2].valid && b2_valid && !b2_replay);
 
-  function automatic logic credit_ok(input op_t op, input logic [2:0] lines, input logic [1:0] answers);
-    return (!needs_line(op) || lines >= 3'd2) && (!needs_answer(op) || answers != 2'd0);
+  function automatic logic credit_ok(input op_t op, input logic [LINE_CREDIT_BITS-1:0] lines,
+                                     input logic [ANSWER_CREDIT_BITS-1:0] answers);
+    return (!needs_line(op) || lines >= LINE_CREDIT_BITS'(2)) &&
+           (!needs_answer(op) || answers != '0);
   endfunction
 
   // Replay choice, oldest eligible first. It is registered: a slot can change
@@ -367,7 +378,8 @@ module bank
         end
       end
       eligible[i] = slots[i].valid && !slots[i].inflight && slots[i].mask == 8'd0 &&
-                    (!slots[i].need_token || token_valid) && !older_same[i] &&
+                    (!slots[i].need_token || token_valid) && !slots[i].need_cleanup &&
+                    !older_same[i] &&
                     credit_ok(slots[i].req.op, line_credits, answer_credits);
     end
     replay_any_next  = |eligible;
@@ -407,6 +419,7 @@ module bank
   logic     b0_tag_read;
   logic     b0_line_reserve;
   logic     b0_answer_reserve;
+  logic     line_back;
   logic [SET_BITS-1:0] b0_set;
 
   // A bank reads its tags at most every second edge and never at the edge
@@ -416,9 +429,15 @@ module bank
   assign sel_refill  = slot_ok && refill_valid;
   assign sel_replay  = slot_ok && !refill_valid && replay_any;
   assign sel_cleanup = slot_ok && !refill_valid && !replay_any && cleanup_held;
+  // A write, LL or SC that hit in B2 reads no victim, so the queue may take
+  // its two beats in this cycle, one edge before the counter gets them back.
+  assign line_back = b2_valid && b2_line_reserved && b2_hit &&
+                     (b2_req.op inside {OP_WRITE, OP_LL, OP_SC});
+
   assign sel_queue   = slot_ok && !refill_valid && !replay_any && !cleanup_held && !wait_full &&
                        queue_count != 2'd0 &&
-                       credit_ok(queue_data[0].op, line_credits, answer_credits);
+                       credit_ok(queue_data[0].op, line_back ? LINE_CREDIT_BITS'(2) : line_credits,
+                                 answer_credits);
   assign issue       = sel_refill || sel_replay || sel_cleanup || sel_queue;
   assign queue_pop   = sel_queue;
   assign cleanup_pop = sel_cleanup;
@@ -566,6 +585,7 @@ module bank
   logic [7:0] b1_set_entries;
   logic [7:0] b1_live_ways;
   logic       b1_same_line_parked;
+  logic [DEPTH-1:0] b1_parked_lines;
   logic [2:0] b1_ack_entry;
 
   always_comb begin
@@ -590,12 +610,10 @@ module bank
         b1_ack_entry = 3'(e);
       end
     end
-    b1_same_line_parked = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (slots[i].valid && slots[i].req.line == b1_req.line) begin
-        b1_same_line_parked = 1'b1;
-      end
+      b1_parked_lines[i] = slots[i].valid && slots[i].req.line == b1_req.line;
     end
+    b1_same_line_parked = |b1_parked_lines;
   end
 
   // Victim: an invalid way, else one without sharers, else the fewest, never a
@@ -653,8 +671,9 @@ module bank
       b2_hits             <= b1_hits;
       b2_victim_way       <= b1_victim_way;
       for (int i = 0; i < 8; i++) begin
-        b2_sharers[i] <= b1_row[i].count != 9'd0;
-        b2_code[i]    <= b1_row[i].code;
+        b2_sharers[i]   <= b1_row[i].count != 9'd0;
+        b2_saturated[i] <= b1_row[i].count == 9'h1ff;
+        b2_code[i]      <= b1_row[i].code;
       end
       b2_busy             <= b1_busy & ~retire;
       b2_cleanup_ack      <= |b1_ack;
@@ -663,6 +682,7 @@ module bank
       b2_live_ways        <= b1_live_ways;
       b2_set_entries      <= b1_set_entries & ~retire;
       b2_same_line_parked <= b1_same_line_parked && !b1_replay;
+      b2_parked_lines     <= b1_parked_lines;
       b2_replay           <= b1_replay;
       b2_slot             <= b1_slot;
       b2_missed           <= b1_missed;
@@ -683,6 +703,7 @@ module bank
   logic       hit_code;
   logic [33:0] victim_line;
   logic       hit_sharers;
+  logic       hit_saturated;
   logic       blocked;
   logic       is_request;
   logic       do_read;
@@ -696,6 +717,7 @@ module bank
   logic [7:0] park_mask;
   logic       park_any;
   logic       park_token;
+  logic       park_cleanup;
   logic       park_missed;
   logic       answer_now;
   logic [1:0] answer_status;
@@ -706,14 +728,15 @@ module bank
 
   // Decisions use one-hot selects of per-way flags registered in B1, so that
   // the data macros' address and enables stay shallow.
-  assign victim_way   = b2_victim_way;
-  assign hit_entry    = b2_row[b2_way];
-  assign victim_entry = b2_row[victim_way];
-  assign victim_line  = {b2_req.line[33:28], victim_entry.tag, b2_req.line[7:0]};
-  assign hit_sharers  = |(b2_hits & b2_sharers);
-  assign hit_code     = |(b2_hits & b2_code);
-  assign is_request   = b2_req.op inside {OP_READ, OP_READ_INS, OP_WRITE, OP_LL, OP_SC};
-  assign blocked      = (|b2_busy) || b2_same_line_parked;
+  assign victim_way    = b2_victim_way;
+  assign hit_entry     = b2_row[b2_way];
+  assign victim_entry  = b2_row[victim_way];
+  assign victim_line   = {b2_req.line[33:28], victim_entry.tag, b2_req.line[7:0]};
+  assign hit_sharers   = |(b2_hits & b2_sharers);
+  assign hit_code      = |(b2_hits & b2_code);
+  assign hit_saturated = |(b2_hits & b2_saturated);
+  assign is_request    = b2_req.op inside {OP_READ, OP_READ_INS, OP_WRITE, OP_LL, OP_SC};
+  assign blocked       = (|b2_busy) || b2_same_line_parked;
 
   always_comb begin
     do_read        = 1'b0;
@@ -727,6 +750,7 @@ module bank
     park_mask      = b2_busy;
     park_any       = 1'b0;
     park_token     = 1'b0;
+    park_cleanup   = 1'b0;
     park_missed    = b2_missed;
     answer_now     = 1'b0;
     answer_status  = STATUS_DONE;
@@ -746,7 +770,13 @@ module bank
         if (blocked) begin
           do_park = 1'b1;
         end else if (b2_hit) begin
-          if (b2_req.op inside {OP_READ, OP_READ_INS}) begin
+          // A read that would take the count past 511 waits for a cleanup of
+          // its line, because a lost count would leave a copy without updates.
+          if (b2_req.op inside {OP_READ, OP_READ_INS} && hit_saturated) begin
+            do_park      = 1'b1;
+            park_mask    = 8'd0;
+            park_cleanup = 1'b1;
+          end else if (b2_req.op inside {OP_READ, OP_READ_INS}) begin
             do_read = 1'b1;
           end else if (b2_req.op == OP_LL) begin
             do_ll      = 1'b1;
@@ -966,12 +996,23 @@ module bank
       updated[replay_slot].inflight = 1'b1;
     end
 
-    fresh            = '0;
-    fresh.valid      = 1'b1;
-    fresh.missed     = park_missed;
-    fresh.any        = park_any;
-    fresh.need_token = park_token;
-    fresh.req        = b2_req;
+    // A cleanup frees the reads that wait on its line's count. The slot match
+    // is taken in B1, and no slot moves before B2 because B2 is empty then.
+    if (b2_valid && b2_req.op == OP_CLEANUP) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (b2_parked_lines[i]) begin
+          updated[i].need_cleanup = 1'b0;
+        end
+      end
+    end
+
+    fresh              = '0;
+    fresh.valid        = 1'b1;
+    fresh.missed       = park_missed;
+    fresh.any          = park_any;
+    fresh.need_token   = park_token;
+    fresh.need_cleanup = park_cleanup;
+    fresh.req          = b2_req;
     if (park_any && (park_mask & retire) != 8'd0) begin
       fresh.mask = 8'd0;
     end else begin
@@ -1154,9 +1195,9 @@ module bank
   logic  fifo_write;
   beat_t fifo_in;
   beat_t fifo_view [FIFO_BEATS];
-  logic [1:0] fifo_write_ptr;
-  logic [1:0] fifo_read_ptr;
-  logic [2:0] fifo_count;
+  logic [BEAT_BITS-1:0]        fifo_write_ptr;
+  logic [BEAT_BITS-1:0]        fifo_read_ptr;
+  logic [LINE_CREDIT_BITS-1:0] fifo_count;
 
   // Beat 0 comes from B3 and beat 1 from B4, never in the same cycle
   always_comb begin
@@ -1183,13 +1224,19 @@ module bank
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write_ptr <= 2'd0;
-      fifo_read_ptr  <= 2'd0;
-      fifo_count     <= 3'd0;
+      fifo_write_ptr <= '0;
+      fifo_read_ptr  <= '0;
+      fifo_count     <= '0;
     end else begin
-      fifo_write_ptr <= fifo_write_ptr + 2'(fifo_write);
-      fifo_read_ptr  <= fifo_read_ptr + 2'(beat_pop);
-      fifo_count     <= fifo_count + 3'(fifo_write) - 3'(beat_pop);
+      if (fifo_write) begin
+        fifo_write_ptr <= (fifo_write_ptr == BEAT_BITS'(FIFO_BEATS - 1)) ? '0 :
+                          fifo_write_ptr + 1'b1;
+      end
+      if (beat_pop) begin
+        fifo_read_ptr <= (fifo_read_ptr == BEAT_BITS'(FIFO_BEATS - 1)) ? '0 :
+                         fifo_read_ptr + 1'b1;
+      end
+      fifo_count <= fifo_count + LINE_CREDIT_BITS'(fifo_write) - LINE_CREDIT_BITS'(beat_pop);
     end
   end
 
@@ -1199,7 +1246,7 @@ module bank
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_write && fifo_write_ptr == 2'(i)),
+      .enable      (fifo_write && fifo_write_ptr == BEAT_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -1211,18 +1258,18 @@ module bank
     assign fifo_view[i] = stored;
   end
 
-  assign beat_valid = fifo_count != 3'd0;
+  assign beat_valid = fifo_count != '0;
   assign beat       = fifo_view[fifo_read_ptr];
 
   // --------------------------------------------------------------------------
   // Answer FIFO
   // --------------------------------------------------------------------------
 
-  answer_t    answer_in;
-  answer_t    answer_mem [2];
-  logic       answer_write_ptr;
-  logic       answer_read_ptr;
-  logic [1:0] answer_count;
+  answer_t                       answer_in;
+  answer_t                       answer_mem [ANSWERS];
+  logic [ANSWER_BITS-1:0]        answer_write_ptr;
+  logic [ANSWER_BITS-1:0]        answer_read_ptr;
+  logic [ANSWER_CREDIT_BITS-1:0] answer_count;
 
   always_comb begin
     answer_in        = '0;
@@ -1236,13 +1283,20 @@ module bank
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      answer_write_ptr <= 1'b0;
-      answer_read_ptr  <= 1'b0;
-      answer_count     <= 2'd0;
+      answer_write_ptr <= '0;
+      answer_read_ptr  <= '0;
+      answer_count     <= '0;
     end else begin
-      answer_write_ptr <= answer_write_ptr ^ b3_answer;
-      answer_read_ptr  <= answer_read_ptr ^ answer_pop;
-      answer_count     <= answer_count + 2'(b3_answer) - 2'(answer_pop);
+      if (b3_answer) begin
+        answer_write_ptr <= (answer_write_ptr == ANSWER_BITS'(ANSWERS - 1)) ? '0 :
+                            answer_write_ptr + 1'b1;
+      end
+      if (answer_pop) begin
+        answer_read_ptr <= (answer_read_ptr == ANSWER_BITS'(ANSWERS - 1)) ? '0 :
+                           answer_read_ptr + 1'b1;
+      end
+      answer_count <= answer_count + ANSWER_CREDIT_BITS'(b3_answer) -
+                      ANSWER_CREDIT_BITS'(answer_pop);
     end
   end
 
@@ -1252,7 +1306,7 @@ module bank
     end
   end
 
-  assign answer_valid = answer_count != 2'd0;
+  assign answer_valid = answer_count != '0;
   assign answer       = answer_mem[answer_read_ptr];
 
   // --------------------------------------------------------------------------
@@ -1267,13 +1321,13 @@ module bank
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_credits   <= 3'd4;
-      answer_credits <= 2'd2;
+      line_credits   <= LINE_CREDIT_BITS'(FIFO_BEATS);
+      answer_credits <= ANSWER_CREDIT_BITS'(ANSWERS);
     end else begin
-      line_credits   <= line_credits - (b0_line_reserve ? 3'd2 : 3'd0) +
-                        (line_return ? 3'd2 : 3'd0) + 3'(beat_pop);
-      answer_credits <= answer_credits - 2'(b0_answer_reserve) + 2'(answer_return) +
-                        2'(answer_pop);
+      line_credits   <= line_credits - (b0_line_reserve ? LINE_CREDIT_BITS'(2) : '0) +
+                        (line_return ? LINE_CREDIT_BITS'(2) : '0) + LINE_CREDIT_BITS'(beat_pop);
+      answer_credits <= answer_credits - ANSWER_CREDIT_BITS'(b0_answer_reserve) +
+                        ANSWER_CREDIT_BITS'(answer_return) + ANSWER_CREDIT_BITS'(answer_pop);
     end
   end
 
