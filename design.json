@@ -55,7 +55,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +order=all +seed=1",
       "+test=basic +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3 +lines=24 +sets=2",

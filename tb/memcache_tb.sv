@@ -117,7 +117,7 @@ module memcache_tb #(
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
       timeout_cycles = 150000;
     void'($urandom(seed));
-    env = new(SEGMENT, BANKS);
+    env = new(SEGMENT, BANKS, test == "sharer_overflow" ? 256 : L1S);
     env.verbose = $test$plusargs("verbose");
   end
 
@@ -127,10 +127,19 @@ module memcache_tb #(
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A test may stretch one low phase of pclk to move its phase against clk.
+  real pclk_stretch_ns = 0.0;
+
   initial begin
     pclk = 1'b0;
     #(0.37);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -1925,6 +1934,109 @@ module memcache_tb #(
   endtask
 
   // ==========================================================================
+  // Sharer count past its largest value
+  // ==========================================================================
+
+  // Every srcid reads line X, then each L1 in turn evicts X and reads it
+  // again while the network holds its cleanup: 512 reads, 256 copies and
+  // 256 cleanups owed. The held cleanups arrive, and every L1 but L1 00
+  // evicts X. The write of L1 01 must still reach the copy of L1 00. A read
+  // that the slice performs only after a cleanup has arrived is allowed.
+  task automatic test_sharer_overflow();
+    bit [39:0] x = env.interleaved(2800, 90);
+    bit [33:0] line = x[39:6];
+    string     what = "sharer count past 511";
+    int        l1s = env.l1.size();
+    int        ids[$];
+    int        id;
+    int        taken[];
+    int        late_reads;
+    longint    sent;
+    longint    answered_at;
+    longint    keeper_at;
+    bit        kept;
+
+    if (l1s != 256) begin
+      env.fail($sformatf("bench: %s needs 256 L1s, the bench has %0d", what, l1s));
+      return;
+    end
+    taken = new[l1s];
+
+    // 256 copies
+    for (int s = 0; s < l1s; s++) begin
+      post(s, CMD_READ, x, 0, 8'hFF, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+
+    // each L1 evicts X and reads it again, its cleanup held
+    for (int s = 0; s < l1s; s++) begin
+      env.l1[s].hold_acks = 1;
+      taken[s] = env.l1[s].cleanups_taken;
+      env.evict(s, line);
+      post(s, CMD_READ, x, 0, 8'hFF, id);
+      ids.push_back(id);
+      for (int waited = 0; waited < 200 && !env.answered(id); waited++)
+        @(negedge clk);
+    end
+    late_reads = 0;
+    foreach (ids[i])
+      late_reads += !env.answered(ids[i]);
+
+    // the network delivers the 256 held cleanups
+    for (int s = 0; s < l1s; s++)
+      env.l1[s].hold_acks = 0;
+    for (int s = 0; s < l1s; s++)
+      wait_cleanup_taken(s, taken[s], what, 2000);
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    ids.delete();
+
+    // every L1 but L1 00 evicts X
+    for (int s = 1; s < l1s; s++) begin
+      taken[s] = env.l1[s].cleanups_taken;
+      env.evict(s, line);
+    end
+    for (int s = 1; s < l1s; s++)
+      wait_cleanup_taken(s, taken[s], what, 2000);
+    if (!env.l1[0].copies.exists(line)) begin
+      env.fail($sformatf("%s not exercised: L1 %h holds no copy of %h", what, env.l1[0].srcid, line));
+      return;
+    end
+
+    // the write of L1 01
+    env.log_messages = 1;
+    env.message_log.delete();
+    sent = env.cycle;
+    post(1, CMD_WRITE, x | 40'h18, 64'h0200_0000_0000_0001, 8'hFF, id);
+    wait_answer(id);
+    answered_at = env.by_id[id].answer_cycle;
+    keeper_at = env.l1[0].cleanup_cycle > env.l1[0].ack_cycle ? env.l1[0].cleanup_cycle : env.l1[0].ack_cycle;
+    kept = env.l1[0].copies.exists(line) && env.l1[0].copies[line] !== env.model.read_line(line);
+    if (logged(line) == 0)
+      env.fail($sformatf("%s: the write of L1 %h to line %h was answered in cycle %0d without a coherence message, while L1 %h holds a copy",
+                         what, env.l1[1].srcid, line, answered_at, env.l1[0].srcid));
+    else if (keeper_at <= sent || keeper_at >= answered_at)
+      env.fail($sformatf("%s: the write of L1 %h to line %h was answered in cycle %0d, before the acknowledgment or cleanup of L1 %h",
+                         what, env.l1[1].srcid, line, answered_at, env.l1[0].srcid));
+    if (kept)
+      env.fail($sformatf("%s: L1 %h keeps the data of line %h from before the answered write", what, env.l1[0].srcid,
+                         line));
+    $display("%s: %0d coherence messages for line %h after 512 reads and 511 cleanups, %0d reads performed after a held cleanup arrived",
+             what, logged(line), line, late_reads);
+    drain();
+
+    // a later read of L1 00 returns the written data
+    read_line(0, x);
+    drain();
+    env.log_messages = 0;
+    env.message_log.delete();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // LL/SC reservations
   // ==========================================================================
 
@@ -2257,34 +2369,147 @@ module memcache_tb #(
   // Sustained workload
   // ==========================================================================
 
-  // The read lines are as many at either bank count, so that every reader
-  // L1 gets its turn before the first one comes round again.
-  localparam int READ_LINES = 160 / BANKS;
+  // One read line in every set of each bank, and six write lines that no L1
+  // reads. In its round r through the read lines of a bank, line i is read
+  // by L1 1 + (i + r) mod 7, so that consecutive reads come from different
+  // L1s and no L1 reads a line twice in seven rounds.
+  localparam int READ_LINES = 256 / BANKS;
+  localparam int WORKLOAD_REQUESTS = 2400;
 
+  // Orders of reads and writes. Every order gives the banks their requests
+  // in turn, by addr[6] with two banks.
+  function automatic bit workload_read(string order, int k, const ref bit random_reads[]);
+    int bank = k % BANKS;
+    int turn = k / BANKS;
+    case (order)
+      "pairs":     return ((k + k / 4) % 2) == 0;
+      "alternate": return ((turn + bank) % 2) == 0;
+      "in_step":   return ((turn / 2) % 2) == 0;
+      "writes":    return 0;
+      default:     return random_reads[k];
+    endcase
+  endfunction
+
+  // Exactly the given number of reads, at random places. The process is
+  // seeded here because the seed of the first initial block does not reach
+  // the test process in every simulator.
+  function automatic void scatter_reads(int reads, ref bit random_reads[]);
+    void'($urandom(seed ^ reads));
+    random_reads = new[WORKLOAD_REQUESTS];
+    for (int k = 0; k < WORKLOAD_REQUESTS; k++)
+      random_reads[k] = k < reads;
+    for (int k = WORKLOAD_REQUESTS - 1; k > 0; k--) begin
+      int other = $urandom_range(k);
+      bit kept = random_reads[k];
+      random_reads[k] = random_reads[other];
+      random_reads[other] = kept;
+    end
+  endfunction
+
+  // The rate counts the acceptances from the 10th to the 90th percentile of
+  // the run over the cycles between them. Every request hits, and the write
+  // lines have no sharers.
+  task automatic workload_order(string order, bit [39:0] reads[BANKS][READ_LINES],
+                                bit [39:0] writes[BANKS][6], output real rate);
+    int  reads_done[BANKS];
+    int  write_next[BANKS];
+    bit  random_reads[];
+    int  first;
+    int  last;
+    int  id;
+
+    case (order)
+      "pairs", "alternate", "in_step", "writes": ;
+      "random_half":    scatter_reads(WORKLOAD_REQUESTS / 2, random_reads);
+      "random_quarter": scatter_reads(WORKLOAD_REQUESTS / 4, random_reads);
+      default: begin
+        env.fail($sformatf("workload: unknown order %s", order));
+        rate = 0.0;
+        return;
+      end
+    endcase
+    for (int b = 0; b < BANKS; b++) begin
+      reads_done[b] = 0;
+      write_next[b] = 0;
+    end
+
+    env.window_accepts.delete();
+    env.count_window = 1;
+    for (int k = 0; k < WORKLOAD_REQUESTS; k++) begin
+      int b = k % BANKS;
+      if (workload_read(order, k, random_reads)) begin
+        int line = reads_done[b] % READ_LINES;
+        int round = reads_done[b] / READ_LINES;
+        id = env.issue(1 + (line + round) % (L1S - 1), CMD_READ, reads[b][line]);
+        reads_done[b]++;
+      end
+      else begin
+        id = env.issue(k % 8, CMD_WRITE, writes[b][write_next[b]] | 40'(k % 8 << 3), 64'(k), 8'hFF);
+        write_next[b] = (write_next[b] + 1) % 6;
+      end
+      if (id == 0) begin
+        env.fail($sformatf("workload, order %s: request %0d not issued, no free tid or the reader holds its line",
+                           order, k));
+        break;
+      end
+      wait_queue(4);
+      if (env.errors > 0)
+        break;
+    end
+    drain();
+    env.count_window = 0;
+
+    first = WORKLOAD_REQUESTS / 10;
+    last  = WORKLOAD_REQUESTS - first;
+    if (env.window_accepts.size() != WORKLOAD_REQUESTS) begin
+      env.fail($sformatf("workload, order %s: %0d of %0d requests accepted", order, env.window_accepts.size(),
+                         WORKLOAD_REQUESTS));
+      rate = 0.0;
+    end
+    else
+      rate = real'(last - first) / real'(env.window_accepts[last] - env.window_accepts[first]);
+    $display("FIGURE requests_per_cycle_%s %0.3f", order, rate);
+
+    // readers drop their copies, so that the next order starts as this one
+    for (int t = 1; t < L1S; t++)
+      env.evict_all(t);
+    drain();
+  endtask
+
+  // +order=NAME runs one order, pairs by default, and +order=all runs every
+  // order. The goal is judged on the lowest rate of the random orders and
+  // writes alone.
   task automatic test_workload();
     bit [39:0] reads[BANKS][READ_LINES];
     bit [39:0] writes[BANKS][6];
-    int        read_next[BANKS];
-    int        read_reader[BANKS];
-    int        write_next[BANKS];
-    int        k;
-    int        window = 1500;
-    int        start;
+    string     order;
+    string     orders[$];
+    real       rates[$];
+    real       lowest;
     int        id;
-    real       rate;
     int        latency;
     int        worst;
     bit [31:0] value;
     bit        stop_apb;
 
+    if (!$value$plusargs("order=%s", order))
+      order = "pairs";
+    if (order == "all") begin
+      orders.push_back("pairs");
+      orders.push_back("alternate");
+      orders.push_back("in_step");
+      orders.push_back("random_half");
+      orders.push_back("random_quarter");
+      orders.push_back("writes");
+    end
+    else
+      orders.push_back(order);
+
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < READ_LINES; i++)
         reads[b][i] = env.address(5000 + i, i, b);
       for (int i = 0; i < 6; i++)
-        writes[b][i] = env.address(6000 + i, READ_LINES + 8 + i, b);
-      read_next[b] = 0;
-      read_reader[b] = 1;
-      write_next[b] = 0;
+        writes[b][i] = env.address(6000 + i, READ_LINES - 8 + i, b);
     end
 
     // register traffic in the background keeps pclk logic busy
@@ -2307,55 +2532,20 @@ module memcache_tb #(
     end
     drain();
 
-    // Steady window: banks in turn, reads and writes one to one. The port
-    // sees the same order of reads and writes at either bank count, so that
-    // a bank alternates them with four banks and takes them in pairs with
-    // two. Two banks sustain less when each of them alternates.
-    k = 0;
-    env.count_window = 0;
-    while (k < 400 + window + 200) begin
-      int b = k % BANKS;
-      bit is_read = ((k + k / 4) % 2) == 0;
-      if (k == 400) begin
-        @(negedge clk);
-        env.accepted_in_window = 0;
-        start = env.cycle;
-        env.count_window = 1;
-      end
-      if (is_read) begin
-        int reader = read_reader[b];
-        id = env.issue(reader, CMD_READ, reads[b][read_next[b]]);
-        if (id != 0) begin
-          read_next[b]++;
-          if (read_next[b] == READ_LINES) begin
-            read_next[b] = 0;
-            read_reader[b]++;
-            if (read_reader[b] == L1S)
-              read_reader[b] = 1;
-          end
-        end
-      end
-      else
-        id = env.issue(k % 8, CMD_WRITE, writes[b][write_next[b]] | 40'(k % 8 << 3), 64'(k), 8'hFF);
-      if (id == 0) begin
-        env.fail("workload: no free tid");
-        break;
-      end
-      if (!is_read)
-        write_next[b] = (write_next[b] + 1) % 6;
-      k++;
-      wait_queue(4);
+    // Rates are judged once every order has run, so that a run prints all
+    // its figures.
+    lowest = 1.0;
+    foreach (orders[i]) begin
+      real rate;
+      workload_order(orders[i], reads, writes, rate);
+      rates.push_back(rate);
+      if ((orders[i] == "random_half" || orders[i] == "random_quarter" || orders[i] == "writes") && rate < lowest)
+        lowest = rate;
       if (env.errors > 0)
         break;
-      if (k == 400 + window) begin
-        env.count_window = 0;
-        rate = real'(env.accepted_in_window) / real'(env.cycle - start);
-      end
     end
-    drain();
-    $display("FIGURE requests_per_cycle %0.3f", rate);
-    if (rate < RATE_MINIMUM)
-      env.fail($sformatf("sustained workload accepted %0.3f requests per cycle", rate));
+    if (order == "all")
+      $display("FIGURE requests_per_cycle %0.3f", lowest);
 
     // latency of an uncontended read hit, one per bank
     worst = 0;
@@ -2370,6 +2560,10 @@ module memcache_tb #(
     $display("FIGURE read_hit_latency_cycles %0d", worst);
     if (worst > 9)
       env.fail($sformatf("read hit latency %0d cycles", worst));
+    foreach (rates[i])
+      if (rates[i] < RATE_MINIMUM)
+        env.fail($sformatf("sustained workload, order %s: %0.3f requests per cycle, below %0.2f", orders[i], rates[i],
+                           RATE_MINIMUM));
     stop_apb = 1;
     drain();
     check_counters();
@@ -2386,6 +2580,8 @@ module memcache_tb #(
     power_up();
     case (test)
       "basic":           test_basic();
+      "sharer_overflow": test_sharer_overflow();
+      "apb_answer":      test_apb_answer();
       "random":          test_random($test$plusargs("pressure_high") ? 40 : 75);
       "order":           test_order();
       "review":          test_review();
@@ -2428,6 +2624,140 @@ module memcache_tb #(
       $display("BENCH FAIL");
     end
     $finish(0);
+  endtask
+
+  // ==========================================================================
+  // Register answer across a short core reset
+  // ==========================================================================
+
+  // These checks read nets inside the design, which a netlist need not
+  // keep. They are built only with INTERNAL_PROBES, which the builds of
+  // sign-off do not define.
+`ifdef INTERNAL_PROBES
+  bit          answer_open = 0;
+  realtime     answer_rise = -1.0;
+  realtime     request_fall = -1.0;
+  logic [32:0] answer_held;
+  int          answer_changes = 0;
+  int          answers_opened = 0;
+  int          apb_completions = 0;
+  realtime     clk_rise = 0.0;
+  realtime     clk_measured = 0.0;
+
+  // The answer must hold from the rise of the acknowledgment until the
+  // request falls, including a change at the instant of the fall.
+  always @(posedge dut.bridge_ack)
+    if (dut.bridge_req === 1'b1 && !answer_open) begin
+      answer_open = 1;
+      answer_rise = $realtime;
+      answer_held = {dut.bridge_err, dut.bridge_rdata};
+      answers_opened++;
+    end
+
+  always @(dut.bridge_rdata or dut.bridge_err)
+    if (answer_open || $realtime == request_fall) begin
+      if ($realtime == answer_rise)
+        answer_held = {dut.bridge_err, dut.bridge_rdata};
+      else if ({dut.bridge_err, dut.bridge_rdata} !== answer_held) begin
+        answer_changes++;
+        env.fail($sformatf("bridge_rdata %h and bridge_err %b changed to %h and %b %0.3f ns after bridge_ack rose, before bridge_req fell",
+                           answer_held[31:0], answer_held[32], dut.bridge_rdata, dut.bridge_err,
+                           $realtime - answer_rise));
+        answer_held = {dut.bridge_err, dut.bridge_rdata};
+      end
+    end
+
+  always @(negedge dut.bridge_req) begin
+    answer_open = 0;
+    request_fall = $realtime;
+  end
+
+  always @(posedge pclk)
+    if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1)
+      apb_completions++;
+
+  always @(posedge clk) begin
+    clk_measured = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // Stretches one low phase of pclk, so that its next rising edge follows a
+  // rising edge of clk by the given delay.
+  task automatic pclk_phase(int phase_ps);
+    longint clk_ps = longint'(clk_measured * 1000.0);
+    longint next_ps;
+    longint now_ps;
+    @(posedge pclk);
+    now_ps = longint'(($realtime + PCLK_PERIOD_NS) * 1000.0);
+    next_ps = (now_ps - longint'(clk_rise * 1000.0)) % clk_ps;
+    pclk_stretch_ns = real'(((phase_ps - next_ps) % clk_ps + clk_ps) % clk_ps) / 1000.0;
+    @(posedge pclk);
+  endtask
+`endif
+
+  // An APB read of ID, and a core reset of 17.2 ns from 6 ns after the
+  // registers raise their acknowledgment, at pclk phases 20 ps apart over
+  // one clk period. The read completes once, with ID and apb_slverr 0 or
+  // with 0 and apb_slverr 1.
+  task automatic test_apb_answer();
+`ifdef INTERNAL_PROBES
+    int        phases = (int'(period_ns * 1000.0) + 19) / 20;
+    int        clean_register = 0;
+    int        clean_error = 0;
+    bit [31:0] value;
+    bit        slverr;
+    int        wait_cycles;
+    int        completions;
+    int        opened;
+    int        id;
+
+    cycles(10);
+    for (int phase = 0; phase < phases; phase++) begin
+      pclk_phase(20 * phase);
+      completions = apb_completions;
+      opened = answers_opened;
+      fork
+        apb_access(0, REG_ID, 0, value, slverr, wait_cycles);
+        begin
+          @(posedge dut.bridge_ack);
+          #(6.0);
+          rst_n = 1'b0;
+          env.core_reset();
+          clear_offsets();
+          id = env.issue(phase % L1S, CMD_READ, env.interleaved(2900 + phase, 40 + phase % 8));
+          #(17.2);
+          rst_n = 1'b1;
+          env.core_release(presetn !== 1'b1);
+        end
+      join
+      wait_answer(id);
+      cycles(40);
+      if (answers_opened != opened + 1)
+        env.fail($sformatf("APB answer, pclk phase %0d ps: the registers' answer was not seen (%0d acknowledgments)",
+                           20 * phase, answers_opened - opened));
+      if (apb_completions != completions + 1)
+        env.fail($sformatf("APB answer, pclk phase %0d ps: the read of ID completed %0d times", 20 * phase,
+                           apb_completions - completions));
+      if (value === 32'h4D43_0001 && !slverr)
+        clean_register++;
+      else if (value === 32'h0 && slverr)
+        clean_error++;
+      else
+        env.fail($sformatf("APB answer, pclk phase %0d ps: the read of ID returned %h with apb_slverr %b", 20 * phase,
+                           value, slverr));
+      env.note($sformatf("APB answer, pclk phase %0d ps: %h slverr %b after %0d cycles", 20 * phase, value, slverr,
+                         wait_cycles));
+
+      // no answer is left over for the next access
+      apb_expect(REG_ID, 32'h4D43_0001, $sformatf("ID after the read at pclk phase %0d ps", 20 * phase));
+    end
+    $display("APB answer across a core reset: %0d pclk phases, %0d reads returned ID, %0d apb_slverr, %0d changes of the answer under the request",
+             phases, clean_register, clean_error, answer_changes);
+    drain();
+    check_counters();
+`else
+    env.fail("test apb_answer reads nets inside the design and needs a build with INTERNAL_PROBES");
+`endif
   endtask
 
 endmodule

@@ -20,13 +20,6 @@ package memcache_tb_pkg;
     return (l1 == L1S - 1) ? 8'hD6 : 8'(l1 + 1);
   endfunction
 
-  function automatic int l1_of(bit [7:0] srcid);
-    for (int i = 0; i < L1S; i++)
-      if (srcid_of(i) == srcid)
-        return i;
-    return -1;
-  endfunction
-
   // ==========================================================================
   // Records
   // ==========================================================================
@@ -136,9 +129,9 @@ package memcache_tb_pkg;
     longint     cleanup_cycle = 0;
     int         cleanups_taken = 0;
 
-    function new(int index);
+    function new(int index, bit [7:0] source);
       this.index = index;
-      srcid = srcid_of(index);
+      srcid = source;
       for (int t = 0; t < 16; t++)
         tid_busy[t] = 0;
     endfunction
@@ -203,7 +196,7 @@ package memcache_tb_pkg;
   class memcache_env;
 
     memcache_model  model;
-    l1_agent        l1[L1S];
+    l1_agent        l1[];
     external_memory external;
     shadow_line     shadow [bit [33:0]];
     request_record  outstanding [int];
@@ -344,19 +337,25 @@ package memcache_tb_pkg;
     int           stale_acks_sent = 0;
     int           stale_responses_sent = 0;
     int           message_id = 0;
-    int           accepted_in_window = 0;
     bit           count_window = 0;
+    longint       window_accepts[$];
     int           line_fetches [bit [33:0]];
     bit           log_messages = 0;
     coh_record    message_log[$];
 
-    function new(bit [5:0] segment, int banks);
+    // With more than the usual eight L1s, every srcid has an L1 of its own
+    // and an L1's number is its srcid.
+    function new(bit [5:0] segment, int banks, int l1_count = L1S);
       this.segment = segment;
       this.banks = banks;
       model = new(segment);
       external = new();
-      for (int i = 0; i < L1S; i++)
-        l1[i] = new(i);
+      l1 = new[l1_count];
+      for (int i = 0; i < l1_count; i++) begin
+        bit [7:0] source;
+        source = (l1_count > L1S) ? 8'(i) : srcid_of(i);
+        l1[i] = new(i, source);
+      end
       epoch = 0;
       cycle = 0;
       errors = 0;
@@ -434,6 +433,13 @@ package memcache_tb_pkg;
       return {srcid, tid};
     endfunction
 
+    function int l1_named(bit [7:0] srcid);
+      foreach (l1[i])
+        if (l1[i].srcid == srcid)
+          return i;
+      return -1;
+    endfunction
+
     function shadow_line shadow_of(bit [33:0] line);
       if (!shadow.exists(line))
         shadow[line] = new();
@@ -488,14 +494,14 @@ package memcache_tb_pkg;
 
     function int network_items();
       int count = 0;
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         count += l1[i].network.size();
       return count + (ack_presenting != null);
     endfunction
 
     function int acks_in_network();
       int count = 0;
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         foreach (l1[i].network[k])
           count += !l1[i].network[k].cleanup;
       return count;
@@ -508,7 +514,7 @@ package memcache_tb_pkg;
 
     function int held_items();
       int count = 0;
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         count += l1[i].held_messages.size() + l1[i].held_lines.size();
       return count;
     endfunction
@@ -529,7 +535,7 @@ package memcache_tb_pkg;
       open_writes.delete();
       shadow.delete();
       rsp_in_line = 0;
-      for (int i = 0; i < L1S; i++) begin
+      for (int i = 0; i < l1.size(); i++) begin
         ack_item kept[$];
         l1[i].copies.delete();
         l1[i].reading.delete();
@@ -742,11 +748,11 @@ package memcache_tb_pkg;
     function void take_request();
       request_record request = presenting;
       bit [33:0]     line = request.address[39:6];
-      bit [7:0]      srcid = srcid_of(request.l1);
+      bit [7:0]      srcid = l1[request.l1].srcid;
       presenting = null;
       accepted++;
       if (count_window)
-        accepted_in_window++;
+        window_accepts.push_back(cycle);
       request.accepted = 1;
       request.accept_cycle = cycle;
       request.answer = model.request(request.address, request.data, request.be, request.command);
@@ -863,7 +869,7 @@ package memcache_tb_pkg;
       int found = 0;
       bit reads_open = 0;
 
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         if (i != l1_index && l1[i].reading.exists(line))
           reads_open = 1;
 
@@ -914,7 +920,7 @@ package memcache_tb_pkg;
       foreach (shadow[line]) begin
         shadow_line entry = shadow[line];
         int holders[$];
-        for (int i = 0; i < L1S; i++)
+        for (int i = 0; i < l1.size(); i++)
           if (l1[i].copies.exists(line))
             holders.push_back(i);
         entry.expected.delete();
@@ -969,7 +975,7 @@ package memcache_tb_pkg;
       coh_counts[coh_kind]++;
       if (coh_kind == KIND_BROADCAST)
         broadcasts_since_reset++;
-      if ((coh_kind == KIND_BROADCAST) != (coh_dest == 0))
+      if (coh_kind == KIND_BROADCAST && coh_dest != 0)
         fail($sformatf("coh_dest %h with kind %0d", coh_dest, coh_kind));
       if (coh_addr[39:34] != segment)
         fail($sformatf("coherence message for line %h outside the segment", line));
@@ -977,7 +983,7 @@ package memcache_tb_pkg;
         fail("invalidate with a word address");
       if (coh_tid[3] != epoch)
         fail($sformatf("coh_tid %h carries the wrong epoch", coh_tid));
-      dest_l1 = l1_of(coh_dest);
+      dest_l1 = l1_named(coh_dest);
       if (coh_kind != KIND_BROADCAST && dest_l1 < 0) begin
         fail($sformatf("coherence message to %h, which never read the line", coh_dest));
         return;
@@ -991,7 +997,7 @@ package memcache_tb_pkg;
 
       // delivery and acknowledgments
       if (coh_kind == KIND_BROADCAST) begin
-        for (int i = 0; i < L1S; i++)
+        for (int i = 0; i < l1.size(); i++)
           route(i, message);
       end
       else
@@ -1132,7 +1138,7 @@ package memcache_tb_pkg;
       entry.code = 0;
       entry.code_may = 0;
       entry.expected.delete();
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         if (l1[i].reading.exists(line))
           lose_track(entry);
       if (open_writes.exists(line) && open_writes[line].size() > 0)
@@ -1343,7 +1349,7 @@ package memcache_tb_pkg;
     endfunction
 
     function void finish(request_record request);
-      bit [7:0] srcid = srcid_of(request.l1);
+      bit [7:0] srcid = l1[request.l1].srcid;
       request.answered = 1;
       request.answer_cycle = cycle;
       outstanding.delete(key_of(srcid, request.tid));
@@ -1578,7 +1584,7 @@ package memcache_tb_pkg;
         drive_req_data  = presenting.data;
         drive_req_be    = presenting.be;
         drive_req_cmd   = presenting.command;
-        drive_req_srcid = srcid_of(presenting.l1);
+        drive_req_srcid = l1[presenting.l1].srcid;
         drive_req_tid   = presenting.tid;
       end
       else
@@ -1592,7 +1598,7 @@ package memcache_tb_pkg;
       // acknowledgments and cleanups, each L1 in its own order
       if (ack_presenting == null) begin
         int ready[$];
-        for (int i = 0; i < L1S; i++)
+        for (int i = 0; i < l1.size(); i++)
           if (l1[i].network.size() > 0 && l1[i].network[0].due <= cycle && !l1[i].hold_acks)
             ready.push_back(i);
         if (ready.size() > 0) begin
@@ -1606,7 +1612,7 @@ package memcache_tb_pkg;
         drive_coh_ack_valid = 1;
         drive_coh_ack_kind  = ack_presenting.cleanup;
         drive_coh_ack_tid   = ack_presenting.cleanup ? 4'h0 : ack_presenting.tid;
-        drive_coh_ack_srcid = srcid_of(ack_presenting_l1);
+        drive_coh_ack_srcid = l1[ack_presenting_l1].srcid;
         drive_coh_ack_addr  = ack_presenting.line;
       end
       else
@@ -1642,7 +1648,7 @@ package memcache_tb_pkg;
         request_record request = outstanding[key];
         if (shown++ < 12)
           $display("  open: L1 %h tid %0d command %0d line %h accepted in cycle %0d",
-                   srcid_of(request.l1), request.tid, request.command, request.address[39:6], request.accept_cycle);
+                   l1[request.l1].srcid, request.tid, request.command, request.address[39:6], request.accept_cycle);
       end
       $display("  %0d in the request queue, %0d in the acknowledgment network (%0d of them acknowledgments), %0d external reads",
                queue.size() + (presenting != null), network_items(), acks_in_network(),
@@ -1651,12 +1657,12 @@ package memcache_tb_pkg;
                req_ready, coh_ack_ready, ext_rsp_ready, rsp_valid, rsp_ack_valid, coh_valid, ext_req_valid);
       if (ack_presenting != null)
         $display("  coh_ack_ holds a %s from L1 %h for line %h tid %h", ack_presenting.cleanup ? "cleanup" : "acknowledgment",
-                 srcid_of(ack_presenting_l1), ack_presenting.line, ack_presenting.tid);
-      for (int i = 0; i < L1S; i++)
+                 l1[ack_presenting_l1].srcid, ack_presenting.line, ack_presenting.tid);
+      for (int i = 0; i < l1.size(); i++)
         if (l1[i].held_messages.size() > 0 || l1[i].held_lines.size() > 0 || l1[i].hold_acks)
           $display("  L1 %h: %0d coherence messages and %0d line answers held, acknowledgments %s", l1[i].srcid,
                    l1[i].held_messages.size(), l1[i].held_lines.size(), l1[i].hold_acks ? "held" : "flowing");
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         foreach (l1[i].network[k])
           if (k < 3)
             $display("  waiting behind it: L1 %h %s for line %h tid %h", l1[i].srcid,
@@ -1669,7 +1675,7 @@ package memcache_tb_pkg;
 
     function void check_copies();
       int compared = 0;
-      for (int i = 0; i < L1S; i++)
+      for (int i = 0; i < l1.size(); i++)
         foreach (l1[i].copies[line]) begin
           compared++;
           if (l1[i].copies[line] !== model.read_line(line))
