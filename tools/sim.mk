@@ -3,21 +3,37 @@
 # ============================================================================
 
 # The runs, by name. Each name stands for the plusargs of one run.
-BENCH_RUNS := workload basic random2 random3 random9 order review banks core_reset apb_reset \
-              reservations coherence_reset
+BENCH_RUNS := workload workload_alternate workload_in_step workload_random_half \
+              workload_random_quarter workload_writes workload_all basic random2 random3 \
+              random9 order review banks sharer_overflow core_reset apb_reset reservations \
+              coherence_reset
 
-RUN_workload        := +test=workload +seed=1
-RUN_basic           := +test=basic +seed=1
-RUN_random2         := +test=random +seed=2
-RUN_random3         := +test=random +seed=3 +lines=24 +sets=2
-RUN_random9         := +test=random +seed=9 +lines=40 +sets=4 +pressure_high
-RUN_order           := +test=order +seed=4
-RUN_review          := +test=review +seed=5
-RUN_banks           := +test=banks +seed=6
-RUN_core_reset      := +test=core_reset +seed=7
-RUN_apb_reset       := +test=apb_reset +seed=8
-RUN_reservations    := +test=reservations +seed=10
-RUN_coherence_reset := +test=coherence_reset +seed=11
+# Runs that read nets inside the design. They need BENCH_DEFINES, so they
+# stay out of BENCH_RUNS, which other builds take as well.
+PROBE_RUNS := apb_answer
+
+# Sustained workload: one order a run, and every order in one run
+RUN_workload                := +test=workload +seed=1
+RUN_workload_alternate      := +test=workload +order=alternate +seed=1
+RUN_workload_in_step        := +test=workload +order=in_step +seed=1
+RUN_workload_random_half    := +test=workload +order=random_half +seed=1
+RUN_workload_random_quarter := +test=workload +order=random_quarter +seed=1
+RUN_workload_writes         := +test=workload +order=writes +seed=1
+RUN_workload_all            := +test=workload +order=all +seed=1
+
+RUN_basic                   := +test=basic +seed=1
+RUN_random2                 := +test=random +seed=2
+RUN_random3                 := +test=random +seed=3 +lines=24 +sets=2
+RUN_random9                 := +test=random +seed=9 +lines=40 +sets=4 +pressure_high
+RUN_order                   := +test=order +seed=4
+RUN_review                  := +test=review +seed=5
+RUN_banks                   := +test=banks +seed=6
+RUN_core_reset              := +test=core_reset +seed=7
+RUN_apb_reset               := +test=apb_reset +seed=8
+RUN_reservations            := +test=reservations +seed=10
+RUN_coherence_reset         := +test=coherence_reset +seed=11
+RUN_sharer_overflow         := +test=sharer_overflow +seed=16
+RUN_apb_answer              := +test=apb_answer +seed=17
 
 # The reservations run with the key counter taken past bit 22. It takes about
 # 6.7 million cycles, so it stays out of the bench list.
@@ -50,6 +66,12 @@ RUN_bad_keys       := $(RUN_keys)
 BAD_KEYS_PATCH     := tests/cases/reservation_key_bit22.patch
 BAD_KEYS_MESSAGE   := expected 00400000
 
+# The APB answer run on a copy whose registers answer a request again after
+# a core reset
+RUN_bad_apb        := $(RUN_apb_answer)
+BAD_APB_PATCH      := tests/cases/control_registers_second_answer.patch
+BAD_APB_MESSAGE    := before bridge_req fell
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -63,6 +85,9 @@ FLOW_HOME      ?= /opt/orfs/flow
 RTL_PACKAGES   ?= $(wildcard rtl/*_pkg.sv)
 RTL_SOURCES    ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
 BENCH_SOURCES  := model/memcache_model.sv tb/memcache_tb_pkg.sv tb/memcache_tb.sv
+# These builds simulate the RTL alone, so the bench may read nets inside the
+# design. Sign-off builds the bench without this define, for the netlists too.
+BENCH_DEFINES  := +define+INTERNAL_PROBES
 # Macro and clock-gate models are the project's own, as sign-off reads them.
 MODEL_SOURCES  := $(wildcard tb/models/*.sv)
 
@@ -72,20 +97,22 @@ BANKS4_DIR     := $(BENCH_DIR)/banks4
 BAD_DIR        := $(BENCH_DIR)/bad
 BAD_VICTIM_DIR := $(BENCH_DIR)/bad_victim
 BAD_KEYS_DIR   := $(BENCH_DIR)/bad_keys
+BAD_APB_DIR    := $(BENCH_DIR)/bad_apb
 
 $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
-	printf '%s\n' $(MODEL_SOURCES) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(MODEL_SOURCES) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
 
 $(BAD_DIR)/files.f: $(BAD_PATCH)
 $(BAD_VICTIM_DIR)/files.f: $(BAD_VICTIM_PATCH)
 $(BAD_KEYS_DIR)/files.f: $(BAD_KEYS_PATCH)
-$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+$(BAD_APB_DIR)/files.f: $(BAD_APB_PATCH)
+$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f $(BAD_APB_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
 	patch --quiet --forward --batch -p1 -d $(@D) < $(filter %.patch,$^)
-	printf '%s\n' $(MODEL_SOURCES) $(addprefix $(@D)/,$(RTL_SOURCES)) $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(MODEL_SOURCES) $(addprefix $(@D)/,$(RTL_SOURCES)) $(BENCH_SOURCES) > $@
 
 # ----------------------------------------------------------------------------
 # Simulators
@@ -118,7 +145,8 @@ endif
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb \
+        $(addprefix bench-,$(BENCH_RUNS) $(PROBE_RUNS))
 
 # One run in a build's folder: its log, and a pass only when the bench's last
 # line is BENCH PASS (the simulator's own closing lines start with a dash)
@@ -133,11 +161,11 @@ bench-$(1): $$(call bench_build,$$(BENCH_DIR))
 	@$$(call bench_run,$(1),$$(BENCH_DIR))
 endef
 
-$(foreach run,$(BENCH_RUNS),$(eval $(call bench_rule,$(run))))
+$(foreach run,$(BENCH_RUNS) $(PROBE_RUNS),$(eval $(call bench_rule,$(run))))
 
 bench: $(call bench_build,$(BENCH_DIR))
 	@status=0; \
-	$(foreach run,$(BENCH_RUNS),{ $(call bench_run,$(run),$(BENCH_DIR)); } || status=1;) \
+	$(foreach run,$(BENCH_RUNS) $(PROBE_RUNS),{ $(call bench_run,$(run),$(BENCH_DIR)); } || status=1;) \
 	exit $$status
 
 bench-banks4: $(call bench_build,$(BANKS4_DIR))
@@ -184,4 +212,13 @@ bench-bad-keys: $(call bench_build,$(BAD_KEYS_DIR))
 	  echo "bad_keys: caught, the long reservations run fails on $(BAD_KEYS_PATCH)"; \
 	else \
 	  echo "bad_keys: FAIL, the long reservations run failed for another reason ($(BAD_KEYS_DIR)/bad_keys.log)"; exit 1; \
+	fi
+
+bench-bad-apb: $(call bench_build,$(BAD_APB_DIR))
+	@if $(call bench_run,bad_apb,$(BAD_APB_DIR)) > /dev/null; then \
+	  echo "bad_apb: FAIL, the APB answer run passed on $(BAD_APB_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_APB_MESSAGE)' $(BAD_APB_DIR)/bad_apb.log; then \
+	  echo "bad_apb: caught, the APB answer run fails on $(BAD_APB_PATCH)"; \
+	else \
+	  echo "bad_apb: FAIL, the APB answer run failed for another reason ($(BAD_APB_DIR)/bad_apb.log)"; exit 1; \
 	fi
