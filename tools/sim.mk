@@ -72,6 +72,11 @@ RUN_bad_apb        := $(RUN_apb_answer)
 BAD_APB_PATCH      := tests/cases/control_registers_second_answer.patch
 BAD_APB_MESSAGE    := before bridge_req fell
 
+# The sharer run on a copy whose count stops at 511 again
+RUN_bad_sharers     := $(RUN_sharer_overflow)
+BAD_SHARERS_PATCH   := tests/cases/bank_sharer_saturate.patch
+BAD_SHARERS_MESSAGE := sharer count past 511
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -98,6 +103,7 @@ BAD_DIR        := $(BENCH_DIR)/bad
 BAD_VICTIM_DIR := $(BENCH_DIR)/bad_victim
 BAD_KEYS_DIR   := $(BENCH_DIR)/bad_keys
 BAD_APB_DIR    := $(BENCH_DIR)/bad_apb
+BAD_SHARERS_DIR := $(BENCH_DIR)/bad_sharers
 
 $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
@@ -107,7 +113,8 @@ $(BAD_DIR)/files.f: $(BAD_PATCH)
 $(BAD_VICTIM_DIR)/files.f: $(BAD_VICTIM_PATCH)
 $(BAD_KEYS_DIR)/files.f: $(BAD_KEYS_PATCH)
 $(BAD_APB_DIR)/files.f: $(BAD_APB_PATCH)
-$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f $(BAD_APB_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+$(BAD_SHARERS_DIR)/files.f: $(BAD_SHARERS_PATCH)
+$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f $(BAD_APB_DIR)/files.f $(BAD_SHARERS_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
@@ -145,7 +152,7 @@ endif
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb \
+.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers \
         $(addprefix bench-,$(BENCH_RUNS) $(PROBE_RUNS))
 
 # One run in a build's folder: its log, and a pass only when the bench's last
@@ -221,4 +228,13 @@ bench-bad-apb: $(call bench_build,$(BAD_APB_DIR))
 	  echo "bad_apb: caught, the APB answer run fails on $(BAD_APB_PATCH)"; \
 	else \
 	  echo "bad_apb: FAIL, the APB answer run failed for another reason ($(BAD_APB_DIR)/bad_apb.log)"; exit 1; \
+	fi
+
+bench-bad-sharers: $(call bench_build,$(BAD_SHARERS_DIR))
+	@if $(call bench_run,bad_sharers,$(BAD_SHARERS_DIR)) > /dev/null; then \
+	  echo "bad_sharers: FAIL, the sharer run passed on $(BAD_SHARERS_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_SHARERS_MESSAGE)' $(BAD_SHARERS_DIR)/bad_sharers.log; then \
+	  echo "bad_sharers: caught, the sharer run fails on $(BAD_SHARERS_PATCH)"; \
+	else \
+	  echo "bad_sharers: FAIL, the sharer run failed for another reason ($(BAD_SHARERS_DIR)/bad_sharers.log)"; exit 1; \
 	fi
