@@ -50,3 +50,27 @@ four-state-bad: four-state-sources
 	  echo "four-state bad input: FAIL, not caught ($(FOUR_STATE_DIR)/bad.log)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# The routed netlist: a listed miss
+# ----------------------------------------------------------------------------
+# The testbench reads the layout's netlist with the kit's cell models, as the
+# scan test does. rsp_last and rsp_error stay unknown from the reset until the
+# first line is answered (four-state-netlist in signoff/pending). The target
+# passes while the run fails for that reason alone.
+FOUR_STATE_NETLIST_MISS := unknown control output at [0-9.]* ns: rsp_last rsp_error$$
+
+.PHONY: four-state-netlist
+
+four-state-netlist: scan
+	@poppy sim --top four_state_tb --timescale 1ns/1ps -nospecify --seed 1 --threads 4 \
+	  $(SCAN_MODELS) $(SCAN_DIR)/lvt_cells.v $(SCAN_MACROS) $(SCAN_DIR)/memcache.scan.v $(FOUR_STATE_TB) \
+	  > $(SCAN_DIR)/four_state.log 2>&1; \
+	if grep -qx 'FOUR-STATE PASS' $(SCAN_DIR)/four_state.log; then \
+	  echo "four-state on the routed netlist: FAIL, the run passed, so the listed miss is out of date"; exit 1; \
+	elif grep -q 'FOUR-STATE FAIL: [0-9]* unknown samples, 0 other failures' $(SCAN_DIR)/four_state.log && \
+	     ! grep 'unknown control output' $(SCAN_DIR)/four_state.log | grep -qv '$(FOUR_STATE_NETLIST_MISS)'; then \
+	  echo "four-state on the routed netlist: listed miss, fails as recorded: $$(grep 'FOUR-STATE FAIL' $(SCAN_DIR)/four_state.log)"; \
+	else \
+	  tail -n 20 $(SCAN_DIR)/four_state.log; echo "four-state on the routed netlist: FAIL for another reason"; exit 1; \
+	fi
