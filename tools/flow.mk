@@ -202,6 +202,16 @@ $(FLOW_BUILD)/7_views.stamp: $(FLOW_BUILD)/6_gds.stamp FORCE
 	  $(call flow_views,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/6_final.gds,$(FLOW_VIEWS_SDC),$(FLOW_VIEWS)))
 
 # ------------------------------------------------------------------------------
+#  Minimum reset pulse from the routed layout
+# ------------------------------------------------------------------------------
+.PHONY: reset-pulse
+
+reset-pulse: $(FLOW_BUILD)/5_2_route.stamp
+	@FLOW_REPORTS=$(FLOW_REPORTS) $(call flow_laypnr,5_2_route,reset_pulse,,flow/report_reset_pulse.tcl) \
+	  > $(FLOW_BUILD)/logs/reset_pulse.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/reset_pulse.log; exit 1; }
+	@grep '^report_reset_pulse:' $(FLOW_BUILD)/logs/reset_pulse.log
+
+# ------------------------------------------------------------------------------
 #  Standard cells by kind at each stage
 # ------------------------------------------------------------------------------
 CELL_STAGES := 2_1_floorplan 3_3_place 4_1_cts 5_2_route
