@@ -10,7 +10,6 @@ include tools/sim.mk
 include tools/four_state.mk
 include tools/flow.mk
 include tools/eco.mk
-include tools/reset_eco.mk
 include models/model.mk
 include tools/ci.mk
 include tools/scan.mk
@@ -29,13 +28,10 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make scan       the scan shift test on the stitched netlist"
 	@echo "make views      the hand-off views of the routed block (GDS, LEF, Liberty and SPEF by corner, netlist, SDC)"
-	@echo "make signoff    the three databases to GDS and views, their whole sign-off runs two at a time, and every own check"
+	@echo "make signoff    both databases to GDS and views, their whole sign-off runs side by side, and every own check"
 	@echo "make eco        the 850 MHz ECO rounds on the routed base, in build/memcache_eco"
 	@echo "make eco-views  the hand-off views of the ECO database, in build/memcache_eco/views"
 	@echo "make signoff-eco  the ECO's GDS, views, equivalence, size check and its sign-off run alone"
-	@echo "make reset-eco  the functional ECO of the port gates on the 850 MHz database, in build/memcache_reset_eco"
-	@echo "make reset-eco-checks  the functional ECO's own checks (bench, equivalence, size, lead, raw reset, four-state)"
-	@echo "make signoff-reset-eco  the functional ECO's GDS, views, own checks and its sign-off run alone"
 
 # ----------------------------------------------------------------------------
 # CI
@@ -43,7 +39,7 @@ help:
 
 test ci: tools-present ci-function ci-flow ci-early port-arcs port-arcs-bad
 
-ci-function: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys
+ci-function: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state
@@ -55,13 +51,11 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The three databases are rebuilt, and their whole runs go in folders of
-# their own, two at a time, as a third does not fit in memory: the base and
-# the clock-raise ECO first, and the functional ECO as soon as one of them
-# ends. The project's own checks run meanwhile. Here the clock-raise ECO's
-# first round is timed by the router's extraction, as no sign-off parasitics
-# exist yet on a clean checkout. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv.
+# Both databases are rebuilt, and their whole runs go side by side in
+# folders of their own while the project's own checks run. Here the
+# clock-raise ECO's first round is timed by the router's extraction, as no
+# sign-off parasitics exist yet on a clean checkout. SIGNOFF_FLAGS=--record
+# writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_LOGS  := $(SIGNOFF_OUT)/logs
@@ -78,25 +72,20 @@ signoff:
 	echo "signoff: whole runs of the base and the clock-raise ECO started, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	$(SIGNOFF_MAKE) -k signoff-own || { status=1; echo "signoff: an own check failed"; }; \
-	wait -n -p first $$base $$eco || status=1; \
-	whole_run $(RESET_ECO_SIGNOFF_CFG) $(RESET_ECO_SIGNOFF) reset_eco & reset=$$!; \
-	echo "signoff: whole run of the functional ECO started"; \
-	for pid in $$base $$eco; do \
-	    [ $$pid = $$first ] || wait $$pid || status=1; \
-	done; \
-	wait $$reset || status=1; \
-	for log in full eco reset_eco; do echo "$$log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$log.log)"; done; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	for log in full eco; do echo "$$log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$log.log)"; done; \
 	$(SIGNOFF_MAKE) -k signoff-after || { status=1; echo "signoff: an own check failed"; }; \
 	exit $$status
 
-signoff-inputs: gds views eco-gds eco-views reset-eco-gds reset-eco-views
+signoff-inputs: gds views eco-gds eco-views
 
 # The checks that need no sign-off output
-signoff-own: four-state scan scan-eco flow_check flow_check_bad eco-equivalence eco-count eco-count-bad \
-             port-arcs port-arcs-bad views-sums views-sums-bad reset-eco-checks reset-eco-scan
+signoff-own: four-state four-state-netlist scan scan-eco flow_check flow_check_bad eco-equivalence eco-count eco-count-bad \
+             port-arcs port-arcs-bad views-sums views-sums-bad
 
 # The checks that read the whole runs' reports
-signoff-after: macro-markers macro-markers-bad eco-macro-markers reset-eco-macro-markers
+signoff-after: macro-markers macro-markers-bad eco-macro-markers
 
 # ----------------------------------------------------------------------------
 # Scan shift on the ECO database
@@ -107,12 +96,11 @@ scan-eco: $(ECO_LAST).stamp
 # ----------------------------------------------------------------------------
 # Rebuilt views against their recorded sums
 # ----------------------------------------------------------------------------
-# The sums of the databases' views stand in views/memcache.sha256,
-# views/eco/memcache.sha256 and views/reset_eco/memcache.sha256. A list with
-# one sum changed must fail.
-VIEW_FOLDERS = views:$(FLOW_VIEWS) views/eco:$(ECO_VIEWS) views/reset_eco:$(RESET_ECO_VIEWS)
+# The sums of the databases' views stand in views/memcache.sha256 and
+# views/eco/memcache.sha256. A list with one sum changed must fail.
+VIEW_FOLDERS = views:$(FLOW_VIEWS) views/eco:$(ECO_VIEWS)
 
-views-sums: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp $(RESET_ECO_BUILD)/13_views.stamp
+views-sums: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp
 	@status=0; \
 	for pair in $(VIEW_FOLDERS); do \
 	    python3 tests/views/check_sums.py $${pair%%:*}/memcache.sha256 $${pair#*:} || status=1; \
@@ -130,7 +118,7 @@ views-sums-bad: $(FLOW_BUILD)/7_views.stamp
 	    echo "views-sums: the list with a changed sum fails, as it must"; \
 	fi
 
-views-sums-update: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp $(RESET_ECO_BUILD)/13_views.stamp
+views-sums-update: $(FLOW_BUILD)/7_views.stamp $(ECO_BUILD)/10_views.stamp
 	@for pair in $(VIEW_FOLDERS); do \
 	    list=$${pair%%:*}/memcache.sha256; \
 	    { echo "# SHA-256 of the views that make views-sums-update read in $${pair#*:}."; \
@@ -152,16 +140,13 @@ MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 DRC_MARKERS   := $(SIGNOFF_OUT)/full/drc/violations.txt
 
-.PHONY: macro-markers macro-markers-bad eco-macro-markers reset-eco-macro-markers
+.PHONY: macro-markers macro-markers-bad eco-macro-markers
 
 macro-markers:
 	python3 tests/drc/macro_markers.py $(DRC_MARKERS) $(FLOW_BUILD)/5_2_route.def $(MACRO_LEFS)
 
 eco-macro-markers:
 	python3 tests/drc/macro_markers.py $(ECO_SIGNOFF_OUT)/drc/violations.txt $(ECO_LAST).def $(MACRO_LEFS)
-
-reset-eco-macro-markers:
-	python3 tests/drc/macro_markers.py $(RESET_ECO_SIGNOFF)/drc/violations.txt $(RESET_ECO_LAST).def $(MACRO_LEFS)
 
 macro-markers-bad:
 	@mkdir -p $(SIGNOFF_OUT)/cases
