@@ -136,9 +136,13 @@ reason = "four-phase APB handshake: request into clk, acknowledgment and busy in
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_bridge.bridge_addr*", "u_apb_bridge.bridge_write*", "u_apb_bridge.bridge_wdata*",
-          "u_registers.bridge_rdata*", "u_registers.bridge_err*"]
-reason = "held while the synchronised request or acknowledgment is high"
+from   = ["u_apb_bridge.bridge_addr*", "u_apb_bridge.bridge_write*", "u_apb_bridge.bridge_wdata*"]
+reason = "written only when the request rises and held until the synchronised acknowledgment falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.bridge_rdata*", "u_registers.bridge_err*"]
+reason = "written once per request before the acknowledgment rises and held, across a core reset too, until the synchronised request falls"
 
 [[crossing]]
 scheme = "static"
