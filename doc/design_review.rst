@@ -62,7 +62,7 @@ R4   serious  All eight ways of a set have   Victim choice skips every way  Pipe
               refills write way 3, and a
               dirty line is lost.
 
-R5   serious  Reads to banks 0 and 1 one     Each bank has a four-beat      Sustained workload run
+R5   serious  Reads to banks 0 and 1 one     Each bank has a six-beat       Sustained workload run
               cycle apart deliver four beats response FIFO, and B0 issues a measuring requests per cycle
               in two cycles into one output  read only with two beats free. (``test=workload``). Bench test of
               register per bank, and a beat  LL is answered on              back-to-back reads to adjacent

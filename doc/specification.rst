@@ -122,12 +122,15 @@ tag      20   address bits [33:14] of the line
 valid    1    the way holds a line
 dirty    1    the line differs from external memory
 code     1    the line is handled by broadcast (section 5.4)
-count    9    number of L1 copies, duplicates included, saturating at 511
+count    9    number of L1 copies, duplicates included, at most 511
 pointer  4x8  L1 numbers (``srcid``) of up to four sharers
 ======== ==== ================================================================
 
-The L1s end every copy with a cleanup, which keeps the count exact. The
-pointers are exact while the count is four or less and ``code`` is clear.
+The L1s end every copy with a cleanup, which keeps the count exact. A READ
+or READ_INS that finds the count of its line at 511 is not performed. It
+parks until a cleanup of that line has passed the bank (section 4.4, rule 5),
+so the count never saturates. The pointers are exact while the count is four
+or less and ``code`` is clear.
 The 64 bits are fully used, which is why the broadcast mode of an overflowed
 line shares the ``code`` bit with instruction lines rather than taking a
 separate bit.
@@ -185,16 +188,18 @@ request queue      2        requests from the ingress, in arrival order
 cleanup register   1        one cleanup from ``coh_ack_``
 wait buffer        4 slots  requests that found their line busy or had no
                             entry, in arrival order
-response FIFO      4 beats  line beats for ``rsp_`` and victim beats for the
+response FIFO      6 beats  line beats for ``rsp_`` and victim beats for the
                             external port
-answer FIFO        2        answers for ``rsp_ack_``
+answer FIFO        3        answers for ``rsp_ack_``
 ================== ======== ===================================================
 
 B0 reserves room at issue, so that no lookup ever waits for a FIFO after it
 has started. A request that can return a line, or that can miss and read a
 dirty victim, reserves two beats of the response FIFO. A request answered on
 ``rsp_ack_`` reserves one answer. What the lookup does not use is returned
-after the decision in B2.
+after the decision in B2. A WRITE, LL or SC whose lookup hits in B2 reads no
+victim, so the queue may take its two beats in that cycle, one edge before
+the count of free beats gets them back.
 
 4.2 Stages
 ----------
@@ -271,7 +276,8 @@ them. The following rules keep that order inside a bank:
    order.
 5. Requests parked behind a busy line wait for that line's entry to retire.
    Requests parked for an entry wait for any grant, and requests parked for
-   a way wait for any entry of their set to retire.
+   a way wait for any entry of their set to retire. A read parked for a
+   count of 511 waits for a cleanup of its line to pass B2.
 
 A line is busy while a live entry names it, either as the line being filled
 or written or as the victim being evicted. The bank stalls its queue only
@@ -923,9 +929,14 @@ of section 12.3.
 
 The macros' clock pins are left off the register tree while it is built, and
 are then connected to a point of each bank's branch ahead of the register
-leaves, chosen so that the lead holds at the fast corner. The clock-tree run
-reports the macro arrival against the registers that feed each macro, at the
-fast corner, and sign-off checks hold at that corner.
+leaves, chosen so that the lead holds at the fast corner. Detailed routing
+takes 0 to 28 ps off the leads set on global routes, by an amount that
+differs from one netlist to the next. The routed design is therefore timed
+again on its extracted wires, and each branch whose lead is under 52 ps has
+its tap moved up the tree, one driver at a time, until the gain covers
+60 ps. Only the tap nets are routed again. The clock report of the routed
+design gives the macro arrival against the registers that feed each macro,
+at the fast corner, and sign-off checks hold at that corner.
 
 12 Budgets
 ==========
