@@ -273,15 +273,14 @@ following table.
 ==== ======== ============================== ============================== ==============================
 Case Severity Failing case                   Fix                            Covered by
 ==== ======== ============================== ============================== ==============================
-E1   serious  A pulse that falls just after  Releases 1.0 and 1.1: the      Pin, stage and port delays of
-              the first stage's sampling     minimum is stated from the     the routed layout (run record
-              instant is sampled one edge    routed layout as three clk     014). Runs short_reset1 and 2
-              later, so the three edges that periods plus 0.36 ns, or four  and core_pulse1 to 3 of the
-              releases 1.0 and 1.1 asked for edges, and presetn three pclk  patched bench, which fail on
-              can be one short, and the      periods plus 0.25 ns           the frozen RTL (run record
-              ports reopen before the logic  (integration notes, section    015).
-              is reset.                      4). memcache_reset_eco: ports
-                                             gated with the last stage
+E1   serious  A pulse that falls just after  The minimum is stated from the Pin, stage and port delays of
+              the first stage's sampling     routed layout as three clk     the routed layout (``make
+              instant is sampled one edge    periods plus 0.37 ns, or four  reset-pulse``, run record
+              later, so the three edges that edges, and presetn three pclk  016). Runs short_reset1 and 2
+              releases 1.0 and 1.1 asked for periods plus 0.18 ns           and core_pulse1 to 3 of the
+              can be one short, and the      (integration notes, section    patched bench, which fail on
+              ports reopen before the logic  4). memcache_reset_eco: ports  the RTL without the patch
+              is reset.                      gated with the last stage      (run record 015).
                                              alone, with no minimum.
 
 E2   serious  A pulse that spans no edge     No raw reset pin reaches a     make reset-eco-raw-reset: no
@@ -347,4 +346,38 @@ F8   minor    The plan gave no instance      Only the new cells are         make
               new supply grid would break    again, the supplies are only   of 80,738. make
               the frozen layout.             connected, and the macro clock reset-eco-lead: 55.8 ps.
                                              lead needs no mend.            Sign-off's frozen check.
+==== ======== ============================== ============================== ==============================
+
+4 Findings after the Freeze
+===========================
+
+Simulation of the frozen RTL at two and four banks found G1 and G2, and a
+measurement of the sustained rate over several request orders found G3.
+Each is mended in the RTL laid out by run M1 (Memory-Cache Slice
+Specification, section 14). The findings, their fixes and the runs that
+cover them are given in the following table.
+
+==== ======== ============================== ============================== ==============================
+Case Severity Failing case                   Fix                            Covered by
+==== ======== ============================== ============================== ==============================
+G1   serious  Re-reads with cleanups held in A read that finds the count of Run sharer_overflow, and make
+              the network take one line past its line at 511 parks until a  bench-bad-sharers on a copy
+              512 copies. The count stopped  cleanup of that line passes    whose count stops at 511. The
+              at 511, so a copy was lost and the bank (specification,       run is not in sign-off's
+              a later write reached no copy. section 3.1).                  bench, which holds 12 runs.
+
+G2   serious  A short core reset just after  The registers keep a flag that Run apb_answer at 61 pclk
+              the registers' acknowledgment  only the fall of the           phases, checking the answer
+              made them answer the held      synchronized request clears,   from the acknowledgment to
+              request again and rewrite the  so the answer is written once  the request's fall, and make
+              answer while the bridge could  per request (specification,    bench-bad-apb on a copy
+              take it.                       section 8).                    without the flag. It probes
+                                                                            the design and runs outside
+                                                                            sign-off's bench.
+
+G3   serious  Two banks sustained 0.667      Six-beat response and          The workload run's six
+              requests per cycle on writes   three-entry answer FIFOs, and  orders, judged on the lowest
+              alone and about 0.68 in a      a hit write's beats handed to  of the random orders and
+              random order, against 0.79.    the queue in its own cycle     writes alone (0.886), in
+                                             (specification, section 4.1).  sign-off's bench.
 ==== ======== ============================== ============================== ==============================

@@ -79,34 +79,31 @@ the pin falls. Either may be asserted
 alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 
-Every assertion of ``rst_n`` in releases 1.0 and 1.1, at 820 and at
-850 MHz and not only at power-up, must last at least three ``clk`` periods plus 0.36 ns
-(4.02 ns at 820 MHz, 3.89 ns at 850 MHz), or span four rising edges of
-``clk`` at the pins. A shorter pulse reopens the port handshakes when the pin
-rises, before the synchronized reset has reached the logic behind them, so a
-request can be taken and then lost, and updates of the old epoch can still
-leave on ``coh_``. This is a listed miss of the RTL (run records 011, 012
-and 014).
+Every assertion of ``rst_n``, at 820 and at 850 MHz and not only at
+power-up, must last at least three ``clk`` periods plus 0.37 ns (4.03 ns at
+820 MHz, 3.90 ns at 850 MHz), or span four rising edges of ``clk`` at the
+pins. A shorter pulse reopens the port handshakes when the pin rises, before
+the synchronized reset has reached the logic behind them, so a request can
+be taken and then lost, and updates of the old epoch can still leave on
+``coh_``. This is a listed miss of the RTL (run records 011, 012 and 016).
 
-The figure is taken from the routed layout, which both databases share. The
-first synchronizer stage samples the pin after the pin's delay to it (94 ps
-at SS, 44 ps at FF) and its setup (39 ps and 19 ps), and its clock arrives
-576 ps (SS) after the ``clk`` pin. The logic takes its reset at the second
-edge after the first one that samples the pin low, and the port registers
-then drop their outputs at the pins up to 943 ps (SS) after that edge of
-``clk``, while the raw pin reopens the gates 147 ps after it rises
-(``req_ready``, the worst port). A pin that falls just after the stage's
-sampling instant is sampled one edge later, so a pulse over three edges, as
-release 1.0 asked, can be one edge short, and the margin left by four edges
-is 380 ps at SS. The zero-delay testbench cannot show this slip.
+The figures are taken from the routed base by ``make reset-pulse``, at the
+slow corner. The first synchronizer stage samples the pin after the pin's
+delay to it (98 ps) and its setup (45 ps), and its clock arrives 556 ps after
+the ``clk`` pin. The logic takes its reset at the second edge after the
+first one that samples the pin low, and the port registers then drop their
+outputs at the pins up to 900 ps after that edge of ``clk``, while the raw
+pin reopens the gates 118 ps after it rises (``req_ready``, the worst port).
+A pin that falls just after the stage's sampling instant is sampled one edge
+later, so a pulse over three edges can be one edge short, and the margin
+left by four edges is 395 ps at 850 MHz. The zero-delay testbench cannot
+show this slip.
 
 The APB bridge closes its port on the raw ``presetn`` in the same way.
 ``presetn`` must be held low for at least three ``pclk`` periods plus
-0.25 ns (30.25 ns at 100 MHz). Four ``pclk`` edges are not always enough,
-because the first stage samples ``presetn`` up to 4 ps before the ``pclk``
-edge at the pin. After a pulse over one or two edges, the first APB access in
-a probe of the bench read the answer of the access that the reset had cut
-off (run record 012).
+0.18 ns (30.18 ns at 100 MHz). After a pulse over one or two edges, the
+first APB access in a probe of the bench read the answer of the access that
+the reset had cut off (run record 012).
 
 When ``rst_n`` is asserted, the valid and ready outputs of every core port
 (``req_ready``, ``rsp_valid``, ``rsp_ack_valid``, ``coh_valid``,
@@ -140,6 +137,9 @@ lists what else a core reset alone leaves to the chip.
 4.1 Resets of the ``memcache_reset_eco`` database
 -------------------------------------------------
 
+The ``memcache_reset_eco`` database does not ship. It was built on the
+layout before the bank and register mends (Memory-Cache Slice
+Specification, section 15), and its rules are kept here for that layout.
 The ``memcache_reset_eco`` database closes its ports with the synchronized
 reset, at the edge at which the logic behind them enters reset. It needs no
 minimum pulse, and no path runs from ``rst_n`` or ``presetn`` to a port. The
@@ -284,18 +284,21 @@ one refill at a time      Misses are refilled one after the other, and
                           external commands leave one at a time, so the miss
                           rate that the slice sustains falls with the latency
                           of external memory.
-ingress order             The ingress stalls at its head while the queue of
-                          the addressed bank is full, which also stops
+ingress order             The ingress stalls while the request at its head
+                          waits for a full bank queue, which also stops
                           requests to the other bank.
 one bank                  A stream of reads to one bank runs at about one
                           read in three cycles.
 entries held by tokens    Each bank holds one entry in advance, so an idle
                           bank keeps that entry from the busy one.
-write order               A bank sustains its rate when it takes its reads
-                          and writes in pairs. Each write holds two beats of
-                          the bank's response FIFO, so single reads and
-                          writes in turn run at about 0.67 requests per
-                          cycle (testbench workload run with that order).
+sustained rate            With every request a hit and the banks addressed
+                          in turn, the slice sustains 1.000 requests per
+                          cycle in fixed orders of reads and writes and in
+                          writes alone, 0.992 in a random order with a
+                          quarter of the requests line reads, and 0.886 with
+                          half (Memory-Cache Slice Interface Specification,
+                          section 3.6). Runs of line reads in a random order
+                          load the line channel with two beats a request.
 repeated misses           A line refilled for a parked request can be evicted
                           again before that request replays, which then
                           misses again. No livelock has been seen in

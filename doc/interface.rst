@@ -258,15 +258,32 @@ changed in acceptance order.
 
 A read hit without contention has its first beat on ``rsp_`` in cycle 7,
 where cycle 0 is the cycle of its transfer on ``req_``. The limit is cycle 9.
-With its two banks the slice sustains about 0.8 requests per cycle (0.800 in
-the testbench's workload run) while requests go to the banks in turn
-(``addr[6]``), each bank takes its reads and writes in pairs, at most half of
-them are line reads, they hit, and the writes go to lines without sharers.
-Each write holds two beats of its bank's response FIFO in case it must write
-back a victim, so a bank that alternates single reads and writes sustains
-less (0.667 in a workload run with that order). The slice stops accepting
-while the request at the head of its ingress waits for a full bank queue,
-whichever bank the next request addresses.
+
+The sustained rate is measured by the testbench's workload run over 2,400
+requests, every one a hit, with requests going to the banks in turn
+(``addr[6]``) and writes going to lines without sharers, over the middle 80%
+of acceptances. With its two banks the slice sustains at least 0.79 requests
+per cycle in every order given in the following table, and the lowest rate
+of the random orders and of writes alone is the figure that the limit
+judges (0.886).
+
+===================================================== ========= =========
+Order                                                  2 banks   4 banks
+===================================================== ========= =========
+reads and writes in pairs in each bank, the two banks  1.000     1.000
+half a period apart
+reads and writes alternating in each bank              1.000     1.000
+pairs in each bank, both banks in step                 1.000     1.000
+random order, half of the requests line reads          0.886     0.953
+random order, a quarter of the requests line reads     0.992     1.000
+writes alone                                           1.000     1.000
+===================================================== ========= =========
+
+With half of the requests line reads the line channel carries one beat per
+cycle at one request per cycle, so a random order falls below that rate
+with four banks. The slice stops accepting while the request at the head of
+its ingress waits for a full bank queue, whichever bank the next request
+addresses.
 
 4 Coherence
 ===========
@@ -360,7 +377,7 @@ entry.
 --------------
 
 ``rst_n`` resets the core domain alone, and must be held low for three
-``clk`` periods plus 0.36 ns or more, or over four rising edges of ``clk``
+``clk`` periods plus 0.37 ns or more, or over four rising edges of ``clk``
 at the pins (a shorter pulse is a listed miss, see the hand-off notes,
 section 11). While it is low, and during the sweep
 that follows it, ``req_ready``, ``coh_ack_ready`` and ``ext_rsp_ready`` are
@@ -387,7 +404,7 @@ exactly two cycles earlier than with ``test_mode`` at 0.
 -------------
 
 ``presetn`` resets the APB bridge alone, and must be held low for three
-``pclk`` periods plus 0.25 ns or more. While it is low ``apb_ready`` is low.
+``pclk`` periods plus 0.18 ns or more. While it is low ``apb_ready`` is low.
 Registers keep their values, and core traffic is not disturbed.
 
 6.3 First cycle
@@ -400,7 +417,8 @@ after a reset, and an APB access in the first ``pclk`` cycle after
 6.4 Resets of the ``memcache_reset_eco`` database
 --------------------------------------------------
 
-The ``memcache_reset_eco`` database (release 1.2, 850 MHz) closes its ports
+The ``memcache_reset_eco`` database (850 MHz) was built on the layout
+before the bank and register mends and does not ship. It closes its ports
 with the synchronized reset instead of the raw pin. Sections 6.1 to 6.3 hold
 for it except for the timing of the ports and the minimum pulse, which are
 given here.

@@ -23,8 +23,8 @@ section "General Principles", parts 1.4 to 1.6.
 The cache is 8-way set-associative with 64-byte lines. It is split into two
 set-interleaved banks, each with its tag-and-directory macros and data
 macros. Because a bank starts a lookup every second cycle, the two banks
-offer one lookup per cycle and sustain about 0.8 requests per cycle at spread
-addresses, with at most half of the requests being line reads. The block is
+offer one lookup per cycle and sustain at least 0.88 requests per cycle at
+spread addresses, with at most half of the requests being line reads. The block is
 implemented flat as one level, ``memcache``, in the ASAP7 PDK with 24 SRAM
 macros, and is to close at 820 MHz. A timing ECO on the routed database then
 raises the clock to 850 MHz (section 13).
@@ -969,13 +969,22 @@ placement may show to be needed.
 
 With a lookup every second cycle in each bank, two banks offer one lookup
 per cycle against the one request per cycle of the ingress. That leaves no
-room for bank conflicts, replays and refills, and the two banks sustain about
-0.8 requests per cycle. The line channel carries one beat per cycle, and a
-line read takes two, which is why at most half of the requests can be line
-reads. Writes, LL and SC are answered on ``rsp_ack_`` and leave the line
-channel to the reads. The sustained workload of the testbench must measure
-at least 0.79 requests per cycle. It measured 0.800 in the trial of section
-12.7, and its figure for the frozen RTL is given in section 14.
+room for bank conflicts, replays and refills. The line channel carries one
+beat per cycle, and a line read takes two, which is why at most half of the
+requests can be line reads. Writes, LL and SC are answered on ``rsp_ack_``
+and leave the line channel to the reads. The sustained workload of the
+testbench must measure at least 0.79 requests per cycle in every order of
+the Memory-Cache Slice Interface Specification, section 3.6, and the lowest
+rate of its random orders and of writes alone is the figure judged.
+
+With the banks addressed in turn and every request a hit, two banks sustain
+one request per cycle in a fixed order of reads and writes, writes alone
+included, and 0.886 in a random order with half of the requests line reads.
+Runs of line reads then load the line channel with two beats a request, and
+the six-beat response FIFO of each bank absorbs only part of a run. Each
+write holds two beats of that FIFO from issue until its lookup has hit, and
+one answer until its answer has left, which is why the FIFOs of section 4.1
+hold six beats and three answers.
 
 A single bank reaches about one read in three cycles on a stream of reads,
 below its issue rate of one lookup in two cycles. Traffic aimed at one bank
@@ -1077,14 +1086,14 @@ requests per cycle        1.000        0.800
 Two banks come nearest the estimate, and the requirements accept the 0.8
 requests per cycle that two banks sustain. ``BANKS`` is therefore 2, and the
 specification's limits bound the sustained workload at 0.79 requests per
-cycle or more (section 12.2). The frozen RTL synthesizes at ``BANKS`` = 2 to
-58,222 cells, 24 of them macros (section 14).
+cycle or more (section 12.2). The RTL synthesizes at ``BANKS`` = 2 to 60,524
+cells, 24 of them macros (section 14).
 
-The count stays above the estimate with ``BANKS`` set. The placement of the
-frozen RTL holds 73,228 standard cells without taps and end caps (84,263
-with them), 21,228 or 41% more than the estimate (run J3). The estimate fell short
-mainly in registers, because it did not count the register groups given in
-the following table. At ``BANKS`` = 2 they hold 9,416 of the 19,087
+The count stays above the estimate with ``BANKS`` set. The placement holds
+76,032 standard cells without taps and end caps (87,151 with them), 24,032
+or 46% more than the estimate (run M1). The estimate fell short mainly in
+registers, because it did not count the register groups given in the
+following table. At ``BANKS`` = 2 they hold 10,520 of the 20,380
 registers. Their sizes follow from the RTL and match the flops of the
 synthesized netlist.
 
@@ -1092,22 +1101,22 @@ synthesized netlist.
 Group                        Registers  Derivation
 ============================ ========== ========================================
 line buffers                 4,096      8 entries x 512 bits
-response FIFOs               2,192      2 banks x 4 beats x 274 bits
-wait buffers                 1,112      2 banks x 4 slots x 139 bits, request
-                                        (126) and wait state (13)
+response FIFOs               3,288      2 banks x 6 beats x 274 bits
+wait buffers                 1,120      2 banks x 4 slots x 140 bits, request
+                                        (126) and wait state (14)
 B2 rows                      1,024      2 banks x 8 ways x 64 bits
 copies of the live entries   992        2 banks x 8 entries x 62 bits
 ============================ ========== ========================================
 
 The ASAP7 scan flops have only a QN output, so inverters follow many of them
-(7,431 at placement), and placement adds 6,762 repair buffers. The placed
-count is the sum of the kinds given in section 14: 39,420 logic cells,
-19,087 registers, 7,431 inverters, 528 clock gates and 6,762 repair buffers.
+(7,445 at placement), and placement adds 7,909 repair buffers. The placed
+count is the sum of the kinds given in section 14: 39,742 logic cells,
+20,380 registers, 7,445 inverters, 556 clock gates and 7,909 repair buffers.
 
-The planned size is therefore the measured count, 73,228 cells as placed
+The planned size is therefore the measured count, 76,032 cells as placed
 without taps and end caps. The design is neither padded nor cut to meet the
-estimate. The clock tree and hold repair bring the count to 80,738 by the end
-of routing (run J4, section 14). The specification's limits set a ceiling of
+estimate. The clock tree and hold repair bring the count to 82,102 by the end
+of routing (run M1, section 14). The specification's limits set a ceiling of
 twice the estimate, 104,000 cells, and both counts stay within it.
 
 13 Clock-raise ECO
@@ -1124,8 +1133,8 @@ tree structure are frozen. Clock buffers may be resized. Each ECO round is a
 script on the routed base database that resizes, swaps the Vt of, inserts or
 moves standard cells, and each round is proved equivalent to the frozen RTL.
 The instances changed or added over all rounds stay within 4% of the base
-count, 3,229 of the 80,738 cells of the routed base without taps and end
-caps (run J4, section 14), and SLVT stays within its cap. The frozen RTL and
+count, 3,284 of the 82,102 cells of the routed base without taps and end
+caps (run M1, section 14), and SLVT stays within its cap. The frozen RTL and
 scripts are not edited, and the base rebuilds unchanged. An RTL or test
 change that an ECO needs is a patch applied to a copy. The ECO database has a
 separate sign-off configuration with the same limits, a list of what is
@@ -1140,10 +1149,13 @@ set ``BANKS`` to 2. This freeze replaces the one declared at commit
 from a sign-off report, a review finding or a failing test, and its run
 record names that reason.
 
-Run J3 in the run records synthesized the frozen RTL and laid it out with the
-scripts of commit ``980517b``. Synthesis gave 58,222 cells, 24 of them
-macros, with 19,087 registers and 9,875 um2 of standard-cell area. The
-outline measured at the freeze is given in the following table, from run J3.
+After the freeze, ``rtl/`` changed once, for two failing tests and a
+throughput miss of the sustained workload (run record 016). The bank parks a
+read at a sharer count of 511, its response and answer FIFOs hold six beats
+and three answers, and the control registers keep their answer across a core
+reset. Run M1 synthesized that RTL and laid it out in the frozen outline.
+Synthesis gave 60,524 cells, 24 of them macros, with 20,380 registers. The
+outline is given in the following table.
 
 ============================ ================================================
 Figure                       Value
@@ -1151,10 +1163,10 @@ Figure                       Value
 Die                          444.096 x 298.080 um, 132,376 um2 (aspect 1.490)
 Core                         439.776 x 293.760 um, 129,189 um2
 Macro area                   57,137 um2 (16 data, 8 tag macros, layout views)
-Utilization at the floorplan 51.9%
+Utilization at the floorplan 51.7%
 ============================ ================================================
 
-The cells of run J3 by kind at each stage are given in the following table,
+The cells of run M1 by kind at each stage are given in the following table,
 from the flow's cell report (``make cell_counts``). The inverters are those
 after a flop's QN output, and the totals leave out the taps and end caps.
 The synthesis column is counted on the floorplan, where the taps are
@@ -1163,27 +1175,23 @@ inserted.
 ========================= ========== ========== ========== ==========
 Kind                      Synthesis  Placement  Clock tree Routed
 ========================= ========== ========== ========== ==========
-logic                     30,951     39,420     38,493     38,581
-registers                 19,087     19,087     19,087     19,087
-inverters after a QN      7,572      7,431      7,438      7,352
-clock gates               528        528        528        528
-repair buffers            60         6,762      6,780      6,793
-clock-tree cells          0          0          2,998      2,986
-hold buffers              0          0          3,264      5,242
-total without taps        58,198     73,228     78,588     80,569
-taps and end caps         11,035     11,035     11,035     11,035
-cell area with taps (um2) 10,197     12,893     13,452     13,701
+logic                     31,952     39,742     38,229     38,251
+registers                 20,380     20,380     20,380     20,380
+inverters after a QN      7,553      7,445      7,405      7,384
+clock gates               556        556        556        556
+repair buffers            59         7,909      7,466      7,484
+clock-tree cells          0          0          2,700      2,685
+hold buffers              0          0          3,180      5,362
+total without taps        60,500     76,032     79,916     82,102
+taps and end caps         11,119     11,119     11,119     11,119
+cell area with taps (um2) 10,674     13,466     14,018     14,235
 ========================= ========== ========== ========== ==========
 
-Run J4, the base that sign-off reads, repeats J3 and repairs hold once more
-after routing with the fast corner loaded alone. It differs from J3 only in
-its 5,411 hold buffers, so it routes 80,738 cells without taps and end caps,
-with 13,715 um2 of cell area with taps.
-
-The placed count stays above the estimate of
-52,000 cells with ``BANKS`` set, and section 12.7 takes it as the planned
-size. The sustained workload on the frozen RTL runs at 0.800 requests per
-cycle, with a read-hit latency of 7 cycles (testbench, ``test=workload``).
+The routed count includes the hold repair after routing with the fast corner
+loaded alone. The placed count stays above the estimate of 52,000 cells with
+``BANKS`` set, and section 12.7 takes it as the planned size. The sustained
+workload runs at 0.886 requests per cycle in its lowest order, with a
+read-hit latency of 7 cycles (testbench, ``test=workload``).
 
 The first die-area goal of 128,900 to 131,500 um2 was computed from a cell
 area of about 8,900 um2, the total of synthesis (66,045 um2) less the macros'
@@ -1198,8 +1206,10 @@ of 128,869 um2 and a die of about 132,050 um2, and is now 130,700 to
 
 The second stepping can still take a functional change, so the port gates of
 section 9.2 are changed by an ECO on the routed 850 MHz database. The result
-is the database ``memcache_reset_eco``. The base and ``memcache_eco`` stay as
-delivered, and make still rebuilds both from the frozen RTL.
+is the database ``memcache_reset_eco``. It was built on the 850 MHz database
+of run J4, before the bank and register mends of section 14, and its patch
+applies only there. It does not carry those mends and does not ship. Its
+scripts stay in the tree outside the build, and run at commit ``375a815``.
 
 15.1 Port gates
 ---------------
