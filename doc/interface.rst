@@ -207,7 +207,9 @@ several, may leave in any order, and are matched by ``srcid`` and ``tid``.
 
 The requester is added to the line's sharers. It is added again when it is
 already listed, because its cleanup of an earlier copy may still be on its
-way (4.2).
+way (4.2). A line counts at most 511 copies. A read of a line that already
+counts 511 is performed only after a cleanup of that line has arrived, so
+every copy receives the updates or the broadcast of a later write.
 
 3.3 Writes
 ----------

@@ -47,6 +47,9 @@ K1    work     routed       +76.5    0.0      +8.0     n/a       n/a   n/a      
 K1c   work     routed       +87.2    0.0      +9.3     n/a       n/a   n/a      `012 <012_short_reset_designs.rst>`_
 K2    work     routed       +77.2    0.0      +8.2     n/a       0     n/a      `012 <012_short_reset_designs.rst>`_
 L1    patched  ECO, routed  +29.1    0.0      +12.3    none      0     80,739   `015 <015_reset_eco.rst>`_
+M0    6b2bdcc  routed       n/a      n/a      +8.4     none      0     n/a      `016 <016_rtl_mends.rst>`_
+M1    058c489  routed       +39.8    0.0      +7.2     none      0     82,102   `016 <016_rtl_mends.rst>`_
+M1E   058c489  ECO rounds   +11.1    0.0      +8.8     none      0     82,102   `016 <016_rtl_mends.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
@@ -57,6 +60,11 @@ and cell counts were not taken.
 L1 is the functional ECO of the port gates on J4E, at 1176.5 ps, on the
 frozen RTL with ``eco/reset_eco.patch``; its slack and hold are the router's
 timing, with the hold at the fast corner.
+M0 is the register mend alone (commit ``6b2bdcc``). Its clock report
+stopped the flow at a macro clock lead of 37.2 ps, and the lead mend of
+record 016 then moved six taps and kept 62.1 ps, with the hold shown. M1 is
+the RTL with both mends, and M1E its two ECO rounds at 1176.5 ps, which
+swapped four cells to LVT; their slack is the router's timing.
 The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
 release runs in records 010 and 011. Record 014 rebuilt J4 and J4E from a
 clean checkout of release 1.1 and ran both whole runs again. Record 013 is a proof attempt on the
