@@ -77,6 +77,11 @@ RUN_bad_sharers     := $(RUN_sharer_overflow)
 BAD_SHARERS_PATCH   := tests/cases/bank_sharer_saturate.patch
 BAD_SHARERS_MESSAGE := sharer count past 511
 
+# The pressure run on a copy whose missing writes hand back their beats
+RUN_bad_room        := $(RUN_random9)
+BAD_ROOM_PATCH      := tests/cases/bank_early_return_miss.patch
+BAD_ROOM_MESSAGE    := FIFO room overrun
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -104,6 +109,7 @@ BAD_VICTIM_DIR := $(BENCH_DIR)/bad_victim
 BAD_KEYS_DIR   := $(BENCH_DIR)/bad_keys
 BAD_APB_DIR    := $(BENCH_DIR)/bad_apb
 BAD_SHARERS_DIR := $(BENCH_DIR)/bad_sharers
+BAD_ROOM_DIR   := $(BENCH_DIR)/bad_room
 
 $(BENCH_DIR)/files.f $(BANKS4_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
@@ -114,7 +120,8 @@ $(BAD_VICTIM_DIR)/files.f: $(BAD_VICTIM_PATCH)
 $(BAD_KEYS_DIR)/files.f: $(BAD_KEYS_PATCH)
 $(BAD_APB_DIR)/files.f: $(BAD_APB_PATCH)
 $(BAD_SHARERS_DIR)/files.f: $(BAD_SHARERS_PATCH)
-$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f $(BAD_APB_DIR)/files.f $(BAD_SHARERS_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
+$(BAD_ROOM_DIR)/files.f: $(BAD_ROOM_PATCH)
+$(BAD_DIR)/files.f $(BAD_VICTIM_DIR)/files.f $(BAD_KEYS_DIR)/files.f $(BAD_APB_DIR)/files.f $(BAD_SHARERS_DIR)/files.f $(BAD_ROOM_DIR)/files.f: $(RTL_SOURCES) $(MODEL_SOURCES) $(BENCH_SOURCES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
@@ -152,7 +159,7 @@ endif
 # Runs
 # ----------------------------------------------------------------------------
 
-.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers \
+.PHONY: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers bench-bad-room \
         $(addprefix bench-,$(BENCH_RUNS) $(PROBE_RUNS))
 
 # One run in a build's folder: its log, and a pass only when the bench's last
@@ -237,4 +244,13 @@ bench-bad-sharers: $(call bench_build,$(BAD_SHARERS_DIR))
 	  echo "bad_sharers: caught, the sharer run fails on $(BAD_SHARERS_PATCH)"; \
 	else \
 	  echo "bad_sharers: FAIL, the sharer run failed for another reason ($(BAD_SHARERS_DIR)/bad_sharers.log)"; exit 1; \
+	fi
+
+bench-bad-room: $(call bench_build,$(BAD_ROOM_DIR))
+	@if $(call bench_run,bad_room,$(BAD_ROOM_DIR)) > /dev/null; then \
+	  echo "bad_room: FAIL, the pressure run passed on $(BAD_ROOM_PATCH)"; exit 1; \
+	elif grep -q '$(BAD_ROOM_MESSAGE)' $(BAD_ROOM_DIR)/bad_room.log; then \
+	  echo "bad_room: caught, the pressure run fails on $(BAD_ROOM_PATCH)"; \
+	else \
+	  echo "bad_room: FAIL, the pressure run failed for another reason ($(BAD_ROOM_DIR)/bad_room.log)"; exit 1; \
 	fi
