@@ -39,7 +39,7 @@ help:
 
 test ci: tools-present ci-function ci-flow ci-early port-arcs port-arcs-bad
 
-ci-function: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers
+ci-function: bench bench-banks4 bench-keys bench-short-reset bench-bad bench-bad-victim bench-bad-keys bench-bad-apb bench-bad-sharers bench-bad-room
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place flow_check flow_check_bad equivalence four-state

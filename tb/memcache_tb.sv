@@ -2672,6 +2672,21 @@ module memcache_tb #(
     request_fall = $realtime;
   end
 
+  // Room that a bank reserves at issue never runs past its FIFOs: free room
+  // and held beats or answers add up to at most the FIFO's size. The early
+  // return of a hit write's beats relies on it.
+  for (genvar b = 0; b < BANKS; b++) begin : g_fifo_room
+    always @(posedge clk)
+      if (rst_n === 1'b1 &&
+          (int'(dut.g_bank[b].u_bank.line_credits) + int'(dut.g_bank[b].u_bank.fifo_count) >
+               dut.g_bank[b].u_bank.FIFO_BEATS ||
+           int'(dut.g_bank[b].u_bank.answer_credits) + int'(dut.g_bank[b].u_bank.answer_count) >
+               dut.g_bank[b].u_bank.ANSWERS))
+        env.fail($sformatf("bank %0d FIFO room overrun: %0d free and %0d held beats, %0d free and %0d held answers",
+                           b, dut.g_bank[b].u_bank.line_credits, dut.g_bank[b].u_bank.fifo_count,
+                           dut.g_bank[b].u_bank.answer_credits, dut.g_bank[b].u_bank.answer_count));
+  end
+
   always @(posedge pclk)
     if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1)
       apb_completions++;
