@@ -379,5 +379,9 @@ G3   serious  Two banks sustained 0.667      Six-beat response and          The 
               requests per cycle on writes   three-entry answer FIFOs, and  orders, judged on the lowest
               alone and about 0.68 in a      a hit write's beats handed to  of the random orders and
               random order, against 0.79.    the queue in its own cycle     writes alone (0.886), in
-                                             (specification, section 4.1).  sign-off's bench.
+                                             (specification, section 4.1).  sign-off's bench. The FIFO
+                                                                            room check of RTL runs, and
+                                                                            make bench-bad-room on a
+                                                                            copy whose missing writes
+                                                                            hand back their beats.
 ==== ======== ============================== ============================== ==============================
