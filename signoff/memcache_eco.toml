@@ -184,7 +184,7 @@ reason = "tied at the cluster and never changes while the clocks run"
 [power]
 # The workload runs the core clock at the ECO's period, as the power check
 # times it at the functional mode's clock.
-workload = "test=workload,seed=1 +period_ns=1.1765"
+workload = "test=workload,order=all,seed=1 +period_ns=1.1765"
 sources.VDD = [
     ["M9", 18.36, 16.0], ["M9", 18.36, 22.0], ["M9", 18.36, 28.0], ["M9", 61.56, 16.0], ["M9", 61.56, 22.0], ["M9", 61.56, 28.0],
     ["M9", 104.76, 16.0], ["M9", 104.76, 22.0], ["M9", 104.76, 28.0], ["M9", 147.96, 16.0], ["M9", 147.96, 22.0], ["M9", 147.96, 28.0],
