@@ -11,23 +11,18 @@ Memory-Cache Slice Hand-off Notes
 =======
 
 ``memcache`` is the 128 KB memory-cache slice of one cluster, a flat hard
-block in ASAP7 with two banks, 24 SRAM macros and 80,738 standard cells
-without taps, end caps and fill (run J4, routed). Its die is 444.096 x
-298.080 um, with the long side to the south, where the cluster network
-interface abuts it. Two databases are handed over: the base, closed at
-820 MHz, and the ECO database at 850 MHz, which is applied to a copy of the
-base (Memory-Cache Slice Specification, section 13). Both revisions ship.
+block in ASAP7 with two banks, 24 SRAM macros and 82,102 standard cells
+without taps, end caps and fill (run M1, routed). Its die is 445.824 x
+300.240 um (133,854 um2, over the goal of 133,400 um2), with the long side to the south, where the cluster network
+interface abuts it. Two databases are built: the base at 820 MHz for the first
+stepping, and the ECO database at 850 MHz for the second, which is applied to a copy of the base (Memory-Cache Slice
+Specification, section 13). Neither is signed off (section 7).
 
-Every figure of the base in this document comes from run J4 in the run
-records, on the RTL of commit ``dd31a04``, and from its recorded whole
-sign-off run in run record 009, and every figure of the ECO database from
-its recorded whole run in run record 010, unless another run is named. Run
-record 014 rebuilt both from a clean checkout of release 1.1 (commit
-``d106a55``) with ``make signoff``, which gave the same views, sums and
-figures. The
-ECO rounds changed no cell, so the ECO database equals the base (section 9). Figures on
-a path through an SRAM macro rest on the macros' typical-only timing views
-and are estimates.
+Every figure in this document comes from run M1 in the run records, on the
+RTL with the bank and register mends of the specification's section 14, and
+from the recorded whole sign-off runs of run record 016, unless another run
+is named. Figures on a path through an SRAM macro rest on the macros'
+typical-only timing views and are estimates.
 
 2 Views
 =======
@@ -42,51 +37,46 @@ first line of each text view names the script and the database.
 The text views that an integrating team needs are committed in ``views/``
 (base) and ``views/eco/`` (ECO database). Netlists, databases, GDS and SPEF
 are not committed, so their SHA-256 sums are given here. The views of the
-base, from run J4, are given in the following table (sizes in bytes, and
+base, from run M1, are given in the following table (sizes in bytes, and
 compressed by ``gzip -9`` for the text views and ``gzip -6`` for the netlist,
 GDS and SPEF).
 
 ===================== =========== =========== ========= ==================================================================
 File                  Size        Compressed  Committed SHA-256
 ===================== =========== =========== ========= ==================================================================
-memcache.lef          210,532     18,916      yes       ``4ab26275cc66984308c36d0e27711fdd25f2be01fd4e772c2aa232719a8505d4``
-memcache_slow.lib     3,392,000   768,933     yes       ``af5a6d2b4d962dc050e8ba924c448452d46f7a55275afb5f2858b6230e38dd1d``
-memcache_typical.lib  3,429,635   774,368     yes       ``b8c210f16d2795a251f95f403407c448e1e860603629bb62b824c0f637a44247``
-memcache_fast.lib     3,410,513   744,503     yes       ``425f958b4d851256063f75822a68b2c769d2f3b16ea6551a8bad56b8433faf30``
-memcache.func.sdc     579,121     13,325      yes       ``de81cc0d38b8e3d26ca684787b7d32d90e393f77c5bf9ccb12fb7efd974c9e77``
-memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
-memcache.gds          284,899,694 36,466,441  no        ``b8f83a6306d278d4fdb274c45e7f1e7727b96f82cd5234a025b2691048956e9e``
-memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
-memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
-memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
+memcache.lef          210,518     18,927      yes       ``121a527f327f8f5f61dce12a88ca1cfffdf5337422afa9bb0813125f8accce68``
+memcache_slow.lib     3,301,756   756,800     yes       ``49820e7ae8f54edd3279c143a8d59788026fa0a0989813a83dafd2d2d7c5800c``
+memcache_typical.lib  3,352,198   762,364     yes       ``e31927be40e7dffe6a0bdfddeb37d734da942e36dbb4d4e1bfcc41f800d7831f``
+memcache_fast.lib     3,355,590   733,431     yes       ``c9a634f9fbc86738b5670993040071991aae2a0e9e7eb2ed024358882792d841``
+memcache.func.sdc     578,957     13,341      yes       ``4e9f2e61af172e98bad305efdd5c7dda24b4c3cea55b5cab29373936c2542b5a``
+memcache.v            85,756,531  6,939,695   no        ``ae7dd46d1cc686742ebcba336fd8d5ca203c601e5f9520f20d6fdc47dcd1f8f2``
+memcache.gds          293,730,068 37,795,704  no        ``570023eff01b0f4f2a0cb596e847c6b1a7376b10366b2338e3d0acaf1dac6e11``
+memcache_slow.spef    110,118,969 29,436,820  no        ``7d8025096251fc3e0b1a70da377c0c51093634f3f36050e9082be6ac0939cd04``
+memcache_typical.spef 110,118,965 29,436,828  no        ``a9f7280d59f679172f76b2d2c8374c5707b7bba44f941f3770ab1bf683e6f30f``
+memcache_fast.spef    110,118,962 29,436,833  no        ``e15b03d23d2674a7e85b93814e0a49ce7b5cfb43d35351cb091ee6c846dd0243``
 ===================== =========== =========== ========= ==================================================================
 
 ``memcache.gds`` is a copy of ``build/memcache/6_final.gds``, which is
 written without the time of writing, so a rebuild gives the same sum. The
-GDS that the recorded sign-off runs of run record 009 read still held its
-write time, and differs from this one only in those fields (2,688 bytes).
-The runs of run record 010 read this one.
-The GDS and the SPEF files would also exceed 25 MB compressed.
+GDS and the SPEF files would also exceed 25 MB compressed.
 
-The views of the ECO database, from its rounds on run J4, are given in the
-following table in the same way. The rounds changed no cell, so the netlist,
-the GDS and the SPEF files are equal to the base's, and the text views differ from
-the base's only in their first line, the clock period and the SLVT libraries
-that the SDC names.
+The views of the ECO database, from its rounds on run M1, are given in the
+following table in the same way. The rounds swapped four cells to LVT, so
+every file differs from the base's.
 
 ===================== =========== =========== ========= ==================================================================
 File                  Size        Compressed  Committed SHA-256
 ===================== =========== =========== ========= ==================================================================
-memcache.lef          210,530     18,914      yes       ``ee9d9b3a3c40f2af243926db6faf8fdfeae362e3ad7a113c6531daee75a50fa2``
-memcache_slow.lib     3,391,998   768,933     yes       ``c6586ece22ef592894a6a1a6899612f638c724e8bf888138584441d039717b75``
-memcache_typical.lib  3,429,633   774,369     yes       ``d71655846da6b5567224cdab3c0d479471133387a60a359cc12e098c8eb9ab5b``
-memcache_fast.lib     3,410,511   744,503     yes       ``c8372cf0a1c651bee6e4a9b5ee2089222102e0bdaa6e224b8a13a56db3fe6b46``
-memcache.func.sdc     579,340     13,348      yes       ``caaaa0beba545c1a4f255f59de0e0d64d49499e6497a82f50bbdd91b4c5f4f6f``
-memcache.v            84,119,931  6,768,529   no        ``7b99fe57f9e47e1d2e3783b1604239bf6844b2185a3868f80b94d82e89c70028``
-memcache.gds          284,899,694 36,466,441  no        ``b8f83a6306d278d4fdb274c45e7f1e7727b96f82cd5234a025b2691048956e9e``
-memcache_slow.spef    105,573,148 28,181,804  no        ``2d3ef7fe2757f9144ee741192bb1ea79f4c5a3df8dcf0f15ee4d80435499731a``
-memcache_typical.spef 105,573,148 28,181,808  no        ``e3ff9f2ad82c645855764942bdc53234e4455075c3a5b9277767c5061a08a945``
-memcache_fast.spef    105,573,147 28,181,800  no        ``00502e1934f6b64d505d224c9765a95878559de4ecf4ebd3a1f2ecc052a11f16``
+memcache.lef          210,516     18,925      yes       ``cc75b94ec30259d74424821b4be7768e37a2b026e3d4d61c47a06e093b6aaec3``
+memcache_slow.lib     3,301,754   756,797     yes       ``55abcba42bf5aed97ff04da0e017f7d6a4c9e4df06b761616964163bba487454``
+memcache_typical.lib  3,352,196   762,366     yes       ``27a4d4bd8a9bffa49b1b3e47f52da750bf805a2fe013aa8c95a500bcda8e36b5``
+memcache_fast.lib     3,355,588   733,431     yes       ``a0a771b2e2d64a3189682972a52cdea1edfb7baf943ec511c0317a44611dc8a8``
+memcache.func.sdc     579,176     13,364      yes       ``b990f57ae0ceed2ddb036a7abf9b775c0a8fecf3571955f5223a88c15d1031a0``
+memcache.v            85,756,531  6,939,721   no        ``be7f14a6040095778f700ee4f5a9bb44c6854cb07e5c5b4ccda5b682055f2df3``
+memcache.gds          293,730,068 37,799,421  no        ``a22bf66ef72122296d6f607a14dd75e1daec72843466137bf317f7d12ca2a208``
+memcache_slow.spef    110,118,969 29,436,832  no        ``fece44988bd350c51036bd8a02f277a109caec3bafb3e9325040bf91599fda6c``
+memcache_typical.spef 110,118,965 29,436,844  no        ``1a47d8018e86cf801d906718ed42e9abb1222c27fceea090344c0a0bc18ec26a``
+memcache_fast.spef    110,118,962 29,436,847  no        ``56f3fef3f47cde38588ecdf526c398ea487ab791104967375a1e03a0a667e416``
 ===================== =========== =========== ========= ==================================================================
 
 The corners of the timing models are given in the following table. The SRAM
@@ -225,25 +215,26 @@ The clocks are ``clk`` (1.2195 ns for the base, 1.1765 ns for the ECO
 database) and ``pclk`` (10 ns, asynchronous to ``clk``). Both are 10 ns in
 scan shift. The insertion delay and skew of each clock at its registers, from
 the flow's clock report of the routed base on extracted wires
-(``build/memcache/reports/5_2_route.clock.txt``, run J4), are given in the
+(``build/memcache/reports/5_2_route.clock.txt``, run M1), are given in the
 following table (times in ps).
 
 ====== ====== ====== ======= ======= ======= ====== =========================
 Clock  Corner Sinks  Least   Mean    Most    Skew   Port registers from mean
 ====== ====== ====== ======= ======= ======= ====== =========================
-clk    slow   19,001 621.5   637.1   653.6   32.1   16.5
-clk    fast   19,001 358.1   372.6   387.1   29.0   14.5
-pclk   slow   86     181.4   184.5   186.1   4.7    3.2
-pclk   fast   86     102.8   106.2   108.1   5.3    3.4
+clk    slow   20,294 593.9   608.2   622.9   29.0   14.7
+clk    fast   20,294 347.0   356.1   371.9   24.9   15.8
+pclk   slow   86     135.4   136.3   138.0   2.6    1.7
+pclk   fast   86     77.4    78.1    79.9    2.5    1.8
 ====== ====== ====== ======= ======= ======= ====== =========================
 
 The port budgets count from the mean arrival at the registers, so the network
-interface's clock must be balanced against 637.1 ps at the slow corner and
-372.6 ps at the fast one. The timing models carry the insertion delay in
+interface's clock must be balanced against 608.2 ps at the slow corner and
+356.1 ps at the fast one. The timing models carry the insertion delay in
 their arcs. The SRAM macros are clocked ahead of the registers that feed
-them, by at least 55.8 ps at the fast corner and 93.7 ps at the slow one
-(run J4), against the 45 ps that the Memory-Cache Slice Specification,
-section 11, requires at the fast corner.
+them, by at least 52.0 ps at the fast corner and 87.8 ps at the slow one,
+against the 45 ps that the Memory-Cache Slice Specification, section 11,
+requires at the fast corner. Four of the 24 branches had their taps moved up
+the tree after routing to keep that lead.
 
 5 Port timing
 =============
@@ -274,29 +265,27 @@ the valid and ready outputs through one gate each without a clock
 The port arcs of the base's timing models, from the ``clk`` pin with an ideal
 clock at the block's boundary, are given in the following table. The figures
 are the worst of each group, at a clock transition of 0 ps, a data transition
-of 0 ps and a load of 4 fF (times in ps, run J4). The table is printed by
+of 0 ps and a load of 4 fF (times in ps, run M1). The table is printed by
 ``runs/port_arcs.py`` from the committed models (``make port-arcs``), which
-prints the same figures for the ECO database's models in ``views/eco/``.
+prints the figures of the ECO database's models in ``views/eco/`` as well.
 
 ==================== ========== ========== ========== ==========
 Ports                Output,    Output,    Setup,     Hold,
                      slow late  fast early slow       fast
 ==================== ========== ========== ========== ==========
-``req_``             884.2      464.8      -129.1     308.3
-``rsp_``             1,118.5    426.5      -143.6     306.6
-``rsp_ack_``         945.9      427.0      -138.1     301.8
-``coh_``             932.2      429.4      -187.1     308.1
-``coh_ack_``         848.2      450.5      -184.7     309.4
-``ext_req_``         1,008.1    428.3      -173.2     307.3
-``ext_rsp_``         969.8      508.5      -225.7     332.7
-``apb_`` (``pclk``)  386.1      163.4      167.0      72.8
+``req_``             843.3      445.0      -131.2     285.9
+``rsp_``             1,044.3    401.3      -64.5      278.7
+``rsp_ack_``         911.1      402.0      -59.2      272.5
+``coh_``             839.2      403.1      -115.2     290.7
+``coh_ack_``         818.1      431.3      -187.8     292.4
+``ext_req_``         887.7      407.3      -112.9     270.1
+``ext_rsp_``         946.1      495.3      -182.6     318.1
+``apb_`` (``pclk``)  306.0      140.6      198.9      50.4
 ==================== ========== ========== ========== ==========
 
 The output delay less the mean insertion delay of section 4 gives the time
-that a port takes after the mean arrival: at most 481.4 ps for ``rsp_`` at
-the slow corner, inside its 714.5 ps. The clock-to-output of every one of the
-789 output arcs is shorter at the fast corner than at the typical one, and
-shorter there than at the slow one.
+that a port takes after the mean arrival: at most 436.1 ps for ``rsp_`` at
+the slow corner, inside its 714.5 ps.
 
 6 Power and IR drop
 ===================
@@ -306,23 +295,17 @@ stripes of its mesh. The static drop from those pins is limited to 3% of the
 supply on each rail, 21 mV at 0.70 V (Memory-Cache Slice Specification,
 section 12.5), and the chip's drop above the pins adds to it. The power and
 drop of both databases, from sign-off's power and IR checks on the workload
-at the typical corner (run records 009 and 010), are given in the following table.
+at the typical corner (run record 016, run M1), are given in the following table.
 Sign-off counts each macro at the power of its Liberty view plus the
 specification's assumed figure (2.0 mW for each data macro and 0.8 mW for
-each tag macro, 38.4 mW in all). The clock group and the leakage are parts
-of the total as sign-off groups them, and nearly all of the leakage is the
-macros' own.
+each tag macro, 38.4 mW in all). The split by group was not taken from these runs.
 
 =========================== ================= =================
 Figure                      Base, 820 MHz     ECO, 850 MHz
 =========================== ================= =================
-total power                 112.6 mW          115.2 mW
-macros                      96.0 mW           98.1 mW
-standard cells              16.6 mW           17.1 mW
-clock group                 6.1 mW            6.4 mW
-leakage, macros included    3.1 mW            3.1 mW
-static IR drop, VDD         15.7 mV (2.24%)   16.3 mV (2.33%)
-static IR drop, VSS         8.2 mV (1.18%)    8.5 mV (1.22%)
+total power                 114.7 mW          117.4 mW
+static IR drop, VDD         12.2 mV (1.74%)   12.7 mV (1.81%)
+static IR drop, VSS         8.5 mV (1.21%)    8.8 mV (1.26%)
 =========================== ================= =================
 
 7 Sign-off state
@@ -331,68 +314,50 @@ static IR drop, VSS         8.2 mV (1.18%)    8.5 mV (1.22%)
 The base is signed off when one whole run of sign-off gives SIGNOFF PASS at
 820 MHz, and the ECO database when its own whole run does at 850 MHz. The
 worst slack of each mode and corner, from the recorded whole runs of run
-records 009 (base) and 010 (ECO), is given in the following table (ps for the functional
-mode, ns for the shift mode).
+record 016 at commit ``ee63e22``, is given in the following table. Both
+runs give SIGNOFF FAIL: the die area goal fails (133,854 um2 against at most
+133,400), and drc stays open on M4.S.2.
 
-====== ====== ============ ============ ============ ============
-Mode   Corner Setup, base  Hold, base   Setup, ECO   Hold, ECO
-====== ====== ============ ============ ============ ============
-func   SS     +87.0        +32.5        +44.0        +32.5
-func   TT     +246.4       +16.9        +203.4       +16.9
-func   FF     +333.8       +7.0         +290.8       +7.0
-shift  SS     +4.559 ns    +32.5        +4.559 ns    +32.5
-shift  TT     +4.667 ns    +16.9        +4.667 ns    +16.9
-shift  FF     +4.731 ns    +7.0         +4.731 ns    +7.0
-====== ====== ============ ============ ============ ============
+=============================== ================= =================
+Figure                          Base, 820 MHz     ECO, 850 MHz
+=============================== ================= =================
+setup slack, func, SS           +46.7 ps          +17.0 ps
+hold slack, func and shift, FF  +8.5 ps           +8.5 ps
+setup slack, shift, SS          +4.505 ns         slack check PASS
+DRC                             M4.S.2 only, 520  the same
+                                markers inside
+                                the SRAMs
+LVS, equivalence, crossings     pass              pass
+frozen                          n/a               pass, 10 of 10
+verdict                         SIGNOFF FAIL      SIGNOFF FAIL
+                                (goals), drc open (goals), drc open
+=============================== ================= =================
 
-The worst setup path of the base at the slow corner runs from the input
-``ext_req_ready`` into ``u_external.u_ext_out.in_ready``, and the event
-counters' carry chains follow it within 4 ps. The worst hold path at the fast
-corner is ``ext_rsp_data[68]`` into ``fill_data[68]``. The shift mode keeps
+The worst setup path of the base at the slow corner runs through an event
+counter's carry chain, and that of the ECO from ``ext_req_ready`` into the
+skid buffer's clock gate. The worst hold path at the fast corner is
+``apb_wdata[1]`` into the bridge's write data register. The shift mode keeps
 the functional port budgets, so its hold figures equal the functional ones.
-The block keeps +7.0 ps of hold at the fast corner; the integrating level's
-flat timing, with the block's netlist and SPEF, should confirm hold at the
-block's boundary rather than rely on the timing models alone.
-
-The layout checks of both databases are given in the following table. The
-router left no DRC marker after detailed routing, and global routing no
-overflow (run J4).
-
-=========================== ======================================
-Check                       State
-=========================== ======================================
-DRC                         M4.S.2 only, 526 markers inside
-                            the SRAM abstracts (tool item,
-                            ``make macro-markers``)
-LVS                         pass
-antennas                    the kit has no antenna rules
-base verdict, 1.1           SIGNOFF OPEN (drc), run record 014
-ECO verdict, 1.1            SIGNOFF OPEN (frozen, drc), run record
-                            014
-release runs of 1.1         not run yet
-base release run, 1.0       SIGNOFF FAIL (drc, goals: pending
-                            items fail at a release)
-ECO release run, 1.0        SIGNOFF FAIL (frozen, drc, goals:
-                            pending items fail at a release,
-                            record 011)
-=========================== ======================================
+The integrating level's flat timing, with the block's netlist and SPEF,
+should confirm hold at the block's boundary rather than rely on the timing
+models alone.
 
 8 Threshold voltages
 ====================
 
 SLVT cells may be at most 32% of the cells, and LVT cells are unrestricted
-(Memory-Cache Slice Specification, section 12.6). The mix of the routed base,
-counted on its netlist without taps, end caps and fill (run J4), is given in
-the following table. The ECO database has the same mix.
+(Memory-Cache Slice Specification, section 12.6). The mix of both databases,
+counted on their routed DEF without taps, end caps and fill (run M1), is
+given in the following table.
 
-====== ======= =======
-Vt     Cells   Share
-====== ======= =======
-RVT    70,662  87.5%
-LVT    10,076  12.5%
-SLVT   0       0.0%
-total  80,738
-====== ======= =======
+====== ======= ======= ======= =======
+Vt     Base    Share   ECO     Share
+====== ======= ======= ======= =======
+RVT    76,310  92.9%   76,306  92.9%
+LVT    5,792   7.1%    5,796   7.1%
+SLVT   0       0.0%    0       0.0%
+total  82,102          82,102
+====== ======= ======= ======= =======
 
 9 Clock-raise ECO
 =================
@@ -400,147 +365,125 @@ total  80,738
 The ECO takes the routed base to 850 MHz in rounds, each a script
 (``flow/eco.tcl``) on the database of the round before, in
 ``build/memcache_eco``. The instances changed or added over all rounds may be
-at most 4% of the base, 3,229 of its 80,738 cells (run J4). The ECO database
+at most 4% of the base, 3,284 of its 82,102 cells (run M1). The ECO database
 has its own sign-off configuration (``signoff/memcache_eco.toml``), with the
 clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
 ``[frozen]`` section that starts from the base's routed DEF.
 
-Round 1 timed J4 at 1.1765 ns with the parasitics of the base's recorded
-sign-off run and found no failing path: setup +30.2 ps at the slow corner
-and hold +12.7 ps at the fast one, by the layout tool's timing. In release
-1.1, ``make signoff`` times round 1 with the router's extraction instead,
-since it runs the ECO before any sign-off run, and it found no failing path
-either (+29.0 ps and +12.3 ps, run record 014). Round 2,
-timed on the tool's own extraction, found none either (+29.0 ps and
-+12.3 ps). Neither round changed a cell, so the ECO database is the base
-database, byte for byte in its DEF. The figures of the rounds are given in
-the following table.
+``make signoff`` times round 1 with the router's extraction, since it runs
+the ECO before any sign-off run. Round 1 found one failing path at
+1.1765 ns, -3.2 ps at the slow corner through the event counters' carry
+chain, and swapped four cells to LVT, which left +11.1 ps of setup at the
+slow corner and +8.8 ps of hold at the fast one. Round 2 found nothing to
+mend. The figures of the rounds are given in the following table.
 
 =========================== ======================================
 Figure                      Value
 =========================== ======================================
-rounds applied              2, with no edit
-instances changed           0
+rounds applied              2, the second with no edit
+instances changed           4 (Vt swaps)
 instances added             0
 share of the base           0.00% (``make eco-count``)
 SLVT share                  0.0%
-setup slack at 850 MHz      +44.0 ps at the slow corner (sign-off)
-hold slack at 850 MHz       +7.0 ps at the fast corner (sign-off)
+setup slack at 850 MHz      +17.0 ps at the slow corner (sign-off)
+hold slack at 850 MHz       +8.5 ps at the fast corner (sign-off)
+frozen check                pass, 10 of 10 items (sign-off)
 equivalence with the RTL    proved (sign-off equiv and the
                             project's equivalence job, tools/)
 =========================== ======================================
 
-Sign-off's ``frozen`` check refuses a start database equal to the final
-one, so it stays open as a tool item, and ``make eco-count`` stands in for
-it.
-
 10 Functional ECO of the 850 MHz database
 =========================================
 
-The third database, ``memcache_reset_eco``, is the 850 MHz database with
-its port handshakes closed by the last reset synchronizer stage instead of
-the raw pins (Memory-Cache Slice Specification, section 15). It is built in
-``build/memcache_reset_eco`` by ``make reset-eco`` from the routed
-``memcache_eco`` database, which stays as delivered. Its sign-off
-configuration is ``signoff/memcache_reset_eco.toml``, with the 850 MHz
-clock, the patched RTL, testbench and constraints, and a ``[frozen]``
-section that starts from ``memcache_eco``. Its figures, from run record 015,
-are given in the following table.
-
-=========================== ==============================================
-Figure                      Value
-=========================== ==============================================
-changed endpoints           8 (the seven core ports' valid or ready, and
-                            ``apb_ready``), 16 cells in their cones
-cells added                 16 (``eco_reset_*``)
-cells removed               15 port gates and raw-reset repeaters; the
-                            ports keep their output buffers
-cells changed               0, and none moved
-share of the base           0.02% changed or added, with the clock-raise
-                            rounds (``make reset-eco-count``)
-SLVT share                  0.0%
-nets routed again           34, with 0 router markers after fill
-port paths, setup at SS     +36.0 ps or more (router's extraction)
-setup and hold              +29.1 ps at SS and +12.3 ps at FF (router's
-                            extraction)
-macro clock lead            55.8 ps at FF, the least of 24 macros, as
-                            before the patch (``make reset-eco-lead``)
-raw reset to a port         no path (``make reset-eco-raw-reset``)
-equivalence                 proved with the patched RTL (the project's
-                            equivalence job, tools/)
-=========================== ==============================================
-
-Its views are written as those of the other databases, from
-``11_2_reset_eco.odb`` and the patched functional constraints, into
-``build/memcache_reset_eco/views``, and the text views are committed in
-``views/reset_eco/``. It has no recorded whole sign-off run yet, so its
-sign-off figures are open (section 11).
+The database ``memcache_reset_eco`` closes the port handshakes of the
+850 MHz database with the last reset synchronizer stage instead of the raw
+pins (Memory-Cache Slice Specification, section 15). It was built on the
+850 MHz database of run J4, before the bank and register mends, and does not
+ship. Its scripts (``tools/reset_eco.mk``, ``flow/reset_eco.tcl``,
+``signoff/memcache_reset_eco.toml``, ``eco/reset_eco.patch``) stay in the
+tree outside the build, and its views in ``views/reset_eco/``. They run at
+commit ``375a815``, and its figures are those of run record 015.
 
 11 Open items
 =============
 
 The items that stand open, and the reason for each, are given in the
-following table. The first five and the four-state run on the netlist are
-listed in ``signoff/pending``.
+following table. The first four are listed in ``signoff/pending``.
 
 =============================== ===============================================
 Item                            Reason
 =============================== ===============================================
-DRC rule M4.S.2                 Sign-off's DRC reported 526 markers on run J4,
-                                every one inside an SRAM macro, between a
-                                signal pin and that macro's own M4 supply bar,
-                                which the kit's LEF of both macros draws 24 nm
-                                apart. No wire or via of the design takes
-                                part. Four other draws of 270 windows
-                                (``--seed`` 2 to 5, run record 010) found
-                                380 to 532 each, all of the same kind. ``make macro-markers``
-                                stands in for the rule.
-ECO frozen check                The ECO database equals the base, and the
-                                ``frozen`` check refuses a start database
-                                equal to the final one (tool item).
+DRC rule M4.S.2                 Tool item: 520 markers on each database of run M1, every one inside
+                                an SRAM between a signal pin and the macro's
+                                own M4 supply bar (``make macro-markers``).
 short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
-                                periods plus 0.36 ns (4.02 ns at 820 MHz,
-                                3.89 ns at 850 MHz) can reopen the ports
+                                periods plus 0.37 ns (4.03 ns at 820 MHz,
+                                3.90 ns at 850 MHz) can reopen the ports
                                 before the synchronized reset reaches the
                                 logic behind them (``make
                                 bench-short-reset``, run records 011, 012
-                                and 014), and a ``presetn`` pulse shorter
-                                than 30.25 ns does the same at the APB port.
-                                Both databases of this netlist need every
-                                pulse of ``rst_n`` to last that long or to
-                                span four rising edges of ``clk`` at the
-                                pins, and every pulse of ``presetn`` to last
-                                30.25 ns (integration notes, section 4). The
-                                figures come from the routed layout: the
-                                first stage's clock arrives 576 ps after the
-                                pin edge, the pin reaches the stage in 94 ps
-                                with 39 ps of setup, and the port registers'
-                                outputs fall at the pins up to 943 ps after
-                                the reset edge, all at SS. Three edges, as
-                                release 1.0 asked, can be one edge short.
-                                The ``memcache_reset_eco`` database needs no
-                                minimum (section 10).
-surviving mutants               Sign-off's draw catches 26 of 30. Mutant 2
+                                and 016), and a ``presetn`` pulse shorter
+                                than three ``pclk`` periods plus 0.18 ns does
+                                the same at the APB port. Every pulse of
+                                ``rst_n`` must last that long or span four
+                                rising edges of ``clk`` at the pins
+                                (integration notes, section 4). The figures
+                                come from the routed base by ``make
+                                reset-pulse``: the first stage's clock
+                                arrives 556 ps after the pin edge, the pin
+                                reaches the stage in 98 ps with 45 ps of
+                                setup, and the port registers' outputs fall
+                                at the pins up to 900 ps after the reset
+                                edge, all at SS. Three edges can be one edge
+                                short.
+surviving mutants               Sign-off's draw catches 26 of 30, the bar, on
+                                both databases (run record 016). Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants
                                 3, 20 and 21 changed no port in a probe of the
                                 bench runs (run record 011), and sequential
                                 proofs ended undecided on each (run record
                                 013).
-macro clock lead margin         The leads that the flow sets on global routes
-                                lost up to 9 ps after detailed routing on J4,
-                                which keeps 55.8 ps against 45 ps, but up to
-                                23 and 28 ps on the changed netlists of runs
-                                K1 and K1c. K1 fell to 40.6 ps, and the
-                                flow's clock report stopped it (run record
-                                012).
+four-state run on the netlist   Run on the routed base netlist with the kit's
+                                cell models, the four-state testbench finds
+                                ``rsp_last`` and ``rsp_error`` unknown from
+                                the fourth edge of the power-up reset until
+                                the first line is answered (843 samples). The
+                                same testbench on the RTL passes. The unknown
+                                value was traced to the storage registers of
+                                the banks' response FIFOs, which have no
+                                reset and reach the two outputs through the
+                                read multiplexer and the response buffer
+                                while ``rsp_valid`` is low. Why the RTL run
+                                sees known values was not established
+                                (``make four-state-netlist``, run records 015
+                                and 016).
+runs outside sign-off's bench   The sharer run past 511 copies and the APB
+                                answer run are not in sign-off's bench, which
+                                holds 12 runs, and the APB answer run reads
+                                nets inside the design. ``make bench`` runs
+                                both, and sign-off's coverage and mutants do
+                                not see the bank's parking at a count of 511.
+a read parked at 511 copies     It replays only after the network delivers a
+                                cleanup of its line. An L1 holds at most one
+                                copy, so at least 255 of the 511 counted
+                                copies have ended and their cleanups are on
+                                their way. Four such reads fill a bank's wait
+                                buffer, and the ingress then stops until a
+                                cleanup arrives. No model check covers it.
+four banks, random order        With ``BANKS`` = 4 a random order with half of
+                                the requests line reads runs at 0.953
+                                requests per cycle, because the line channel
+                                is then fully loaded (interface
+                                specification, section 3.6). The shipped
+                                databases have two banks.
 reset multiplexer mapping       Synthesis may map the test-mode multiplexer
                                 of a synchronized reset with its consensus
                                 term, which joins the raw reset pin to every
                                 register's reset and fails the crossing check
-                                (run K1). The netlist of release 1.0 has no
-                                such term and passes, but a new netlist must
-                                be checked for it (run record 012).
+                                (run K1, run record 012). The netlists of run
+                                M1 pass sign-off's crossing check (run record
+                                016), and a new netlist must be checked again.
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with
@@ -548,24 +491,8 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
-four-state run on the netlist   Run on the layout's netlist with the kit's
-                                cell models, the four-state testbench finds
-                                ``rsp_last`` and ``rsp_error`` unknown from
-                                the fourth edge of the power-up reset until
-                                the first line is answered (843 samples), on
-                                the netlist of ``memcache_reset_eco`` and on
-                                the frozen one alike. The same testbench on
-                                the RTL passes. The unknown value was traced
-                                to the storage registers of the banks'
-                                return FIFOs, which have no reset and reach
-                                the two outputs through the read multiplexer
-                                and the response buffer while ``rsp_valid``
-                                is low. Why the RTL run sees known values was
-                                not established (``make
-                                reset-eco-four-state``, run record 015).
-inverters that drive nothing    The routed base has 11 inverters from timing
-                                repair whose outputs drive nothing. The
-                                functional ECO leaves them in place.
+inverters that drive nothing    The routed base has 3 inverters whose outputs
+                                drive nothing.
 two core resets close together  The epoch is one bit, so an answer owed from
                                 two core resets back carries the current
                                 epoch again. ``rst_n`` must not be asserted
@@ -577,21 +504,17 @@ reset between two beats         A core reset alone can cut a write-back or a
                                 controller's port must be reset with
                                 ``rst_n`` (integration notes, section 4.1,
                                 review finding F4).
-``memcache_reset_eco`` sign-off The functional ECO has no recorded whole
-                                sign-off run yet. Its logic, function and
-                                frozen checks were run alone (run record
-                                015). Its electrical check finds one slew
-                                miss, 0.334 ns against 0.32 ns at SS on
-                                ``output22828/A``, still to be mended.
-release                         Release 1.1 is commit ``d106a55``. Its
-                                recorded whole runs ended in SIGNOFF OPEN, the
-                                base on the DRC tool item alone and the ECO on
-                                that and the frozen tool item (run record
-                                014). Its release runs (``--release``) have
-                                not been run. Release 1.0 (commit
-                                ``f4f9ccc``) failed its release runs on its
-                                pending items alone (run records 010 and
-                                011). Neither database is signed off.
+``memcache_reset_eco``          Built before the bank and register mends, so
+                                it does not ship. It has no recorded whole
+                                sign-off run, and the slew miss that its
+                                electrical check found (0.334 ns against
+                                0.32 ns at SS on ``output22828/A``, run record
+                                015) was not mended.
+sign-off                        Both databases give SIGNOFF FAIL (run record
+                                016): the die, 133,854 um2, exceeds the goal
+                                of 133,400 um2, and drc stays open on M4.S.2.
+                                A layout with the die held to 444.096 x
+                                298.080 um has not been run.
 =============================== ===============================================
 
 12 Rebuilding the views

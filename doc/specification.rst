@@ -1153,15 +1153,16 @@ After the freeze, ``rtl/`` changed once, for two failing tests and a
 throughput miss of the sustained workload (run record 016). The bank parks a
 read at a sharer count of 511, its response and answer FIFOs hold six beats
 and three answers, and the control registers keep their answer across a core
-reset. Run M1 synthesized that RTL and laid it out in the frozen outline.
+reset. Run M1 synthesized that RTL and laid it out with the same macros,
+pins and grid, but the floorplan sized the outline from the larger cell area.
 Synthesis gave 60,524 cells, 24 of them macros, with 20,380 registers. The
 outline is given in the following table.
 
 ============================ ================================================
 Figure                       Value
 ============================ ================================================
-Die                          444.096 x 298.080 um, 132,376 um2 (aspect 1.490)
-Core                         439.776 x 293.760 um, 129,189 um2
+Die                          445.824 x 300.240 um, 133,854 um2 (aspect 1.485)
+Core                         441.504 x 295.920 um, 130,650 um2
 Macro area                   57,137 um2 (16 data, 8 tag macros, layout views)
 Utilization at the floorplan 51.7%
 ============================ ================================================
@@ -1199,7 +1200,9 @@ layout area (57,137 um2), while synthesis counts the macros at their Liberty
 area (56,169 um2). The cells are 9,875 um2 on both views, so the 52% outline
 is 132,376 um2. The goal was then derived again from these figures, a core
 of 128,869 um2 and a die of about 132,050 um2, and is now 130,700 to
-133,400 um2, which the outline meets.
+133,400 um2. The die of run M1 exceeds it by 454 um2 (sign-off goals, run
+record 016); the die of the earlier runs, 132,376 um2, meets it, and the
+mended RTL would fill its core to about 52.3%.
 
 15 Functional ECO of the 850 MHz Database
 =========================================
