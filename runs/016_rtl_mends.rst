@@ -186,5 +186,4 @@ and the run above used that.
 No release run was made, since neither database passes. The layout was not
 run again with the die held to 444.096 x 298.080 um, which the goal needs;
 that run, and the sign-off of both databases on it, are still to be made.
-No CI rehearsal was made on ``ee63e22`` or later; the last, on a clean
-checkout of ``923456f``, passed in 21 minutes.
+A CI rehearsal on a clean checkout of ``3919e93`` passed in 19 min 54 s.

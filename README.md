@@ -114,7 +114,7 @@ sign-off does not judge.
     make views-sums  # the rebuilt views of both databases against views/memcache.sha256 and views/eco/
     make port-arcs   # the worst port arcs of the committed timing models
 
-CI runs `.ci/run`, which calls `make test`; a rehearsal on a clean checkout of `923456f` passed in 21 minutes. The flow from synthesis to the
+CI runs `.ci/run`, which calls `make test`; a rehearsal on a clean checkout of `3919e93` passed in 20 minutes. The flow from synthesis to the
 views of both databases takes about 15 minutes at 8 threads. A whole sign-off
 run takes several hours, most of it in timing at each corner and the
 port-by-port timing audit of each mode (3 h 34 min for `make signoff` of both
