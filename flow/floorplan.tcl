@@ -27,14 +27,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+# The outline is fixed in settings.tcl: its width is a whole number of
+# column pairs on the 0.216 um grid and its height a whole number of 2.16 um
+# steps. The density that the cells and macros give must stay within the
+# margin of the target, or the outline is out of date.
 set column_pairs [expr {$bank_count * $bank_groups}]
-set pair_width  [expr {ceil(sqrt($core_area * $core_aspect) / $column_pairs / $grid_x) * $grid_x}]
-set core_width  [expr {$pair_width * $column_pairs}]
-set core_height [expr {ceil($core_width / $core_aspect / $grid_y) * $grid_y}]
+set pair_width   [expr {$core_width / $column_pairs}]
+foreach {what size step} [list "column pair width" $pair_width $grid_x "core height" $core_height $grid_y] {
+    set steps [expr {$size / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error [format "floorplan: %s %.3f um is not a multiple of %.3f um" $what $size $step]
+    }
+}
+set density [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% full" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $density}]]
+if {abs($density - $core_utilization) > $utilization_margin} {
+    error [format "floorplan: density %.3f outside %.2f +- %.2f; size the outline again" \
+        $density $core_utilization $utilization_margin]
+}
 
 set core_left   $core_margin
 set core_bottom $core_margin

@@ -23,10 +23,16 @@ set free_scan_enable     1
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
-# Core from the synthesized cells and macros at 52% density, 3:2, long side
-# south. Sizes snap to 2.16 um in y (8 rows, 45 M4 tracks) so that macros flush
-# with the north edge sit on the M4 pin grid, and to 0.216 um in x per column
-# pair. Each bank has two tag groups, and each group a pair of macro columns.
+# The core outline is fixed: 439.776 x 293.760 um, 3:2, long side south, the
+# die 2.16 um larger on each side (444.096 x 298.080 um, 132,376 um2). It was
+# sized once from the synthesized cells and macros at 52% density; later RTL
+# changes fill it a little more, and the floorplan stops when the density
+# leaves 52% +- 2 points, so the outline is sized again only then. Sizes snap
+# to 2.16 um in y (8 rows, 45 M4 tracks) so that macros flush with the north
+# edge sit on the M4 pin grid, and to 0.216 um in x per column pair. Each bank
+# has two tag groups, and each group a pair of macro columns.
+set core_width           439.776
+set core_height          293.760
 set core_utilization     0.52
 set utilization_margin   0.02
 set core_aspect          1.5
