@@ -11,16 +11,16 @@ Memory-Cache Slice Hand-off Notes
 =======
 
 ``memcache`` is the 128 KB memory-cache slice of one cluster, a flat hard
-block in ASAP7 with two banks, 24 SRAM macros and 82,102 standard cells
-without taps, end caps and fill (run M1, routed). Its die is 445.824 x
-300.240 um (133,854 um2, over the goal of 133,400 um2), with the long side to the south, where the cluster network
+block in ASAP7 with two banks, 24 SRAM macros and 82,753 standard cells
+without taps, end caps and fill (run M2, routed). Its die is 444.096 x
+298.080 um (132,376 um2), with the long side to the south, where the cluster network
 interface abuts it. Two databases are built: the base at 820 MHz for the first
 stepping, and the ECO database at 850 MHz for the second, which is applied to a copy of the base (Memory-Cache Slice
 Specification, section 13). Neither is signed off (section 7).
 
-Every figure in this document comes from run M1 in the run records, on the
+Every figure in this document comes from run M2 in the run records, on the
 RTL with the bank and register mends of the specification's section 14, and
-from the recorded whole sign-off runs of run record 016, unless another run
+from the recorded whole sign-off runs of run record 017, unless another run
 is named. Figures on a path through an SRAM macro rest on the macros'
 typical-only timing views and are estimates.
 
@@ -37,47 +37,49 @@ first line of each text view names the script and the database.
 The text views that an integrating team needs are committed in ``views/``
 (base) and ``views/eco/`` (ECO database). Netlists, databases, GDS and SPEF
 are not committed, so their SHA-256 sums are given here. The views of the
-base, from run M1, are given in the following table (sizes in bytes, and
+base, from run M2, are given in the following table (sizes in bytes, and
 compressed by ``gzip -9`` for the text views and ``gzip -6`` for the netlist,
 GDS and SPEF).
 
-===================== =========== =========== ========= ==================================================================
+===================== =========== =========== ========= ====================================================================
 File                  Size        Compressed  Committed SHA-256
-===================== =========== =========== ========= ==================================================================
-memcache.lef          210,518     18,927      yes       ``121a527f327f8f5f61dce12a88ca1cfffdf5337422afa9bb0813125f8accce68``
-memcache_slow.lib     3,301,756   756,800     yes       ``49820e7ae8f54edd3279c143a8d59788026fa0a0989813a83dafd2d2d7c5800c``
-memcache_typical.lib  3,352,198   762,364     yes       ``e31927be40e7dffe6a0bdfddeb37d734da942e36dbb4d4e1bfcc41f800d7831f``
-memcache_fast.lib     3,355,590   733,431     yes       ``c9a634f9fbc86738b5670993040071991aae2a0e9e7eb2ed024358882792d841``
-memcache.func.sdc     578,957     13,341      yes       ``4e9f2e61af172e98bad305efdd5c7dda24b4c3cea55b5cab29373936c2542b5a``
-memcache.v            85,756,531  6,939,695   no        ``ae7dd46d1cc686742ebcba336fd8d5ca203c601e5f9520f20d6fdc47dcd1f8f2``
-memcache.gds          293,730,068 37,795,704  no        ``570023eff01b0f4f2a0cb596e847c6b1a7376b10366b2338e3d0acaf1dac6e11``
-memcache_slow.spef    110,118,969 29,436,820  no        ``7d8025096251fc3e0b1a70da377c0c51093634f3f36050e9082be6ac0939cd04``
-memcache_typical.spef 110,118,965 29,436,828  no        ``a9f7280d59f679172f76b2d2c8374c5707b7bba44f941f3770ab1bf683e6f30f``
-memcache_fast.spef    110,118,962 29,436,833  no        ``e15b03d23d2674a7e85b93814e0a49ce7b5cfb43d35351cb091ee6c846dd0243``
-===================== =========== =========== ========= ==================================================================
+===================== =========== =========== ========= ====================================================================
+memcache.lef          210,525     18,903      yes       ``fd9a26cb29845ffe900e3983f1fa06f5af601817a9c10d6f4b7eec66e5b8feb1``
+memcache_slow.lib     3,283,855   748,765     yes       ``d44920dade88b2f1e2a757e2031f946f4114db0418749fb0c73f7f4902e357d8``
+memcache_typical.lib  3,334,607   756,695     yes       ``02baa8be131d725e5c25c00cf01a6bcc2dd9858b534e8676150f3ac08f267623``
+memcache_fast.lib     3,320,769   726,108     yes       ``e11827c63ed3828856b16ab1cbc0edd6ecc1fe2f6b09017051c15dcb913faf12``
+memcache.func.sdc     576,953     13,334      yes       ``545d55662cc3b6e6f0c29b1ad19aafff1968c30a8ebbc492521fc224b1601f81``
+memcache.v            83,651,933  6,777,190   no        ``a0a0b794bd6e659e7a82fb5a2134cbf253b0e6579942733e76cac8d8c2e1805f``
+memcache.gds          289,572,908 37,496,327  no        ``06f4f9377c5fb7ecb51e593ac2f82c52ead8f4836a1c0ffe73a4761d9e7a511d``
+memcache_slow.spef    109,200,297 29,188,745  no        ``4ffac377ffa3ae90fcbfb00066d4e75cd700a818ce83892a9f1bfe01a91eda82``
+memcache_typical.spef 109,200,299 29,188,754  no        ``77984de9b182d9f393e9c408599b7df34d545987a49c2f180c0a6f2ff649ae03``
+memcache_fast.spef    109,200,292 29,188,759  no        ``fd935f12cda9bc625e9985a417ee6dfa15a6f049837961009aa026ebe0076160``
+===================== =========== =========== ========= ====================================================================
 
 ``memcache.gds`` is a copy of ``build/memcache/6_final.gds``, which is
 written without the time of writing, so a rebuild gives the same sum. The
 GDS and the SPEF files would also exceed 25 MB compressed.
 
-The views of the ECO database, from its rounds on run M1, are given in the
-following table in the same way. The rounds swapped four cells to LVT, so
-every file differs from the base's.
+The views of the ECO database, from its rounds on run M2, are given in the
+following table in the same way. The rounds changed no cell, so the netlist,
+GDS and SPEF equal the base's. The LEF and the timing models differ from the
+base's in their first line, which names the database, and the SDC view in
+the clock period and what follows from it.
 
-===================== =========== =========== ========= ==================================================================
+===================== =========== =========== ========= ====================================================================
 File                  Size        Compressed  Committed SHA-256
-===================== =========== =========== ========= ==================================================================
-memcache.lef          210,516     18,925      yes       ``cc75b94ec30259d74424821b4be7768e37a2b026e3d4d61c47a06e093b6aaec3``
-memcache_slow.lib     3,301,754   756,797     yes       ``55abcba42bf5aed97ff04da0e017f7d6a4c9e4df06b761616964163bba487454``
-memcache_typical.lib  3,352,196   762,366     yes       ``27a4d4bd8a9bffa49b1b3e47f52da750bf805a2fe013aa8c95a500bcda8e36b5``
-memcache_fast.lib     3,355,588   733,431     yes       ``a0a771b2e2d64a3189682972a52cdea1edfb7baf943ec511c0317a44611dc8a8``
-memcache.func.sdc     579,176     13,364      yes       ``b990f57ae0ceed2ddb036a7abf9b775c0a8fecf3571955f5223a88c15d1031a0``
-memcache.v            85,756,531  6,939,721   no        ``be7f14a6040095778f700ee4f5a9bb44c6854cb07e5c5b4ccda5b682055f2df3``
-memcache.gds          293,730,068 37,799,421  no        ``a22bf66ef72122296d6f607a14dd75e1daec72843466137bf317f7d12ca2a208``
-memcache_slow.spef    110,118,969 29,436,832  no        ``fece44988bd350c51036bd8a02f277a109caec3bafb3e9325040bf91599fda6c``
-memcache_typical.spef 110,118,965 29,436,844  no        ``1a47d8018e86cf801d906718ed42e9abb1222c27fceea090344c0a0bc18ec26a``
-memcache_fast.spef    110,118,962 29,436,847  no        ``56f3fef3f47cde38588ecdf526c398ea487ab791104967375a1e03a0a667e416``
-===================== =========== =========== ========= ==================================================================
+===================== =========== =========== ========= ====================================================================
+memcache.lef          210,523     18,901      yes       ``688003c998572b64d0a5342d72f7da285386959e786027c1c01a7be67aca42ad``
+memcache_slow.lib     3,283,853   748,765     yes       ``2a7571b65df6902b5f743b5212a1e79d01237316a35c0707521921e864afc154``
+memcache_typical.lib  3,334,605   756,696     yes       ``37c3c4760c42847bda88b4310c44e7c8ca5c65673942e40ef896d4eff8350f19``
+memcache_fast.lib     3,320,767   726,109     yes       ``cdba49a297cb5e4726634eb4f7071c961e39cf3c33908b607efd58d1eaec624b``
+memcache.func.sdc     577,172     13,357      yes       ``1039448b0f632fcf12a1f1aa9ddd8673704923cae3e7432adfcd080a307e8f78``
+memcache.v            83,651,933  6,777,190   no        ``a0a0b794bd6e659e7a82fb5a2134cbf253b0e6579942733e76cac8d8c2e1805f``
+memcache.gds          289,572,908 37,496,327  no        ``06f4f9377c5fb7ecb51e593ac2f82c52ead8f4836a1c0ffe73a4761d9e7a511d``
+memcache_slow.spef    109,200,297 29,188,745  no        ``4ffac377ffa3ae90fcbfb00066d4e75cd700a818ce83892a9f1bfe01a91eda82``
+memcache_typical.spef 109,200,299 29,188,754  no        ``77984de9b182d9f393e9c408599b7df34d545987a49c2f180c0a6f2ff649ae03``
+memcache_fast.spef    109,200,292 29,188,759  no        ``fd935f12cda9bc625e9985a417ee6dfa15a6f049837961009aa026ebe0076160``
+===================== =========== =========== ========= ====================================================================
 
 The corners of the timing models are given in the following table. The SRAM
 macros have one typical view, which serves all three corners with a 10%
@@ -190,22 +192,22 @@ given in the following table, from south to north by their lowest pin.
 Port           Pins  Layers   y (um)
 ============== ===== ======== =================
 ``scan_in``    16    M4, M6   2.192 to 74.512
-``rst_n``      1     M4       18.924
-``segment``    6     M4, M6   28.620 to 30.060
-``apb_wdata``  32    M4, M6   33.324 to 42.636
-``apb_rdata``  32    M4, M6   35.856 to 41.744
-``test_mode``  1     M4       37.836
-``presetn``    1     M6       38.160
-``apb_ready``  1     M4       38.508
-``pclk``       1     M4       38.796
-``apb_enable`` 1     M4       38.892
-``apb_sel``    1     M6       38.928
-``apb_slverr`` 1     M4       39.756
-``apb_addr``   12    M4, M6   40.332 to 74.640
-``apb_write``  1     M6       40.976
-``scan_en``    1     M6       43.408
-``clk``        1     M4       55.116
-``scan_out``   16    M4, M6   72.396 to 74.316
+``rst_n``      1     M4       16.908
+``segment``    6     M4, M6   23.532 to 25.744
+``apb_wdata``  32    M4, M6   30.060 to 39.468
+``apb_rdata``  32    M4, M6   32.076 to 38.032
+``apb_ready``  1     M6       35.088
+``presetn``    1     M6       35.216
+``test_mode``  1     M4       35.532
+``apb_sel``    1     M6       35.600
+``apb_enable`` 1     M4       35.628
+``pclk``       1     M4       35.724
+``apb_slverr`` 1     M6       36.368
+``apb_write``  1     M4       37.932
+``apb_addr``   12    M4, M6   38.124 to 74.640
+``scan_en``    1     M4       44.364
+``clk``        1     M4       53.196
+``scan_out``   16    M4, M6   72.492 to 74.316
 ============== ===== ======== =================
 
 4 Clocks
@@ -215,26 +217,26 @@ The clocks are ``clk`` (1.2195 ns for the base, 1.1765 ns for the ECO
 database) and ``pclk`` (10 ns, asynchronous to ``clk``). Both are 10 ns in
 scan shift. The insertion delay and skew of each clock at its registers, from
 the flow's clock report of the routed base on extracted wires
-(``build/memcache/reports/5_2_route.clock.txt``, run M1), are given in the
+(``build/memcache/reports/5_2_route.clock.txt``, run M2), are given in the
 following table (times in ps).
 
 ====== ====== ====== ======= ======= ======= ====== =========================
 Clock  Corner Sinks  Least   Mean    Most    Skew   Port registers from mean
 ====== ====== ====== ======= ======= ======= ====== =========================
-clk    slow   20,294 593.9   608.2   622.9   29.0   14.7
-clk    fast   20,294 347.0   356.1   371.9   24.9   15.8
-pclk   slow   86     135.4   136.3   138.0   2.6    1.7
-pclk   fast   86     77.4    78.1    79.9    2.5    1.8
+clk    slow   20,294 611.1   622.6   637.8   26.7   15.2
+clk    fast   20,294 349.0   361.8   373.6   24.6   12.7
+pclk   slow   86     120.8   124.1   126.6   5.8    3.3
+pclk   fast   86     67.6    69.9    72.4    4.8    2.5
 ====== ====== ====== ======= ======= ======= ====== =========================
 
 The port budgets count from the mean arrival at the registers, so the network
-interface's clock must be balanced against 608.2 ps at the slow corner and
-356.1 ps at the fast one. The timing models carry the insertion delay in
+interface's clock must be balanced against 622.6 ps at the slow corner and
+361.8 ps at the fast one. The timing models carry the insertion delay in
 their arcs. The SRAM macros are clocked ahead of the registers that feed
-them, by at least 52.0 ps at the fast corner and 87.8 ps at the slow one,
+them, by at least 52.8 ps at the fast corner and 94.8 ps at the slow one,
 against the 45 ps that the Memory-Cache Slice Specification, section 11,
-requires at the fast corner. Four of the 24 branches had their taps moved up
-the tree after routing to keep that lead.
+requires at the fast corner. The lead mend after routing, which moves a
+branch's tap up the tree when its lead is under 52 ps, found none to move.
 
 5 Port timing
 =============
@@ -265,7 +267,7 @@ the valid and ready outputs through one gate each without a clock
 The port arcs of the base's timing models, from the ``clk`` pin with an ideal
 clock at the block's boundary, are given in the following table. The figures
 are the worst of each group, at a clock transition of 0 ps, a data transition
-of 0 ps and a load of 4 fF (times in ps, run M1). The table is printed by
+of 0 ps and a load of 4 fF (times in ps, run M2). The table is printed by
 ``runs/port_arcs.py`` from the committed models (``make port-arcs``), which
 prints the figures of the ECO database's models in ``views/eco/`` as well.
 
@@ -273,19 +275,20 @@ prints the figures of the ECO database's models in ``views/eco/`` as well.
 Ports                Output,    Output,    Setup,     Hold,
                      slow late  fast early slow       fast
 ==================== ========== ========== ========== ==========
-``req_``             843.3      445.0      -131.2     285.9
-``rsp_``             1,044.3    401.3      -64.5      278.7
-``rsp_ack_``         911.1      402.0      -59.2      272.5
-``coh_``             839.2      403.1      -115.2     290.7
-``coh_ack_``         818.1      431.3      -187.8     292.4
-``ext_req_``         887.7      407.3      -112.9     270.1
-``ext_rsp_``         946.1      495.3      -182.6     318.1
-``apb_`` (``pclk``)  306.0      140.6      198.9      50.4
+``req_``             873.9      457.9      -205.2     293.6
+``rsp_``             1,051.3    409.8      -125.1     290.8
+``rsp_ack_``         945.4      414.7      -122.9     290.5
+``coh_``             856.8      409.5      -154.6     283.8
+``coh_ack_``         820.9      432.9      -216.4     297.3
+``ext_req_``         921.3      416.2      -200.9     293.0
+``ext_rsp_``         965.4      498.4      -205.7     311.2
+``apb_`` (``pclk``)  328.3      125.5      250.6      42.2
 ==================== ========== ========== ========== ==========
 
 The output delay less the mean insertion delay of section 4 gives the time
-that a port takes after the mean arrival: at most 436.1 ps for ``rsp_`` at
-the slow corner, inside its 714.5 ps.
+that a port takes after the mean arrival: at most 428.7 ps for ``rsp_`` at
+the slow corner, inside its 714.5 ps. The ECO database's models give the
+same arcs, as its layout is the base's.
 
 6 Power and IR drop
 ===================
@@ -347,16 +350,16 @@ models alone.
 
 SLVT cells may be at most 32% of the cells, and LVT cells are unrestricted
 (Memory-Cache Slice Specification, section 12.6). The mix of both databases,
-counted on their routed DEF without taps, end caps and fill (run M1), is
+counted on their routed DEF without taps, end caps and fill (run M2), is
 given in the following table.
 
 ====== ======= ======= ======= =======
 Vt     Base    Share   ECO     Share
 ====== ======= ======= ======= =======
-RVT    76,310  92.9%   76,306  92.9%
-LVT    5,792   7.1%    5,796   7.1%
+RVT    74,010  89.4%   74,010  89.4%
+LVT    8,743   10.6%   8,743   10.6%
 SLVT   0       0.0%    0       0.0%
-total  82,102          82,102
+total  82,753          82,753
 ====== ======= ======= ======= =======
 
 9 Clock-raise ECO
@@ -365,7 +368,7 @@ total  82,102          82,102
 The ECO takes the routed base to 850 MHz in rounds, each a script
 (``flow/eco.tcl``) on the database of the round before, in
 ``build/memcache_eco``. The instances changed or added over all rounds may be
-at most 4% of the base, 3,284 of its 82,102 cells (run M1). The ECO database
+at most 4% of the base, 3,310 of its 82,753 cells (run M2). The ECO database
 has its own sign-off configuration (``signoff/memcache_eco.toml``), with the
 clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
 ``[frozen]`` section that starts from the base's routed DEF.
@@ -417,23 +420,23 @@ DRC rule M4.S.2                 Tool item: 520 markers on each database of run M
                                 an SRAM between a signal pin and the macro's
                                 own M4 supply bar (``make macro-markers``).
 short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
-                                periods plus 0.37 ns (4.03 ns at 820 MHz,
-                                3.90 ns at 850 MHz) can reopen the ports
+                                periods plus 0.43 ns (4.09 ns at 820 MHz,
+                                3.96 ns at 850 MHz) can reopen the ports
                                 before the synchronized reset reaches the
                                 logic behind them (``make
                                 bench-short-reset``, run records 011, 012
-                                and 016), and a ``presetn`` pulse shorter
-                                than three ``pclk`` periods plus 0.18 ns does
+                                and 017), and a ``presetn`` pulse shorter
+                                than three ``pclk`` periods plus 0.35 ns does
                                 the same at the APB port. Every pulse of
                                 ``rst_n`` must last that long or span four
                                 rising edges of ``clk`` at the pins
                                 (integration notes, section 4). The figures
                                 come from the routed base by ``make
                                 reset-pulse``: the first stage's clock
-                                arrives 556 ps after the pin edge, the pin
-                                reaches the stage in 98 ps with 45 ps of
+                                arrives 569 ps after the pin edge, the pin
+                                reaches the stage in 118 ps with 33 ps of
                                 setup, and the port registers' outputs fall
-                                at the pins up to 900 ps after the reset
+                                at the pins up to 928 ps after the reset
                                 edge, all at SS. Three edges can be one edge
                                 short.
 surviving mutants               Sign-off's draw catches 26 of 30, the bar, on

@@ -3,9 +3,9 @@
    001_first_placement.rst : first synthesis and placement of the RTL
    ===========================================================================
 
-=====================================
+======================================
 Run 001: First Synthesis and Placement
-=====================================
+======================================
 
 1 Setting
 =========

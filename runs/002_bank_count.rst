@@ -3,9 +3,9 @@
    002_bank_count.rst : choice of the bank count
    ===========================================================================
 
-=========================
+==========================
 Run 002: Bank Count Choice
-=========================
+==========================
 
 1 Setting
 =========

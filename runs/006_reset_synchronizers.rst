@@ -3,9 +3,9 @@
    006_reset_synchronizers.rst : reset synchronizers after the first sign-off
    ===========================================================================
 
-==================================================
+=====================================================
 Run 006: Reset Synchronizers after the First Sign-off
-==================================================
+=====================================================
 
 1 Cause
 =======
