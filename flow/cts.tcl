@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/corners.tcl
+source flow/port_buffers.tcl
 read_stage
 
 set block [ord::get_db_block]
@@ -65,6 +66,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_logic
 
 detailed_placement
 optimize_mirroring

@@ -5,6 +5,7 @@
 # the stitched netlist for timing and legalizes it.
 
 source flow/common.tcl
+source flow/port_buffers.tcl
 read_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,6 +35,7 @@ if {$step eq "final"} {
     buffer_ports -inputs -outputs
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    buffer_port_logic
 
     detailed_placement
     optimize_mirroring

@@ -5,6 +5,7 @@
 # routes; ROUTE_STEP=detail routes on the tracks, fills and checks.
 
 source flow/corners.tcl
+source flow/port_buffers.tcl
 read_stage
 
 set step $::env(ROUTE_STEP)
@@ -74,6 +75,7 @@ if {$step eq "global"} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin_route
     repair_timing -hold -hold_margin $hold_margin
+    buffer_port_logic
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
