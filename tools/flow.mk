@@ -90,7 +90,7 @@ $(FLOW_BUILD)/3_2_stitch.stamp: $(FLOW_BUILD)/3_1_global.stamp FORCE
 	  $(call flow_laypnr,3_1_global,3_2_stitch,SCAN_STEP=stitch,flow/scan.tcl))
 
 $(FLOW_BUILD)/3_3_place.stamp: $(FLOW_BUILD)/3_2_stitch.stamp FORCE
-	$(call flow_stage,3_3_place,$(FLOW_BUILD)/3_2_stitch.odb flow/place.tcl $(FLOW_COMMON),\
+	$(call flow_stage,3_3_place,$(FLOW_BUILD)/3_2_stitch.odb flow/place.tcl flow/port_buffers.tcl $(FLOW_COMMON),\
 	  $(call flow_laypnr,3_2_stitch,3_3_place,PLACE_STEP=final,flow/place.tcl))
 
 flow_report: $(FLOW_BUILD)/3_4_report.stamp
@@ -102,7 +102,7 @@ $(FLOW_BUILD)/3_4_report.stamp: $(FLOW_BUILD)/3_3_place.stamp FORCE
 # ------------------------------------------------------------------------------
 #  Clock trees and repair at both corners
 # ------------------------------------------------------------------------------
-FLOW_CORNERS := flow/corners.tcl flow/settings.tcl flow/macro_clock.tcl flow/scan_restitch.tcl $(FLOW_SDC)
+FLOW_CORNERS := flow/corners.tcl flow/settings.tcl flow/macro_clock.tcl flow/scan_restitch.tcl flow/port_buffers.tcl $(FLOW_SDC)
 
 cts: $(FLOW_BUILD)/4_1_cts.stamp $(FLOW_BUILD)/4_2_report.stamp
 
