@@ -11,14 +11,14 @@ Memory-Cache Slice Hand-off Notes
 =======
 
 ``memcache`` is the 128 KB memory-cache slice of one cluster, a flat hard
-block in ASAP7 with two banks, 24 SRAM macros and 82,753 standard cells
-without taps, end caps and fill (run M2, routed). Its die is 444.096 x
+block in ASAP7 with two banks, 24 SRAM macros and 83,022 standard cells
+without taps, end caps and fill (run M3, routed). Its die is 444.096 x
 298.080 um (132,376 um2), with the long side to the south, where the cluster network
 interface abuts it. Two databases are built: the base at 820 MHz for the first
 stepping, and the ECO database at 850 MHz for the second, which is applied to a copy of the base (Memory-Cache Slice
 Specification, section 13). Neither is signed off (section 7).
 
-Every figure in this document comes from run M2 in the run records, on the
+Every figure in this document comes from run M3 in the run records, on the
 RTL with the bank and register mends of the specification's section 14, and
 from the recorded whole sign-off runs of run record 017, unless another run
 is named. Figures on a path through an SRAM macro rest on the macros'
@@ -37,7 +37,7 @@ first line of each text view names the script and the database.
 The text views that an integrating team needs are committed in ``views/``
 (base) and ``views/eco/`` (ECO database). Netlists, databases, GDS and SPEF
 are not committed, so their SHA-256 sums are given here. The views of the
-base, from run M2, are given in the following table (sizes in bytes, and
+base, from run M3, are given in the following table (sizes in bytes, and
 compressed by ``gzip -9`` for the text views and ``gzip -6`` for the netlist,
 GDS and SPEF).
 
@@ -45,22 +45,22 @@ GDS and SPEF).
 File                  Size        Compressed  Committed SHA-256
 ===================== =========== =========== ========= ====================================================================
 memcache.lef          210,525     18,903      yes       ``fd9a26cb29845ffe900e3983f1fa06f5af601817a9c10d6f4b7eec66e5b8feb1``
-memcache_slow.lib     3,283,855   748,765     yes       ``d44920dade88b2f1e2a757e2031f946f4114db0418749fb0c73f7f4902e357d8``
-memcache_typical.lib  3,334,607   756,695     yes       ``02baa8be131d725e5c25c00cf01a6bcc2dd9858b534e8676150f3ac08f267623``
-memcache_fast.lib     3,320,769   726,108     yes       ``e11827c63ed3828856b16ab1cbc0edd6ecc1fe2f6b09017051c15dcb913faf12``
+memcache_slow.lib     3,287,043   751,675     yes       ``84d34acf68d3b6c945b88e603db0b6415005347bf70874fedb3a057b6352aaa5``
+memcache_typical.lib  3,335,318   759,651     yes       ``9f2ff6d0dfc732f1231858de3a9e7969a82bd0386c279a9ea2deaa972c313aae``
+memcache_fast.lib     3,320,744   729,626     yes       ``eb0c5658e8e7183753b0e396f2d5dce56ab8013cfbe0a3becca3a34436c99f95``
 memcache.func.sdc     576,953     13,334      yes       ``545d55662cc3b6e6f0c29b1ad19aafff1968c30a8ebbc492521fc224b1601f81``
-memcache.v            83,651,933  6,777,190   no        ``a0a0b794bd6e659e7a82fb5a2134cbf253b0e6579942733e76cac8d8c2e1805f``
-memcache.gds          289,572,908 37,496,327  no        ``06f4f9377c5fb7ecb51e593ac2f82c52ead8f4836a1c0ffe73a4761d9e7a511d``
-memcache_slow.spef    109,200,297 29,188,745  no        ``4ffac377ffa3ae90fcbfb00066d4e75cd700a818ce83892a9f1bfe01a91eda82``
-memcache_typical.spef 109,200,299 29,188,754  no        ``77984de9b182d9f393e9c408599b7df34d545987a49c2f180c0a6f2ff649ae03``
-memcache_fast.spef    109,200,292 29,188,759  no        ``fd935f12cda9bc625e9985a417ee6dfa15a6f049837961009aa026ebe0076160``
+memcache.v            83,581,931  6,767,732   no        ``a2e356dcde589d805f0b1bfe15d5d1bee21090fc9d60637ca9936d0238dea4fd``
+memcache.gds          289,992,170 37,572,599  no        ``480e7180c3558db4d5a74ff2007265f1bff8464a22745179aa0d7f0765e10329``
+memcache_slow.spef    109,357,463 29,234,986  no        ``b564e1a0b9844450c4b6d1ae8eb4ad5461eb52ff9f45f55f86d2bcf8b1d42c61``
+memcache_typical.spef 109,357,507 29,235,010  no        ``16346b42a3fc7d139e68824f91946a37e1623dba490646cadd813769ce9d7300``
+memcache_fast.spef    109,357,552 29,235,007  no        ``fb3db092f56f38b65604d2351e641b6aa948d6adacb88fbd80a1d0decaf5ff00``
 ===================== =========== =========== ========= ====================================================================
 
 ``memcache.gds`` is a copy of ``build/memcache/6_final.gds``, which is
 written without the time of writing, so a rebuild gives the same sum. The
 GDS and the SPEF files would also exceed 25 MB compressed.
 
-The views of the ECO database, from its rounds on run M2, are given in the
+The views of the ECO database, from its rounds on run M3, are given in the
 following table in the same way. The rounds changed no cell, so the netlist,
 GDS and SPEF equal the base's. The LEF and the timing models differ from the
 base's in their first line, which names the database, and the SDC view in
@@ -70,15 +70,15 @@ the clock period and what follows from it.
 File                  Size        Compressed  Committed SHA-256
 ===================== =========== =========== ========= ====================================================================
 memcache.lef          210,523     18,901      yes       ``688003c998572b64d0a5342d72f7da285386959e786027c1c01a7be67aca42ad``
-memcache_slow.lib     3,283,853   748,765     yes       ``2a7571b65df6902b5f743b5212a1e79d01237316a35c0707521921e864afc154``
-memcache_typical.lib  3,334,605   756,696     yes       ``37c3c4760c42847bda88b4310c44e7c8ca5c65673942e40ef896d4eff8350f19``
-memcache_fast.lib     3,320,767   726,109     yes       ``cdba49a297cb5e4726634eb4f7071c961e39cf3c33908b607efd58d1eaec624b``
+memcache_slow.lib     3,287,041   751,676     yes       ``a019d95f911cb09a99e363b3ec9b4873a761e381439549150156f507b34c7792``
+memcache_typical.lib  3,335,316   759,652     yes       ``e515a89bf2af7c88b09234347591c2fc7bcfaf4eb31c8dfcb47e76db5c808dbb``
+memcache_fast.lib     3,320,742   729,627     yes       ``2f1f001eb66e8a9908c39117232f6425f9d55bdad21e381b816b5edf9df06d4c``
 memcache.func.sdc     577,172     13,357      yes       ``1039448b0f632fcf12a1f1aa9ddd8673704923cae3e7432adfcd080a307e8f78``
-memcache.v            83,651,933  6,777,190   no        ``a0a0b794bd6e659e7a82fb5a2134cbf253b0e6579942733e76cac8d8c2e1805f``
-memcache.gds          289,572,908 37,496,327  no        ``06f4f9377c5fb7ecb51e593ac2f82c52ead8f4836a1c0ffe73a4761d9e7a511d``
-memcache_slow.spef    109,200,297 29,188,745  no        ``4ffac377ffa3ae90fcbfb00066d4e75cd700a818ce83892a9f1bfe01a91eda82``
-memcache_typical.spef 109,200,299 29,188,754  no        ``77984de9b182d9f393e9c408599b7df34d545987a49c2f180c0a6f2ff649ae03``
-memcache_fast.spef    109,200,292 29,188,759  no        ``fd935f12cda9bc625e9985a417ee6dfa15a6f049837961009aa026ebe0076160``
+memcache.v            83,581,931  6,767,732   no        ``a2e356dcde589d805f0b1bfe15d5d1bee21090fc9d60637ca9936d0238dea4fd``
+memcache.gds          289,992,170 37,572,599  no        ``480e7180c3558db4d5a74ff2007265f1bff8464a22745179aa0d7f0765e10329``
+memcache_slow.spef    109,357,463 29,234,986  no        ``b564e1a0b9844450c4b6d1ae8eb4ad5461eb52ff9f45f55f86d2bcf8b1d42c61``
+memcache_typical.spef 109,357,507 29,235,010  no        ``16346b42a3fc7d139e68824f91946a37e1623dba490646cadd813769ce9d7300``
+memcache_fast.spef    109,357,552 29,235,007  no        ``fb3db092f56f38b65604d2351e641b6aa948d6adacb88fbd80a1d0decaf5ff00``
 ===================== =========== =========== ========= ====================================================================
 
 The corners of the timing models are given in the following table. The SRAM
@@ -217,26 +217,27 @@ The clocks are ``clk`` (1.2195 ns for the base, 1.1765 ns for the ECO
 database) and ``pclk`` (10 ns, asynchronous to ``clk``). Both are 10 ns in
 scan shift. The insertion delay and skew of each clock at its registers, from
 the flow's clock report of the routed base on extracted wires
-(``build/memcache/reports/5_2_route.clock.txt``, run M2), are given in the
+(``build/memcache/reports/5_2_route.clock.txt``, run M3), are given in the
 following table (times in ps).
 
 ====== ====== ====== ======= ======= ======= ====== =========================
 Clock  Corner Sinks  Least   Mean    Most    Skew   Port registers from mean
 ====== ====== ====== ======= ======= ======= ====== =========================
-clk    slow   20,294 611.1   622.6   637.8   26.7   15.2
-clk    fast   20,294 349.0   361.8   373.6   24.6   12.7
-pclk   slow   86     120.8   124.1   126.6   5.8    3.3
-pclk   fast   86     67.6    69.9    72.4    4.8    2.5
+clk    slow   20,294 616.4   630.1   650.6   34.2   20.5
+clk    fast   20,294 356.2   369.9   385.1   28.9   15.2
+pclk   slow   86     120.5   124.0   126.5   6.0    3.5
+pclk   fast   86     67.5    69.8    72.4    4.8    2.5
 ====== ====== ====== ======= ======= ======= ====== =========================
 
 The port budgets count from the mean arrival at the registers, so the network
-interface's clock must be balanced against 622.6 ps at the slow corner and
-361.8 ps at the fast one. The timing models carry the insertion delay in
+interface's clock must be balanced against 630.1 ps at the slow corner and
+369.9 ps at the fast one. The timing models carry the insertion delay in
 their arcs. The SRAM macros are clocked ahead of the registers that feed
-them, by at least 52.8 ps at the fast corner and 94.8 ps at the slow one,
+them, by at least 67.5 ps at the fast corner and 117.9 ps at the slow one,
 against the 45 ps that the Memory-Cache Slice Specification, section 11,
 requires at the fast corner. The lead mend after routing, which moves a
-branch's tap up the tree when its lead is under 52 ps, found none to move.
+branch's tap up the tree when its lead is under 52 ps, moved three taps,
+from a least lead of 47.0 ps.
 
 5 Port timing
 =============
@@ -267,7 +268,7 @@ the valid and ready outputs through one gate each without a clock
 The port arcs of the base's timing models, from the ``clk`` pin with an ideal
 clock at the block's boundary, are given in the following table. The figures
 are the worst of each group, at a clock transition of 0 ps, a data transition
-of 0 ps and a load of 4 fF (times in ps, run M2). The table is printed by
+of 0 ps and a load of 4 fF (times in ps, run M3). The table is printed by
 ``runs/port_arcs.py`` from the committed models (``make port-arcs``), which
 prints the figures of the ECO database's models in ``views/eco/`` as well.
 
@@ -275,18 +276,18 @@ prints the figures of the ECO database's models in ``views/eco/`` as well.
 Ports                Output,    Output,    Setup,     Hold,
                      slow late  fast early slow       fast
 ==================== ========== ========== ========== ==========
-``req_``             873.9      457.9      -205.2     293.6
-``rsp_``             1,051.3    409.8      -125.1     290.8
-``rsp_ack_``         945.4      414.7      -122.9     290.5
-``coh_``             856.8      409.5      -154.6     283.8
-``coh_ack_``         820.9      432.9      -216.4     297.3
-``ext_req_``         921.3      416.2      -200.9     293.0
-``ext_rsp_``         965.4      498.4      -205.7     311.2
-``apb_`` (``pclk``)  328.3      125.5      250.6      42.2
+``req_``             900.9      475.3      -155.0     300.2
+``rsp_``             1,050.2    416.3      -131.9     299.7
+``rsp_ack_``         929.8      422.1      -128.9     287.6
+``coh_``             888.5      416.4      -154.9     299.3
+``coh_ack_``         826.3      439.3      -258.7     306.6
+``ext_req_``         907.8      423.1      -165.2     303.9
+``ext_rsp_``         993.6      512.2      -238.8     324.4
+``apb_`` (``pclk``)  326.9      125.6      260.1      42.2
 ==================== ========== ========== ========== ==========
 
 The output delay less the mean insertion delay of section 4 gives the time
-that a port takes after the mean arrival: at most 428.7 ps for ``rsp_`` at
+that a port takes after the mean arrival: at most 420.1 ps for ``rsp_`` at
 the slow corner, inside its 714.5 ps. The ECO database's models give the
 same arcs, as its layout is the base's.
 
@@ -350,16 +351,16 @@ models alone.
 
 SLVT cells may be at most 32% of the cells, and LVT cells are unrestricted
 (Memory-Cache Slice Specification, section 12.6). The mix of both databases,
-counted on their routed DEF without taps, end caps and fill (run M2), is
+counted on their routed DEF without taps, end caps and fill (run M3), is
 given in the following table.
 
 ====== ======= ======= ======= =======
 Vt     Base    Share   ECO     Share
 ====== ======= ======= ======= =======
-RVT    74,010  89.4%   74,010  89.4%
-LVT    8,743   10.6%   8,743   10.6%
+RVT    76,685  92.4%   76,685  92.4%
+LVT    6,337   7.6%    6,337   7.6%
 SLVT   0       0.0%    0       0.0%
-total  82,753          82,753
+total  83,022          83,022
 ====== ======= ======= ======= =======
 
 9 Clock-raise ECO
@@ -368,7 +369,7 @@ total  82,753          82,753
 The ECO takes the routed base to 850 MHz in rounds, each a script
 (``flow/eco.tcl``) on the database of the round before, in
 ``build/memcache_eco``. The instances changed or added over all rounds may be
-at most 4% of the base, 3,310 of its 82,753 cells (run M2). The ECO database
+at most 4% of the base, 3,320 of its 83,022 cells (run M3). The ECO database
 has its own sign-off configuration (``signoff/memcache_eco.toml``), with the
 clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
 ``[frozen]`` section that starts from the base's routed DEF.
@@ -420,23 +421,23 @@ DRC rule M4.S.2                 Tool item: 520 markers on each database of run M
                                 an SRAM between a signal pin and the macro's
                                 own M4 supply bar (``make macro-markers``).
 short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
-                                periods plus 0.43 ns (4.09 ns at 820 MHz,
-                                3.96 ns at 850 MHz) can reopen the ports
+                                periods plus 0.46 ns (4.12 ns at 820 MHz,
+                                3.99 ns at 850 MHz) can reopen the ports
                                 before the synchronized reset reaches the
                                 logic behind them (``make
                                 bench-short-reset``, run records 011, 012
                                 and 017), and a ``presetn`` pulse shorter
-                                than three ``pclk`` periods plus 0.35 ns does
+                                than three ``pclk`` periods plus 0.36 ns does
                                 the same at the APB port. Every pulse of
                                 ``rst_n`` must last that long or span four
                                 rising edges of ``clk`` at the pins
                                 (integration notes, section 4). The figures
                                 come from the routed base by ``make
                                 reset-pulse``: the first stage's clock
-                                arrives 569 ps after the pin edge, the pin
-                                reaches the stage in 118 ps with 33 ps of
+                                arrives 575 ps after the pin edge, the pin
+                                reaches the stage in 151 ps with 33 ps of
                                 setup, and the port registers' outputs fall
-                                at the pins up to 928 ps after the reset
+                                at the pins up to 958 ps after the reset
                                 edge, all at SS. Three edges can be one edge
                                 short.
 surviving mutants               Sign-off's draw catches 26 of 30, the bar, on

@@ -12,9 +12,9 @@ Memory-Cache Slice Integration Notes
 
 ``memcache`` is the memory-cache slice of one cluster, placed once in each
 cluster beside the cluster network interface. It is a flat hard block in
-the ASAP7 PDK with two banks, 24 SRAM macros and 82,753 standard cells
+the ASAP7 PDK with two banks, 24 SRAM macros and 83,022 standard cells
 besides taps, end caps and fill, clock tree and hold buffers included (run
-M2). The die is 444.096 x 298.080 um, a 3:2 rectangle with its long side to
+M3). The die is 444.096 x 298.080 um, a 3:2 rectangle with its long side to
 the south, and the core inside it 439.776 x 293.760 um. The outline is fixed at the RTL
 freeze (Memory-Cache Slice Specification, section 14).
 
@@ -80,8 +80,8 @@ alone. The effect of each is given in the Memory-Cache Slice Interface
 Specification, section 6.
 
 Every assertion of ``rst_n``, at 820 and at 850 MHz and not only at
-power-up, must last at least three ``clk`` periods plus 0.43 ns (4.09 ns at
-820 MHz, 3.96 ns at 850 MHz), or span four rising edges of ``clk`` at the
+power-up, must last at least three ``clk`` periods plus 0.46 ns (4.12 ns at
+820 MHz, 3.99 ns at 850 MHz), or span four rising edges of ``clk`` at the
 pins. A shorter pulse reopens the port handshakes when the pin rises, before
 the synchronized reset has reached the logic behind them, so a request can
 be taken and then lost, and updates of the old epoch can still leave on
@@ -89,19 +89,19 @@ be taken and then lost, and updates of the old epoch can still leave on
 
 The figures are taken from the routed base by ``make reset-pulse``, at the
 slow corner. The first synchronizer stage samples the pin after the pin's
-delay to it (118 ps) and its setup (33 ps), and its clock arrives 569 ps after
+delay to it (151 ps) and its setup (33 ps), and its clock arrives 575 ps after
 the ``clk`` pin. The logic takes its reset at the second edge after the
 first one that samples the pin low, and the port registers then drop their
-outputs at the pins up to 928 ps after that edge of ``clk``, while the raw
-pin reopens the gates 82 ps after it rises (``req_ready``, the worst port).
+outputs at the pins up to 958 ps after that edge of ``clk``, while the raw
+pin reopens the gates 112 ps after it rises (``req_ready``, the worst port).
 A pin that falls just after the stage's sampling instant is sampled one edge
 later, so a pulse over three edges can be one edge short, and the margin
-left by four edges is 330 ps at 850 MHz. The zero-delay testbench cannot
+left by four edges is 331 ps at 850 MHz. The zero-delay testbench cannot
 show this slip.
 
 The APB bridge closes its port on the raw ``presetn`` in the same way.
 ``presetn`` must be held low for at least three ``pclk`` periods plus
-0.35 ns (30.35 ns at 100 MHz). After a pulse over one or two edges, the
+0.36 ns (30.36 ns at 100 MHz). After a pulse over one or two edges, the
 first APB access in a probe of the bench read the answer of the access that
 the reset had cut off (run record 012).
 

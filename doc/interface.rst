@@ -379,7 +379,7 @@ entry.
 --------------
 
 ``rst_n`` resets the core domain alone, and must be held low for three
-``clk`` periods plus 0.43 ns or more, or over four rising edges of ``clk``
+``clk`` periods plus 0.46 ns or more, or over four rising edges of ``clk``
 at the pins (a shorter pulse is a listed miss, see the hand-off notes,
 section 11). While it is low, and during the sweep
 that follows it, ``req_ready``, ``coh_ack_ready`` and ``ext_rsp_ready`` are
@@ -406,7 +406,7 @@ exactly two cycles earlier than with ``test_mode`` at 0.
 -------------
 
 ``presetn`` resets the APB bridge alone, and must be held low for three
-``pclk`` periods plus 0.35 ns or more. While it is low ``apb_ready`` is low.
+``pclk`` periods plus 0.36 ns or more. While it is low ``apb_ready`` is low.
 Registers keep their values, and core traffic is not disturbed.
 
 6.3 First cycle

@@ -1090,8 +1090,8 @@ cycle or more (section 12.2). The RTL synthesizes at ``BANKS`` = 2 to 60,524
 cells, 24 of them macros (section 14).
 
 The count stays above the estimate with ``BANKS`` set. The placement holds
-75,688 standard cells without taps and end caps (86,723 with them), 23,688
-or 46% more than the estimate (run M2). The estimate fell short mainly in
+75,689 standard cells without taps and end caps (86,724 with them), 23,689
+or 46% more than the estimate (run M3). The estimate fell short mainly in
 registers, because it did not count the register groups given in the
 following table. At ``BANKS`` = 2 they hold 10,520 of the 20,380
 registers. Their sizes follow from the RTL and match the flops of the
@@ -1109,14 +1109,14 @@ copies of the live entries   992        2 banks x 8 entries x 62 bits
 ============================ ========== ========================================
 
 The ASAP7 scan flops have only a QN output, so inverters follow many of them
-(7,433 at placement), and placement adds 6,871 repair buffers. The placed
+(7,433 at placement), and placement adds 6,872 repair buffers. The placed
 count is the sum of the kinds given in section 14: 40,448 logic cells,
-20,380 registers, 7,433 inverters, 556 clock gates and 6,871 repair buffers.
+20,380 registers, 7,433 inverters, 556 clock gates and 6,872 repair buffers.
 
-The planned size is therefore the measured count, 75,688 cells as placed
+The planned size is therefore the measured count, 75,689 cells as placed
 without taps and end caps. The design is neither padded nor cut to meet the
-estimate. The clock tree and hold repair bring the count to 82,753 by the end
-of routing (run M2, section 14). The specification's limits set a ceiling of
+estimate. The clock tree and hold repair bring the count to 83,022 by the end
+of routing (run M3, section 14). The specification's limits set a ceiling of
 twice the estimate, 104,000 cells, and both counts stay within it.
 
 13 Clock-raise ECO
@@ -1133,8 +1133,8 @@ tree structure are frozen. Clock buffers may be resized. Each ECO round is a
 script on the routed base database that resizes, swaps the Vt of, inserts or
 moves standard cells, and each round is proved equivalent to the frozen RTL.
 The instances changed or added over all rounds stay within 4% of the base
-count, 3,310 of the 82,753 cells of the routed base without taps and end
-caps (run M2, section 14), and SLVT stays within its cap. The frozen RTL and
+count, 3,320 of the 83,022 cells of the routed base without taps and end
+caps (run M3, section 14), and SLVT stays within its cap. The frozen RTL and
 scripts are not edited, and the base rebuilds unchanged. An RTL or test
 change that an ECO needs is a patch applied to a copy. The ECO database has a
 separate sign-off configuration with the same limits, a list of what is
@@ -1153,7 +1153,7 @@ After the freeze, ``rtl/`` changed once, for two failing tests and a
 throughput miss of the sustained workload (run record 016). The bank parks a
 read at a sharer count of 511, its response and answer FIFOs hold six beats
 and three answers, and the control registers keep their answer across a core
-reset. Run M2 synthesized that RTL and laid it out with the same macros,
+reset. Run M3 synthesized that RTL and laid it out with the same macros,
 pins, grid and outline, which the floorplan holds fixed. Synthesis gave 60,524 cells, 24 of them macros, with 20,380
 registers. The outline is given in the following table.
 
@@ -1166,7 +1166,7 @@ Macro area                   57,137 um2 (16 data, 8 tag macros, layout views)
 Utilization at the floorplan 52.2%
 ============================ ================================================
 
-The cells of run M2 by kind at each stage are given in the following table,
+The cells of run M3 by kind at each stage are given in the following table,
 from the flow's cell report (``make cell_counts``). The inverters are those
 after a flop's QN output, and the totals leave out the taps and end caps.
 The synthesis column is counted on the floorplan, where the taps are
@@ -1175,16 +1175,16 @@ inserted.
 ========================= ========== ========== ========== ==========
 Kind                      Synthesis  Placement  Clock tree Routed
 ========================= ========== ========== ========== ==========
-logic                     31,952     40,448     40,189     40,228
+logic                     31,952     40,448     39,840     39,868
 registers                 20,380     20,380     20,380     20,380
-inverters after a QN      7,553      7,433      7,419      7,386
+inverters after a QN      7,553      7,433      7,421      7,391
 clock gates               556        556        556        556
-repair buffers            59         6,871      6,577      6,584
-clock-tree cells          0          0          2,162      2,153
-hold buffers              0          0          3,576      5,466
-total without taps        60,500     75,688     80,859     82,753
+repair buffers            59         6,872      6,595      6,620
+clock-tree cells          0          0          2,161      2,153
+hold buffers              0          0          3,548      6,054
+total without taps        60,500     75,689     80,501     83,022
 taps and end caps         11,035     11,035     11,035     11,035
-cell area with taps (um2) 10,671     13,408     13,993     14,316
+cell area with taps (um2) 10,671     13,408     14,013     14,366
 ========================= ========== ========== ========== ==========
 
 The routed count includes the hold repair after routing with the fast corner
@@ -1201,7 +1201,7 @@ is 132,376 um2. The goal was then derived again from these figures, a core
 of 128,869 um2 and a die of about 132,050 um2, and is now 130,700 to
 133,400 um2. The floorplan holds the die at 132,376 um2, which meets it, and
 stops when the cells and macros fill the core to less than 50% or more than
-54%. The mended RTL fills it to 52.2% (run M2).
+54%. The mended RTL fills it to 52.2% (run M3).
 
 15 Functional ECO of the 850 MHz Database
 =========================================

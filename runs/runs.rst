@@ -52,6 +52,8 @@ M1    058c489  routed       +39.8    0.0      +7.2     none      0     82,102   
 M1E   058c489  ECO rounds   +11.1    0.0      +8.8     none      0     82,102   `016 <016_rtl_mends.rst>`_
 M2    058c489  routed       +88.6    0.0      +7.5     none      0     82,753   `017 <017_fixed_outline.rst>`_
 M2E   058c489  ECO rounds   +45.6    0.0      +8.1     none      0     82,753   `017 <017_fixed_outline.rst>`_
+M3    058c489  routed       +79.7    0.0      +7.6     none      0     83,022   `017 <017_fixed_outline.rst>`_
+M3E   058c489  ECO rounds   +36.7    0.0      +8.2     none      0     83,022   `017 <017_fixed_outline.rst>`_
 ===== ======== ============ ======== ======== ======== ========= ===== ======== =========================
 
 J4E is the two ECO rounds on J4, timed at 1176.5 ps, which changed no cell.
@@ -70,7 +72,8 @@ swapped four cells to LVT; their slack is the router's timing.
 M2 lays out the same RTL as M1 in the fixed outline of 444.096 x 298.080 um,
 and M2E is its two ECO rounds at 1176.5 ps, which changed no cell; their
 slack is the router's timing, with M2's hold at the fast corner alone after
-its last hold repair.
+its last hold repair. M3 and M3E are the same with every switching input
+port buffered again after each timing repair, and are what ships.
 The whole sign-off runs of J4 and J4E are in records 009 and 010, and the
 release runs in records 010 and 011. Record 014 rebuilt J4 and J4E from a
 clean checkout of release 1.1 and ran both whole runs again. Record 013 is a proof attempt on the
