@@ -16,7 +16,8 @@ without taps, end caps and fill (run M3, routed). Its die is 444.096 x
 298.080 um (132,376 um2), with the long side to the south, where the cluster network
 interface abuts it. Two databases are built: the base at 820 MHz for the first
 stepping, and the ECO database at 850 MHz for the second, which is applied to a copy of the base (Memory-Cache Slice
-Specification, section 13). Neither is signed off (section 7).
+Specification, section 13). Neither is signed off: both sign-off runs end
+SIGNOFF OPEN, with only tool items open (section 7).
 
 Every figure in this document comes from run M3 in the run records, on the
 RTL with the bank and register mends of the specification's section 14, and
@@ -299,17 +300,19 @@ stripes of its mesh. The static drop from those pins is limited to 3% of the
 supply on each rail, 21 mV at 0.70 V (Memory-Cache Slice Specification,
 section 12.5), and the chip's drop above the pins adds to it. The power and
 drop of both databases, from sign-off's power and IR checks on the workload
-at the typical corner (run record 016, run M1), are given in the following table.
+at the typical corner (run record 017, run M3), are given in the following table.
 Sign-off counts each macro at the power of its Liberty view plus the
 specification's assumed figure (2.0 mW for each data macro and 0.8 mW for
-each tag macro, 38.4 mW in all). The split by group was not taken from these runs.
+each tag macro, 38.4 mW in all). Of the base's 114.4 mW, the macros take
+96.3 mW, the logic 6.9 mW, the clock network 6.0 mW and the registers
+5.3 mW; leakage is 3.1 mW of the total.
 
 =========================== ================= =================
 Figure                      Base, 820 MHz     ECO, 850 MHz
 =========================== ================= =================
-total power                 114.7 mW          117.4 mW
-static IR drop, VDD         12.2 mV (1.74%)   12.7 mV (1.81%)
-static IR drop, VSS         8.5 mV (1.21%)    8.8 mV (1.26%)
+total power                 114.4 mW          117.1 mW
+static IR drop, VDD         15.2 mV (2.18%)   15.8 mV (2.26%)
+static IR drop, VSS         8.7 mV (1.25%)    9.0 mV (1.29%)
 =========================== ================= =================
 
 7 Sign-off state
@@ -318,29 +321,33 @@ static IR drop, VSS         8.5 mV (1.21%)    8.8 mV (1.26%)
 The base is signed off when one whole run of sign-off gives SIGNOFF PASS at
 820 MHz, and the ECO database when its own whole run does at 850 MHz. The
 worst slack of each mode and corner, from the recorded whole runs of run
-record 016 at commit ``ee63e22``, is given in the following table. Both
-runs give SIGNOFF FAIL: the die area goal fails (133,854 um2 against at most
-133,400), and drc stays open on M4.S.2.
+record 017 on a checkout of ``63ba7fa``, is given in the following table.
+Both runs end SIGNOFF OPEN: every check passes except those on the pending
+list, drc on rule M4.S.2 for both databases and, for the ECO database,
+the frozen check, which stops on a start layout equal to the final one. Both
+are tool items (section 11).
 
 =============================== ================= =================
 Figure                          Base, 820 MHz     ECO, 850 MHz
 =============================== ================= =================
-setup slack, func, SS           +46.7 ps          +17.0 ps
-hold slack, func and shift, FF  +8.5 ps           +8.5 ps
-setup slack, shift, SS          +4.505 ns         slack check PASS
-DRC                             M4.S.2 only, 520  the same
+setup slack, func, SS           +86.8 ps          +43.8 ps
+hold slack, func and shift, FF  +7.6 ps           +7.6 ps
+setup slack, shift, SS          +4.572 ns         +4.572 ns
+DRC                             M4.S.2 only, 578  the same
                                 markers inside
                                 the SRAMs
 LVS, equivalence, crossings     pass              pass
-frozen                          n/a               pass, 10 of 10
-verdict                         SIGNOFF FAIL      SIGNOFF FAIL
-                                (goals), drc open (goals), drc open
+goals, electrical, IR, power    pass              pass
+frozen                          n/a               open (tool item)
+verdict                         SIGNOFF OPEN, 28  SIGNOFF OPEN, 28
+                                passed; open: drc passed; open:
+                                                  frozen, drc
 =============================== ================= =================
 
-The worst setup path of the base at the slow corner runs through an event
-counter's carry chain, and that of the ECO from ``ext_req_ready`` into the
-skid buffer's clock gate. The worst hold path at the fast corner is
-``apb_wdata[1]`` into the bridge's write data register. The shift mode keeps
+The worst setup path of both databases at the slow corner runs from
+``ext_req_ready`` into the skid buffer's clock gate, and the next from a
+bank's B1 request into its victim way. The worst hold path at the fast
+corner is ``apb_wdata[5]`` into the bridge's write data register. The shift mode keeps
 the functional port budgets, so its hold figures equal the functional ones.
 The integrating level's flat timing, with the block's netlist and SPEF,
 should confirm hold at the block's boundary rather than rely on the timing
@@ -375,23 +382,24 @@ clock at 1176.5 ps, the goal that the period is at most 1.1765 ns and a
 ``[frozen]`` section that starts from the base's routed DEF.
 
 ``make signoff`` times round 1 with the router's extraction, since it runs
-the ECO before any sign-off run. Round 1 found one failing path at
-1.1765 ns, -3.2 ps at the slow corner through the event counters' carry
-chain, and swapped four cells to LVT, which left +11.1 ps of setup at the
-slow corner and +8.8 ps of hold at the fast one. Round 2 found nothing to
-mend. The figures of the rounds are given in the following table.
+the ECO before any sign-off run. The routed base meets 1.1765 ns with
++36.7 ps of setup at the slow corner and +8.2 ps of hold at the fast one by
+that timing, so neither round found anything to mend, and the ECO
+database's layout equals the base's byte for byte. The figures of the rounds are given in the following table.
 
 =========================== ======================================
 Figure                      Value
 =========================== ======================================
-rounds applied              2, the second with no edit
-instances changed           4 (Vt swaps)
+rounds applied              2, neither with an edit
+instances changed           0
 instances added             0
 share of the base           0.00% (``make eco-count``)
 SLVT share                  0.0%
-setup slack at 850 MHz      +17.0 ps at the slow corner (sign-off)
-hold slack at 850 MHz       +8.5 ps at the fast corner (sign-off)
-frozen check                pass, 10 of 10 items (sign-off)
+setup slack at 850 MHz      +43.8 ps at the slow corner (sign-off)
+hold slack at 850 MHz       +7.6 ps at the fast corner (sign-off)
+frozen check                open, a tool item: it stops on equal
+                            start and final layouts; ``make
+                            eco-count`` stands in
 equivalence with the RTL    proved (sign-off equiv and the
                             project's equivalence job, tools/)
 =========================== ======================================
@@ -412,12 +420,17 @@ commit ``375a815``, and its figures are those of run record 015.
 =============
 
 The items that stand open, and the reason for each, are given in the
-following table. The first four are listed in ``signoff/pending``.
+following table. The first five are listed in ``signoff/pending``.
 
 =============================== ===============================================
 Item                            Reason
 =============================== ===============================================
-DRC rule M4.S.2                 Tool item: 520 markers on each database of run M1, every one inside
+frozen check of the ECO         Tool item: the check stops when the start
+                                and final layouts are equal, as the ECO
+                                rounds on M3 changed no cell; ``make
+                                eco-count`` finds 0 changed and 0 added of
+                                83,022 cells and every macro in place.
+DRC rule M4.S.2                 Tool item: 578 markers on each database of run M3, every one inside
                                 an SRAM between a signal pin and the macro's
                                 own M4 supply bar (``make macro-markers``).
 short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
@@ -441,7 +454,7 @@ short reset pulses              A ``rst_n`` pulse shorter than three ``clk``
                                 edge, all at SS. Three edges can be one edge
                                 short.
 surviving mutants               Sign-off's draw catches 26 of 30, the bar, on
-                                both databases (run record 016). Mutant 2
+                                both databases (run record 017). Mutant 2
                                 (key bit 22) is caught by ``make bench-keys``,
                                 a run too long for sign-off's bench. Mutants
                                 3, 20 and 21 changed no port in a probe of the
@@ -461,7 +474,7 @@ four-state run on the netlist   Run on the routed base netlist with the kit's
                                 while ``rsp_valid`` is low. Why the RTL run
                                 sees known values was not established
                                 (``make four-state-netlist``, run records 015
-                                and 016).
+                                to 017).
 runs outside sign-off's bench   The sharer run past 511 copies and the APB
                                 answer run are not in sign-off's bench, which
                                 holds 12 runs, and the APB answer run reads
@@ -486,8 +499,8 @@ reset multiplexer mapping       Synthesis may map the test-mode multiplexer
                                 term, which joins the raw reset pin to every
                                 register's reset and fails the crossing check
                                 (run K1, run record 012). The netlists of run
-                                M1 pass sign-off's crossing check (run record
-                                016), and a new netlist must be checked again.
+                                M3 pass sign-off's crossing check (run record
+                                017), and a new netlist must be checked again.
 typical-only macro views        Every figure on a path through an SRAM is an
                                 estimate, at every corner of the models.
 exceptions in the models        The timing models leave out exceptions with
@@ -495,8 +508,9 @@ exceptions in the models        The timing models leave out exceptions with
                                 drops only the 10 ns bound from ``presetn``
                                 to ``apb_ready``, which the integrating level
                                 must apply itself.
-inverters that drive nothing    The routed base has 3 inverters whose outputs
-                                drive nothing.
+inverters that drive nothing    The routed base has 5 inverters whose outputs
+                                drive nets without a load (counted on the
+                                routed DEF of run M3).
 two core resets close together  The epoch is one bit, so an answer owed from
                                 two core resets back carries the current
                                 epoch again. ``rst_n`` must not be asserted
@@ -514,11 +528,9 @@ reset between two beats         A core reset alone can cut a write-back or a
                                 electrical check found (0.334 ns against
                                 0.32 ns at SS on ``output22828/A``, run record
                                 015) was not mended.
-sign-off                        Both databases give SIGNOFF FAIL (run record
-                                016): the die, 133,854 um2, exceeds the goal
-                                of 133,400 um2, and drc stays open on M4.S.2.
-                                A layout with the die held to 444.096 x
-                                298.080 um has not been run.
+sign-off                        Both databases end SIGNOFF OPEN (run record
+                                017), with the two tool items above open;
+                                neither is signed off.
 =============================== ===============================================
 
 12 Rebuilding the views

@@ -109,9 +109,62 @@ from one layout to the next.
 4 Sign-off
 ==========
 
-SIGNOFF_RESULTS
+``make signoff SIGNOFF_FLAGS=--record`` ran on the checkout of ``63ba7fa``
+from 19:14:56 to 21:02:31 (1 h 48 min), with the build folder that the same
+commit's stage inputs had made at ``3648dcd`` (every stage "inputs
+unchanged"): the two whole runs side by side at 6 jobs each, and the
+project's own checks. The views matched the committed sums (10 of 10 files
+each). Every own check passed, and every bad case failed as it must. ``make
+four-state-netlist`` failed as recorded (843 unknown samples, a listed
+miss), and ``make macro-markers`` and ``make eco-macro-markers`` explained
+578 of 578 markers each. The make target ended with exit 0. The verdicts
+are given in the following table.
+
+============= ============================================================ ==========
+Database      Verdict                                                      Time
+============= ============================================================ ==========
+memcache      SIGNOFF OPEN: 28 passed; open: drc                           6,422 s
+memcache_eco  SIGNOFF OPEN: 28 passed; open: frozen, drc                   6,324 s
+============= ============================================================ ==========
+
+Both open items are tool items of ``signoff/pending``. The drc check stays
+open on rule M4.S.2 alone, 578 markers on each database, every one between
+an SRAM's signal pin and its own M4 supply bar. The ECO's frozen check stops
+because its start database, the base's routed DEF, equals the ECO's final
+one: the rounds changed no cell. ``make eco-count`` stands in (0 changed, 0
+added of 83,022 cells, every macro in its base place). The goals pass,
+among them the die area, 132,376 um2 (1.3238e+05 in sign-off's figures), and the aspect,
+1.490. The figures are given in the following table (``runs/signoff.csv``,
+and the excerpts ``runs/M3_signoff_excerpt.txt`` and
+``runs/M3_eco_signoff_excerpt.txt``).
+
+=============================== ================= =================
+Figure                          Base, 820 MHz     ECO, 850 MHz
+=============================== ================= =================
+setup slack, func, SS           +86.8 ps          +43.8 ps
+hold slack, func and shift, FF  +7.6 ps           +7.6 ps
+setup slack, shift, SS          +4.572 ns         +4.572 ns
+power, workload, TT             114.4 mW          117.1 mW
+static IR drop, VDD             15.2 mV (2.18%)   15.8 mV (2.26%)
+static IR drop, VSS             8.7 mV (1.25%)    9.0 mV (1.29%)
+sustained requests per cycle    0.882             0.882
+read-hit latency                7 cycles          7 cycles
+mutants caught                  26 of 30          26 of 30
+DRC markers (M4.S.2)            578               578
+=============================== ================= =================
+
+The worst setup path of both databases runs from ``ext_req_ready`` into the
+skid buffer's clock gate, and the worst hold path from ``apb_wdata[5]`` into
+the bridge's write data. The worst VDD drop lies at a clock buffer near the
+west edge (2.5, 53.2 um), by the ``clk`` pin, where M1 had 12.2 mV.
+
+Against M1, setup at the slow corner rose by 40.1 ps on the base and 26.8 ps
+on the ECO database, hold fell by 0.9 ps, and the VDD drop rose by 3.0 mV.
 
 5 Not run
 =========
 
-NOT_RUN
+No release run was made, since neither database gives SIGNOFF PASS. The
+whole runs on M2 were stopped before they ended (section 3), so M2 has no
+verdict. A CI rehearsal of ``.ci/run`` on a clean checkout of ``edf7fa9``
+passed in 726 s.
