@@ -353,7 +353,7 @@ F8   minor    The plan gave no instance      Only the new cells are         make
 
 Simulation of the frozen RTL at two and four banks found G1 and G2, and a
 measurement of the sustained rate over several request orders found G3.
-Each is mended in the RTL laid out by run M1 (Memory-Cache Slice
+Each is mended in the RTL laid out by runs M1 to M3 (Memory-Cache Slice
 Specification, section 14). The findings, their fixes and the runs that
 cover them are given in the following table.
 
