@@ -166,5 +166,5 @@ on the ECO database, hold fell by 0.9 ps, and the VDD drop rose by 3.0 mV.
 
 No release run was made, since neither database gives SIGNOFF PASS. The
 whole runs on M2 were stopped before they ended (section 3), so M2 has no
-verdict. A CI rehearsal of ``.ci/run`` on a clean checkout of ``edf7fa9``
-passed in 726 s.
+verdict. Rehearsals of ``.ci/run`` on clean checkouts of ``edf7fa9`` and
+``5288835`` passed in 726 s and 559 s.
