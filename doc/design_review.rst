@@ -274,14 +274,13 @@ following table.
 Case Severity Failing case                   Fix                            Covered by
 ==== ======== ============================== ============================== ==============================
 E1   serious  A pulse that falls just after  The minimum is stated from the Pin, stage and port delays of
-              the first stage's sampling     routed layout as three clk     the routed layout (``make
-              instant is sampled one edge    periods plus 0.37 ns, or four  reset-pulse``, run record
-              later, so the three edges that edges, and presetn three pclk  016). Runs short_reset1 and 2
-              releases 1.0 and 1.1 asked for periods plus 0.18 ns           and core_pulse1 to 3 of the
-              can be one short, and the      (integration notes, section    patched bench, which fail on
-              ports reopen before the logic  4). memcache_reset_eco: ports  the RTL without the patch
-              is reset.                      gated with the last stage      (run record 015).
-                                             alone, with no minimum.
+              the first stage's sampling     routed layout in the           the routed layout (``make
+              instant is sampled one edge    Memory-Cache Slice Interface   reset-pulse``, run record
+              later, so the three edges that Specification, sections 6.1    017). Runs short_reset1 and 2
+              releases 1.0 and 1.1 asked for and 6.2. memcache_reset_eco:   and core_pulse1 to 3 of the
+              can be one short, and the      ports gated with the last      patched bench, which fail on
+              ports reopen before the logic  stage alone, with no minimum.  the RTL without the patch (run
+              is reset.                                                     record 015).
 
 E2   serious  A pulse that spans no edge     No raw reset pin reaches a     make reset-eco-raw-reset: no
               resets nothing, but the        port in memcache_reset_eco, in port in the fan-out of either

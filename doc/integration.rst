@@ -127,6 +127,11 @@ The power-up sequence is as follows.
    accepts requests within 80 cycles, and STATUS bit 0 reads 1 from then on.
    APB accesses before that complete with ``apb_slverr``.
 
+A later reset of both domains releases ``presetn`` first and ``rst_n`` at
+least two ``clk`` cycles later, so that the epoch bit flips. Released as at
+power-up, a warm reset sets the epoch bit to 0, and read data still owed
+from before the reset with epoch 0 can fill a new miss of the same entry.
+
 A core reset alone loses the directory, the dirty lines and the transactions
 in flight. The slice relies on the L1 copies of its lines being dropped by
 the same reset (Memory-Cache Slice Interface Specification, section 6.1).
@@ -150,12 +155,9 @@ must accept that a valid or ready falls without a transfer at that edge.
 ``presetn`` acts on ``apb_ready`` in the same way in ``pclk`` edges.
 
 Its power-up sequence is the one above, with ``presetn`` released at least
-four ``clk`` cycles after ``rst_n``. A later reset of both domains must
-release them in the other order, ``presetn`` first and ``rst_n`` at least
-two ``clk`` cycles later, so that the epoch bit flips. Released as at
-power-up, a warm reset sets the epoch bit to 0, and read data still owed
-from before the reset with epoch 0 fills a new miss of the same entry
-(``make reset-eco-bench-bad`` shows it).
+four ``clk`` cycles after ``rst_n``, and a later reset of both domains keeps
+the order given above (``make reset-eco-bench-bad`` shows the stale fill of
+the other order).
 
 Two rules hold for every release and are needed by this database too.
 
@@ -287,8 +289,8 @@ one refill at a time      Misses are refilled one after the other, and
 ingress order             The ingress stalls while the request at its head
                           waits for a full bank queue, which also stops
                           requests to the other bank.
-one bank                  A stream of reads to one bank runs at about one
-                          read in three cycles.
+one bank                  A stream of reads to one bank runs at its issue
+                          rate, one read in two cycles.
 entries held by tokens    Each bank holds one entry in advance, so an idle
                           bank keeps that entry from the busy one.
 sustained rate            With every request a hit and the banks addressed

@@ -392,11 +392,14 @@ reset. Acknowledgments and external read data of the old epoch that arrive
 after the sweep are accepted and dropped. APB accesses during the core reset
 and sweep complete with ``apb_slverr`` after one wait state, and a write has
 no effect. An access that the registers answered before the reset completes
-with that answer.
+with that answer, or with ``apb_slverr`` if the reset follows the answer by
+less than one ``pclk`` period.
 
 When ``presetn`` is still low at the release of ``rst_n``, as at power-up,
 the epoch bit is set to 0 instead of flipping. At power-up ``rst_n`` must
-therefore be released before ``presetn``.
+therefore be released before ``presetn``. A later reset of both domains
+releases ``presetn`` first and ``rst_n`` at least two ``clk`` cycles later,
+so that the epoch bit flips (integration notes, section 4).
 
 With ``test_mode`` at 1 the reset synchronizers are transparent, so the
 release of ``rst_n`` reaches the logic at once and ``req_ready`` rises

@@ -677,7 +677,9 @@ Reset alone    Effect
                cleared, the tags are swept and the epoch bit flips. Dirty
                lines and transactions in flight are lost. APB accesses
                complete with ``apb_slverr`` after one wait state, except one
-               that the registers answered before the reset.
+               that the registers answered before the reset, which completes
+               with that answer, or with ``apb_slverr`` if the reset follows
+               the answer by less than one ``pclk`` period.
 ``presetn``    Clears the bridge only. Registers and core traffic are not
                disturbed, and ``apb_ready`` is low while it is asserted.
 ============== ===============================================================
@@ -685,12 +687,10 @@ Reset alone    Effect
 The path from ``rst_n`` to those outputs is asynchronous and does not wait
 for the synchronizer's release (section 12.4).
 
-A pulse of ``rst_n`` must last three ``clk`` periods plus 0.36 ns, or span
-four rising edges of ``clk`` at the pins, and a pulse of ``presetn`` three
-``pclk`` periods plus 0.25 ns (integration notes, section 4). The raw
-pin closes the ports only while it is low, and the logic samples the
-synchronized reset from the second edge after the first edge that finds the
-pin low. A shorter pulse therefore leaves the ports open for one or two
+The minimum pulse of each reset is given in the Memory-Cache Slice Interface
+Specification, sections 6.1 and 6.2. The raw pin closes the ports only while
+it is low, and the logic samples the synchronized reset from the second edge
+after the first edge that finds the pin low. A shorter pulse therefore leaves the ports open for one or two
 edges before the logic is reset, and a transfer taken then is lost. The
 first release of the interface gave no minimum pulse, so this is a listed
 miss. Run record 012 tried three gates that keep the raw pin.
@@ -986,9 +986,8 @@ write holds two beats of that FIFO from issue until its lookup has hit, and
 one answer until its answer has left, which is why the FIFOs of section 4.1
 hold six beats and three answers.
 
-A single bank reaches about one read in three cycles on a stream of reads,
-below its issue rate of one lookup in two cycles. Traffic aimed at one bank
-therefore runs at about a third of a request per cycle.
+A stream of reads to one bank runs at its issue rate, one read in two
+cycles.
 
 12.3 One-cycle paths
 --------------------

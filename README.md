@@ -89,6 +89,11 @@ Closed:
   ingress stall, writes with a broadcast, APB accesses during a core reset,
   the error log, writes to read-only registers, the read counters and the
   victim way;
+- the documents on an APB access answered less than one `pclk` period
+  before a core reset, the release order of a later reset of both domains,
+  the minimum reset pulses (given once, in the interface specification,
+  sections 6.1 and 6.2) and the read rate of one bank (one read in two
+  cycles);
 - the die area: the floorplan holds the outline fixed and stops when the
   density leaves 52% +- 2 points;
 - input ports that drive a gate directly: the flow buffers each switching
