@@ -1705,8 +1705,8 @@ module memcache_tb #(
     throughput = real'(env.accepted - start) / real'(env.cycle - first);
     $display("%s with a busy line in bank 0: %0.3f requests per cycle",
              BANKS == 2 ? "bank 1" : $sformatf("banks 1 to %0d", BANKS - 1), throughput);
-    // A lone bank sustains about a third of a request per cycle, and each
-    // streaming bank must keep at least half of that.
+    // A lone bank sustains one read in two cycles, and each streaming bank
+    // must keep at least a third of that.
     if (throughput < real'(BANKS - 1) / 6.0)
       env.fail("a busy line in one bank stalls the other banks");
     env.hold_ext_rsp = 0;
