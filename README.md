@@ -135,7 +135,7 @@ sign-off does not judge.
     make port-arcs   # the worst port arcs of the committed timing models
 
 CI runs `.ci/run`, which calls `make test`; a rehearsal on a clean checkout
-of `5288835` passed in 559 s. The flow from synthesis to the views of both
+of `830faa4` passed in 572 s. The flow from synthesis to the views of both
 databases took about 5 minutes at 8 threads in run M2 (record 017). A whole
 sign-off run takes hours, most of it in timing at each corner and the
 port-by-port timing audit of each mode (1 h 48 min for `make signoff` of
